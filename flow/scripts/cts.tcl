@@ -30,68 +30,139 @@ foreach inst [$block getInsts] {
 }
 
 # A gate of several hundred registers spread over the band needs four levels
-# of buffers below it, which set the insertion delay of the whole tree. Such a
-# gate is cloned, one clone for each group of up to 100 nearby registers, and
-# each clone is placed among its group. The clones share the gate's inputs.
-proc split_sinks {sinks parts} {
-    if {$parts == 1} {
-        return [list $sinks]
-    }
+# of buffers below it, which set the insertion delay of the whole tree, and
+# the registers of one gate spread along a channel or on both sides of a macro
+# column gave leaf nets that detour (120 to 200 ps of slew after global
+# routing). Each gate is therefore cloned, one clone for each group of at most
+# 50 registers within 30 um and between the same macro columns, and each clone
+# is placed among its group. The clones share the gate's inputs. Registers
+# clocked straight from a port are grouped in the same way behind a buffer.
+set group_limit 50
+set group_span  [expr {30 * $dbu}]
+
+proc split_sinks {sinks limit span} {
     set xs [lmap sink $sinks {lindex $sink 0}]
     set ys [lmap sink $sinks {lindex $sink 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >
-                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set sinks [lsort -integer -index $axis $sinks]
-    set first [expr {$parts / 2}]
-    set count [expr {round(double([llength $sinks]) * $first / $parts)}]
-    return [concat [split_sinks [lrange $sinks 0 [expr {$count - 1}]] $first] \
-                   [split_sinks [lrange $sinks $count end] [expr {$parts - $first}]]]
+    set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $sinks] <= $limit && max($width, $height) <= $span} {
+        return [list $sinks]
+    }
+    set sinks [lsort -integer -index [expr {$width > $height ? 0 : 1}] $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    return [concat [split_sinks [lrange $sinks 0 [expr {$half - 1}]] $limit $span] \
+                   [split_sinks [lrange $sinks $half end] $limit $span]]
 }
 
-set group_limit 100
+# East edges of the macro columns, halos included
+set column_edges {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend column_edges [expr {[[$inst getBBox] xMax] + 2 * $dbu}]
+    }
+}
+set column_edges [lsort -unique -integer $column_edges]
+
+# Groups of the sink pins {x y iterm} on a net
+proc sink_groups {iterms} {
+    global column_edges group_limit group_span
+    set zones {}
+    foreach iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        set zone 0
+        foreach edge $column_edges {
+            if {$x > $edge} {
+                incr zone
+            }
+        }
+        dict lappend zones $zone [list $x $y $iterm]
+    }
+    set groups {}
+    dict for {zone sinks} $zones {
+        lappend groups {*}[split_sinks $sinks $group_limit $group_span]
+    }
+    return $groups
+}
+
+proc centre {group} {
+    set count [expr {double([llength $group])}]
+    return [list [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / $count)}] \
+                 [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / $count)}]]
+}
+
+proc move_sinks {group net} {
+    foreach sink $group {
+        set iterm [lindex $sink 2]
+        $iterm disconnect
+        $iterm connect $net
+    }
+}
+
+# Gates and buffers at the head of each group, with their input and output pins
+set branches {}
 set clones 0
 foreach gate [$block getInsts] {
     if {[$gate getMaster] ne $gate_master} {
         continue
     }
     set net [[$gate findITerm GCLK] getNet]
-    set sinks {}
+    set iterms {}
     foreach iterm [$net getITerms] {
         if {[$iterm isInputSignal]} {
-            lassign [$iterm getAvgXY] found x y
-            lappend sinks [list $x $y $iterm]
+            lappend iterms $iterm
         }
     }
-    set parts [expr {([llength $sinks] + $group_limit - 1) / $group_limit}]
-    if {$parts < 2} {
+    if {[llength $iterms] == 0} {
         continue
     }
-    set index 0
-    foreach group [split_sinks $sinks $parts] {
-        set x [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 0}]] / double([llength $group]))}]
-        set y [expr {round([tcl::mathop::+ {*}[lmap sink $group {lindex $sink 1}]] / double([llength $group]))}]
-        if {$index == 0} {
-            set clone $gate
-        } else {
-            set clone [odb::dbInst_create $block $gate_master [$gate getName]_$index]
-            foreach pin {CLK ENA SE} {
-                [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
-            }
-            set clone_net [odb::dbNet_create $block [$net getName]_$index]
-            [$clone findITerm GCLK] connect $clone_net
-            foreach sink $group {
-                set iterm [lindex $sink 2]
-                $iterm disconnect
-                $iterm connect $clone_net
-            }
-            incr clones
+    set groups [sink_groups $iterms]
+    lappend branches [list $gate CLK GCLK]
+    $gate setLocation {*}[centre [lindex $groups 0]]
+    $gate setPlacementStatus PLACED
+    foreach group [lrange $groups 1 end] {
+        incr clones
+        set clone [odb::dbInst_create $block $gate_master [$gate getName]_$clones]
+        foreach pin {CLK ENA SE} {
+            [$clone findITerm $pin] connect [[$gate findITerm $pin] getNet]
         }
-        $clone setLocation $x $y
+        set clone_net [odb::dbNet_create $block [$net getName]_$clones]
+        [$clone findITerm GCLK] connect $clone_net
+        move_sinks $group $clone_net
+        lappend branches [list $clone CLK GCLK]
+        $clone setLocation {*}[centre $group]
         $clone setPlacementStatus PLACED
-        incr index
     }
 }
-utl::report "added $clones clock gate clones"
+
+set group_master [$db findMaster BUFx12f_ASAP7_75t_L]
+set groups_made 0
+foreach clock [all_clocks] {
+    foreach port [get_property $clock sources] {
+        set net [[$block findBTerm [get_full_name $port]] getNet]
+        set iterms {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+                lappend iterms $iterm
+            }
+        }
+        if {[llength $iterms] == 0} {
+            continue
+        }
+        foreach group [sink_groups $iterms] {
+            incr groups_made
+            set name [$net getName]_group_$groups_made
+            set buffer [odb::dbInst_create $block $group_master $name]
+            set group_net [odb::dbNet_create $block ${name}_net]
+            [$buffer findITerm A] connect $net
+            [$buffer findITerm Y] connect $group_net
+            move_sinks $group $group_net
+            lappend branches [list $buffer A Y]
+            $buffer setLocation {*}[centre $group]
+            $buffer setPlacementStatus PLACED
+        }
+    }
+}
+utl::report "added $clones clock gate clones and $groups_made buffers for registers on clock ports"
 
 # A register file clock pin loads 25 fF, through which its gate alone gave
 # 290 ps of slew at SS. The tree builder also took that slow gate as the
@@ -181,6 +252,7 @@ proc sinks_below {net} {
 
 set removed 0
 while 1 {
+    estimate_parasitics -placement
     set arrivals [sink_arrivals]
     set floors {}
     dict for {pin entry} $arrivals {
@@ -232,8 +304,9 @@ while 1 {
 }
 utl::report "removed $removed delay buffers"
 
-# A gate whose registers come more than 15 ps before the mean of their clock
-# gets a buffer ahead of it, earliest gate first, one buffer at a time.
+# A group whose registers come more than 15 ps before the mean of their clock
+# gets a buffer ahead of its gate or buffer, earliest group first, one buffer
+# at a time.
 set pad_master [$db findMaster BUFx4_ASAP7_75t_L]
 set padded 0
 while 1 {
@@ -248,12 +321,10 @@ while 1 {
     }
     set earliest ""
     set earliest_time 1e9
-    foreach gate [$block getInsts] {
-        if {[$gate getMaster] ne $gate_master} {
-            continue
-        }
+    foreach branch $branches {
+        lassign $branch head input output
         set times {}
-        foreach sink [sinks_below [[$gate findITerm GCLK] getNet]] {
+        foreach sink [sinks_below [[$head findITerm $output] getNet]] {
             if {[dict exists $arrivals $sink] && ![[[$sink getInst] getMaster] isBlock]} {
                 lassign [dict get $arrivals $sink] clock time
                 lappend times $time
@@ -266,7 +337,7 @@ while 1 {
         set target [expr {[tcl::mathop::+ {*}$values] / [llength $values] - 15}]
         set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
         if {$mean < $target && $mean < $earliest_time} {
-            set earliest $gate
+            set earliest $branch
             set earliest_time $mean
         }
     }
@@ -274,20 +345,21 @@ while 1 {
         break
     }
 
-    set clock_pin [$earliest findITerm CLK]
-    set input [$clock_pin getNet]
-    set name [$earliest getName]_delay_$padded
+    lassign $earliest head input
+    set input_pin [$head findITerm $input]
+    set feed [$input_pin getNet]
+    set name [$head getName]_delay_$padded
     set buffer [odb::dbInst_create $block $pad_master $name]
-    set output [odb::dbNet_create $block $name]
-    $clock_pin disconnect
-    $clock_pin connect $output
-    [$buffer findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $input_pin disconnect
+    $input_pin connect $output
+    [$buffer findITerm A] connect $feed
     [$buffer findITerm Y] connect $output
-    $buffer setLocation {*}[$earliest getLocation]
+    $buffer setLocation {*}[$head getLocation]
     $buffer setPlacementStatus PLACED
     incr padded
 }
-utl::report "added $padded delay buffers ahead of gates"
+utl::report "added $padded delay buffers ahead of groups"
 detailed_placement
 
 estimate_parasitics -placement

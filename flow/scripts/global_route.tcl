@@ -17,18 +17,12 @@ file mkdir $reports
 # Platform layers and adjustments: signals M2 to M7, the clock from M4.
 source $::env(FASTROUTE_TCL)
 
-# Over the context column and bank column a only M6 runs horizontally, and
-# with the platform's 25 % reserve on every layer that strip overflowed. M4
-# and M6 keep a smaller reserve, since they carry the horizontal wires past the
-# macros and their pins.
-set_global_routing_layer_adjustment M4 0.10
-set_global_routing_layer_adjustment M6 0.05
-
 # Over the register files only M6 runs horizontally, and every wire between
 # the band and the bitmap block crosses the context column and the first bank
-# column there. With the platform's 25 % derating M6 overflowed by 8,000 over
-# those columns, so M6 keeps its full capacity. A region adjustment cannot
-# raise the capacity over the macros alone, and gave inconsistent resources.
+# column there. With the platform's 25 % reserve M6 overflowed by 8,000 over
+# those columns, and with 5 % (M4 at 10 %) by 20, so M6 keeps its full
+# capacity. Lifting the reserve over the macros alone by region adjustments
+# gave resources above M6's track count, so it is lifted everywhere.
 set_global_routing_layer_adjustment M6 0
 
 pin_access
@@ -54,9 +48,14 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repair_design.rpt
 
+# Extraction after detailed routing gave up to 90 ps less slack than these
+# estimates on the long nets that cross the macro columns, and every path that
+# failed there had less than 60 ps here, so setup is repaired with that margin.
 estimate_parasitics -global_routing
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -setup -setup_margin 60 -verbose
+# Hold lost 8 ps from these estimates to the extracted layout, and a top
+# level takes 4 to 6 ps more, so the margin here is 15 ps.
+repair_timing -hold -hold_margin 15 -verbose
 
 global_route -start_incremental
 detailed_placement

@@ -46,11 +46,38 @@ proc load_corners {} {
 # 10 ns clock, which no netlist meets. Functional operation holds test mode
 # low and shift holds the resets released, so the flow cuts these paths as the
 # shift mode constraints do.
+#
+# Shift mode times the scan inputs and rst_n from the mean clock arrival with
+# no minimum delay, while the functional constraints leave the scan inputs
+# free and cut hold from rst_n. The flow reads the functional constraints
+# without that cut and adds the shift mode's minimum input delays, so that
+# hold at the first flop of each chain and removal at the reset synchroniser
+# are repaired too.
 proc read_constraints {} {
     set ::flow_free_test_pins 1
-    read_sdc $::env(SACK_ROOT)/constraints/sack_func.sdc
+    set stream [open $::env(SACK_ROOT)/constraints/sack_func.sdc]
+    set text [read $stream]
+    close $stream
+    set cut {set_false_path -hold -from [get_ports rst_n]}
+    set start [string first $cut $text]
+    if {$start < 0} {
+        utl::error FLW 151 "sack_func.sdc no longer holds the line: $cut"
+    }
+    set text [string replace $text $start [expr {$start + [string length $cut] - 1}]]
+    set folder [file join [file dirname [file dirname $::env(STAGE_OUT)]] objects]
+    file mkdir $folder
+    set flow_sdc [file join $folder sack_func_flow.sdc]
+    set stream [open $flow_sdc w]
+    puts -nonewline $stream $text
+    close $stream
+    read_sdc $flow_sdc
+
     set_false_path -from [get_ports rst_n] -to [get_ports {rng_ready ack_valid}]
     set_false_path -from [get_ports reg_rst_n] -to [get_ports reg_ack]
+
+    set core_inputs [get_ports {rst_n scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+    set_input_delay {*}[at_mean_arrival clk] -min 0 $core_inputs
+    set_input_delay {*}[at_mean_arrival reg_clk] -min 0 [get_ports {scan_in[8]}]
 }
 
 # ------------------------------------------------------------------------------

@@ -22,6 +22,7 @@ read_db $::env(STAGE_IN)
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $folder/sack_$corner.spef
+read_spef $folder/sack_$corner.spef
 
 # ------------------------------------------------------------------------------
 # Timing model
