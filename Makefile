@@ -6,6 +6,8 @@ SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/sack.toml
 THREADS ?= 4
+# Extra flags for the full sign-off run, such as --record to renew runs/signoff.csv
+SIGNOFF_ARGS ?=
 
 .PHONY: test ci model-test function trace model signoff
 
@@ -51,6 +53,6 @@ include flow/checks.mk
 # the project's own checks, which run even when sign-off reports a miss.
 signoff: finish views
 	status=0; \
-	signoff run $(CONFIG) -j $(THREADS) || status=1; \
+	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
