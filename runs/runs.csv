@@ -7,3 +7,4 @@ R05,2026-12-25,1f36bca,placement,-3.1,-0.009,8,,,,,"full flags registered beside
 R06,2026-12-25,2a6f41c,global route,-0.4,-0.0004,9.9,12088,,38489,4882,"clock tree met; global route failed with overflow over the context column and bank column a"
 R07,2026-12-25,2a6f41c,placement,0.8,0,8.2,,,,,"channel blockages removed; slices move into the channels"
 R08,2026-12-25,2078012,detailed route (first pass),-6.4,-0.053,9.4,0,18130,39567,4997,"M4 and M6 reserve lowered; overflow 0 but M6 capacity misreported (-228 % reduction); routing stopped in its second pass"
+R09,2026-12-25,9dabef1+,detailed route,11.1,0,2.1,0,0,38659,4995,"first routed database; M6 at full capacity, clock gates cloned per group of 50; shift-mode hold at scan_in[7] -19 ps and rst_n removal -45 ps not timed by the flow"

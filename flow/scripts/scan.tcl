@@ -142,6 +142,94 @@ foreach inst [$block getInsts] {
 }
 
 # ------------------------------------------------------------------------------
+# Spares for the D-SACK revision
+# ------------------------------------------------------------------------------
+# The revision compares the range against the acknowledgment in RB and selects
+# the first block ahead of the AG register. Spare flops and gates are placed
+# among the RB and AG acknowledgment registers and the forwarding flop, so that
+# its flops find a clock leaf and a scan chain there and its gates a place.
+# The spare flops are ordinary scan flops of the clk tree with D tied low, and
+# are stitched with the rest. Spare gates and ties are dont_touch, so that
+# repair leaves them alone.
+regexp {_ASAP7_75t_(\w+)$} [lindex $::env(TIEHI_CELL_AND_PORT) 0] -> vt
+set anchors {}
+foreach inst [$block getInsts] {
+    if {[regexp {^pipeline\.((rb|ag)_ack\\?\[\d+\\?\]|ag_forward)\$} [$inst getName]]} {
+        lappend anchors $inst
+    }
+}
+if {[llength $anchors] < 65} {
+    utl::error FLW 125 "found [llength $anchors] acknowledgment and forwarding flops, expected 65"
+}
+set anchor_xs [lmap inst $anchors {lindex [$inst getLocation] 0}]
+set anchor_ys [lmap inst $anchors {lindex [$inst getLocation] 1}]
+set spare_x [expr {round([tcl::mathop::+ {*}$anchor_xs] / double([llength $anchors]))}]
+set spare_y [expr {round([tcl::mathop::+ {*}$anchor_ys] / double([llength $anchors]))}]
+set spare_clock [[[lindex $anchors 0] findITerm CLK] getNet]
+
+set spare_kinds {
+    SDFHx1      8
+    NAND2xp5   16
+    NOR2xp33   16
+    AOI22xp5    8
+    OAI22xp5    8
+    XNOR2xp5    8
+    INVx1       8
+}
+set tie_master [$db findMaster TIELOx1_ASAP7_75t_$vt]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set spare_count 0
+set tie_net NULL
+set tie_load 0
+set tie_nets {}
+set spare_holds {}
+dict for {kind count} $spare_kinds {
+    set master [$db findMaster ${kind}_ASAP7_75t_$vt]
+    if {$master eq "NULL"} {
+        utl::error FLW 126 "no cell ${kind}_ASAP7_75t_$vt for the spares"
+    }
+    for {set number 0} {$number < $count} {incr number} {
+        set spare [odb::dbInst_create $block $master spare_${kind}_$number]
+        foreach iterm [$spare getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            if {![$iterm isInputSignal] || $pin eq "SI"} {
+                continue
+            }
+            if {$pin eq "CLK"} {
+                $iterm connect $spare_clock
+                continue
+            }
+            if {$pin eq "SE"} {
+                $iterm connect $scan_en
+                continue
+            }
+            if {$tie_net eq "NULL" || $tie_load == 16} {
+                set tie [odb::dbInst_create $block $tie_master spare_tie_$spare_count]
+                set tie_net [odb::dbNet_create $block spare_tie_$spare_count]
+                [$tie findITerm L] connect $tie_net
+                $tie setLocation [expr {$spare_x + ($spare_count % 8) * 2 * $row_height}] $spare_y
+                $tie setPlacementStatus PLACED
+                lappend spare_holds $tie
+                lappend tie_nets $tie_net
+                set tie_load 0
+            }
+            $iterm connect $tie_net
+            incr tie_load
+        }
+        set column [expr {$spare_count % 8}]
+        set row [expr {$spare_count / 8 - 4}]
+        $spare setLocation [expr {$spare_x + $column * 2 * $row_height}] [expr {$spare_y + $row * $row_height}]
+        $spare setPlacementStatus PLACED
+        if {$kind ne "SDFHx1"} {
+            lappend spare_holds $spare
+        }
+        incr spare_count
+    }
+}
+utl::report "$spare_count spare cells at ([expr {$spare_x / 1000.0}], [expr {$spare_y / 1000.0}]) um"
+
+# ------------------------------------------------------------------------------
 # Flops by clock
 # ------------------------------------------------------------------------------
 set flops {}
@@ -292,7 +380,6 @@ lappend chains [serpentine [dict get $chains_of reg_clk]]
 # ------------------------------------------------------------------------------
 # The chain's last QN reaches scan_out through an AND with test_mode, so the
 # output stays low in functional operation.
-regexp {_ASAP7_75t_(\w+)$} [lindex $::env(TIEHI_CELL_AND_PORT) 0] -> vt
 set gate_master [$db findMaster AND2x2_ASAP7_75t_$vt]
 set test_mode [port_net test_mode]
 
@@ -350,6 +437,13 @@ close $report
 
 utl::report "$swapped flops swapped, [dict size $followers] synchroniser pairs kept together"
 
+# Supplies first, since global_connect skips dont_touch cells
 global_connect
+foreach inst $spare_holds {
+    $inst setDoNotTouch 1
+}
+foreach net $tie_nets {
+    $net setDoNotTouch 1
+}
 
 save_stage
