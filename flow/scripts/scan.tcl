@@ -206,7 +206,7 @@ dict for {kind count} $spare_kinds {
             }
             if {$tie_net eq "NULL" || $tie_load == 16} {
                 set tie [odb::dbInst_create $block $tie_master spare_tie_$spare_count]
-                set tie_net [odb::dbNet_create $block spare_tie_$spare_count]
+                set tie_net [odb::dbNet_create $block spare_low_$spare_count]
                 [$tie findITerm L] connect $tie_net
                 $tie setLocation [expr {$spare_x + ($spare_count % 8) * 2 * $row_height}] $spare_y
                 $tie setPlacementStatus PLACED
