@@ -12,7 +12,7 @@ ROUTE_VIEWS  := $(FLOW_OUT)/views
 route_table = { printf '%-10s %6s %8s %10s %8s %8s %8s %6s %7s %9s\n' stage time_s setup_ss tns_ss hold_ff hold_ss \
                     overflow drc cells area_um2; cat $(FLOW_OUT)/reports/*.stage; } > $(ROUTE_TABLE)
 
-.PHONY: cts route finish views layout-image
+.PHONY: cts route eco finish views layout-image
 
 # ------------------------------------------------------------------------------
 # Clock trees and routing
@@ -25,6 +25,12 @@ route: cts
 	@$(call flow_stage,5_1_grt,global_route,$(FLOW_RESULTS)/4_1_cts.odb,$(FLOW_SDC) $(ROUTE_COMMON))
 	@$(route_table)
 	@$(call flow_stage,5_2_route,detail_route,$(FLOW_RESULTS)/5_1_grt.odb,$(FLOW_SDC) $(ROUTE_COMMON))
+	@$(route_table)
+
+# Timing repair on the routed database, which passes it on unchanged when every
+# corner meets its margin
+eco: route
+	@$(call flow_stage,5_3_eco,eco,$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_SDC) $(ROUTE_COMMON))
 	@$(route_table)
 
 # ------------------------------------------------------------------------------
@@ -40,8 +46,8 @@ ROUTE_LEFS   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 ROUTE_CELLS  := $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 ROUTE_LYT    := $(FLOW_OUT)/objects/klayout.lyt
 
-finish: route
-	@$(call flow_stage,final,finish,$(FLOW_RESULTS)/5_2_route.odb,$(FLOW_SDC) $(ROUTE_COMMON))
+finish: eco
+	@$(call flow_stage,final,finish,$(FLOW_RESULTS)/5_3_eco.odb,$(FLOW_SDC) $(ROUTE_COMMON))
 	@$(route_table)
 	@mkdir -p $(dir $(ROUTE_LYT))
 	@$(FLOW_STAGE) final_gds $(ROUTE_GDS) $(FLOW_RESULTS)/final.def $(ROUTE_LEFS) $(ROUTE_CELLS) -- \

@@ -42,7 +42,9 @@ estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 
-repair_design
+# Extraction after detailed routing gave up to 21 ps more slew than these
+# estimates on long nets at SS, against the cells' 320 ps limit.
+repair_design -slew_margin 10 -cap_margin 10
 
 global_route -start_incremental
 detailed_placement
