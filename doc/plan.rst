@@ -399,6 +399,32 @@ along one long edge, and has a 2 um halo. Macros in one column abut.
 At the estimate above, the five macro columns, the two channels and the halos
 take about 78 um of the width, which leaves about 51 um for the band.
 
+The D-SACK revision of section 4.8 changes logic between the RB and AG
+acknowledgment registers and the forwarding flop, which lie in the band near
+the west pins. The flow places spares among those 65 flops after global
+placement: eight scan flops on the AG clock gate, stitched into the chains
+with the others, and 64 small gates (NAND2, NOR2, AOI22, OAI22, XNOR2 and
+inverters) with their tie cells, all dont_touch. The revision's new flops then
+take the spare flops' clock leaf and chain positions, and its gates either
+use the spares or are placed in the free area around them.
+``scripts/eco_room.tcl`` reports that area and the spares for a database.
+
+The following table gives the room at the placed database of the flow with
+spares (``make place``, commit 2d93ccb).
+
+==================================== ==========
+Item                                 Figure
+==================================== ==========
+Window around the 65 flops           20 x 20 um
+Row area in the window               400 um2
+Cell area in the window              214 um2
+Free area in the window              186 um2
+Spare cells, ties included           82
+Pins on their clock gate, placed     156
+==================================== ==========
+
+The revision's logic is about 90 gates and five flip-flops, some 12 um2.
+
 9.3 Pins
 --------
 

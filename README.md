@@ -7,52 +7,87 @@ memories, and returns for every range one ACK with the cumulative
 acknowledgment and up to four SACK blocks (RFC 2018). It is one flat level,
 `sack`, in ASAP7 at 850 MHz, with 21 `fakeregfile_128x64` macros.
 
-<img src="doc/images/placed.png" width="300" alt="Placed layout: I/O and control band in the west, context column, four bitmap bank columns with two pin channels">
+<img src="doc/images/routed.png" width="300" alt="Routed layout: signal and clock wiring over the I/O and control band in the west, the context column and four bitmap bank columns">
 
-The picture is the placed design of run R07, made by
-`make place-image` and reduced with ImageMagick. From west to east it shows
-the I/O and control band, the column of five context memories and the bitmap
-block of 16 banks whose pin edges face two channels.
+The picture is the routed design of run R10 (commit 1ed4b9b), made by
+`make layout-image` and reduced with ImageMagick, with the supply grid and
+fill hidden. The register port pins are on the north edge, the scan pins on
+the south edge and the range and ACK pins on the west edge.
 
 ## Status
 
-The design is **not signed off**. The RTL, testbench, models, constraints and
-the flow through detailed placement are in place and pass their checks. The
-clock tree is built (R06). Global routing overflowed over the context column
-and the first bank column (R06, R07). With a smaller routing reserve on M4
-and M6 it converged (R08), but the router misreports the M6 capacity there,
-so that result is not trusted, and detailed routing of it left 18,130
-violations after its first pass. There is no routed database, GDS, hand-off
-view or full sign-off run yet. The flow stages for them (`make cts route
-finish views`) are written and reached global route.
+The design is **not signed off**. The first full run of `make signoff` from a
+clean checkout (R10, commit 1ed4b9b) passed 26 checks of the sign-off command,
+DRC, LVS, routing, power and IR among them, and every one of the project's
+own checks. It failed two checks, which stand in `signoff/pending`:
+
+* slack: setup at SS misses by 10.4 ps on one endpoint after extraction.
+* electrical: 24 pins are up to 21 ps over the 320 ps slew limit at SS.
+
+Both are repaired by the ECO stage after detailed routing (`make eco`) and by
+a slew margin at global route, which came after R10 and have not yet run to
+sign-off. The static IR drop (2.82 % at TT) is within the 3 % limit but above
+the 2 % that the grid is sized for, because the sign-off counts 6.2 mW for each
+macro (its Liberty power plus the specification's 1.5 mW).
+
+The block is one flat level, so its flat timing is the sign-off timing.
 
 RTL freeze is declared at commit 1f36bca, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
-failing test. From the freeze on, CI also runs the coverage check: 99.5 % of
-lines and 99.0 % of branches, with two unreachable branches excluded in
-`signoff/sack.toml` with their reasons, and 30 of 30 plus 20 of 20 mutants
-caught (run of commit 2a6f41c plus the bench changes of the freeze commit).
+failing test. From the freeze on, CI also runs the coverage check (R10: 100 %
+of lines and branches, with two unreachable branches excluded in
+`signoff/sack.toml` with their reasons; mutants 100 %).
+
+Spares for the D-SACK revision (eight scan flops and 64 gates) are placed
+among the RB and AG acknowledgment registers from commit e842e16 on. R10 was
+built before them. The design plan, section 9.2, gives the room there.
 
 ## Targets and results
 
 The table compares each target of the specification with the latest measured
-figure and the run that gave it. Runs are listed in `runs/runs.csv`.
+figure and the run that gave it. Runs are listed in `runs/runs.csv`, and the
+sign-off figures of R10 in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock at SS, placed, ideal clocks | 1.176 ns, slack >= 0 | WNS +0.8 ps, no failing endpoint | R07 |
-| Core clock at SS after the clock tree, before routing | slack >= 0 | -0.4 ps | R06 |
-| Core clock at SS after global route and repair | slack >= 0 | -6.4 ps, TNS -0.053 ns | R08 |
-| Hold at FF after the clock tree, before routing | >= 0 | 9.9 ps | R06 |
-| Throughput (bench workload) | >= 850 Mranges/s | 850.3 | signoff bench, c17f430 |
-| Latency, range to ACK | <= 12 cycles | 8 | signoff bench, c17f430 |
+| Core clock, setup at SS, extracted | 1.176 ns, slack >= 0 | -10.4 ps, 1 endpoint | R10, 1ed4b9b |
+| Hold at FF, extracted | >= 0 | +7.3 ps | R10, 1ed4b9b |
+| Shift mode, setup and hold | >= 0 | +343.6 ps, +7.3 ps | R10, 1ed4b9b |
+| Slew at SS | <= 320 ps | 341 ps, 24 pins over | R10, 1ed4b9b |
+| Throughput (bench workload) | >= 850 Mranges/s | 850.3 | R10, 1ed4b9b |
+| Latency, range to ACK | <= 12 cycles | 8 | R10, 1ed4b9b |
 | Outline | 1.5:1, 48 % | 1.4995, 47.98 % (117.40 x 176.04 um core) | R07 |
-| Cells | about 50,000 | 33,606 synthesised, 36,515 placed | R05, R04 |
-| SLVT share | <= 32 % | 8.1 % after placement | R04, 49c56d6 |
-| Clock insertion, skew | <= 350 ps, <= 80 ps | not measured yet | |
-| Static IR drop | <= 3 % | not measured yet | |
-| Idle power | <= 15 % of full load | not measured yet | |
-| Layers | signals M2-M7, power M8-M9 | checked at placement (floorplan check) | R05 |
+| Utilisation after routing | 48 %, up to 7 points above | 53.5 % | R10, own check |
+| Cells | about 50,000 | 33,585 synthesised, 39,238 placed | R10, 1ed4b9b |
+| SLVT share | <= 32 % | 13.2 % | R10, own check |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 242 ps, 35 ps | R10, own check |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | R10, 1ed4b9b |
+| Static IR drop at TT | <= 3 % (grid sized for 2 %) | 2.82 % | R10, 1ed4b9b |
+| Power on the workload at TT | | 152.4 mW, 130.5 mW of it in macros | R10, 1ed4b9b |
+| Idle power | <= 15 % of full load | 6.9 % | R10, own check |
+| Scan chains | every chain shifts | 9 of 9, 3,806 of 3,810 flops | R10, own check |
+| Layers | signals M2-M7, power M8-M9 | routing check passed | R10, 1ed4b9b |
+
+## Known weaknesses
+
+* Global placement stalls at an overflow of 0.11 to 0.14 and then diverges
+  (GPL-0305), so it stops at 0.15 and legalisation removes the rest. Region
+  groups (fences) for the bitmap slices made it diverge too, so the slices sit
+  beside their banks only through connectivity.
+* The ECO stage redraws every signal wire along the kept guides. Given only
+  the changed nets, the router stopped at a pin without an access point
+  (DRT-1231) on a net that repair had not touched. A repair therefore costs a
+  whole detailed route.
+* The sign-off DRC ran on 50 of the die's 247 windows in R10 (its default
+  sample), and the register file has no layout, so DRC sees it as its LEF
+  pins.
+* The static drop rests on the macro model's Liberty power, which makes up
+  99 mW of the 130.5 mW counted in the macros, and on the 1.5 mW that the
+  specification adds for each macro. Both are estimates.
+* Verilator missed changes that class methods made to DUT pins, so the
+  testbench drives the stream pins and test mode from module code. The
+  register port and reset pins are still written from class tasks. They pass,
+  but follow the same pattern.
 
 ## Test command
 
@@ -65,16 +100,30 @@ lock,design,bench,coverage,mutants`, and the flow through detailed placement wit
 constraint, placement and supply checks, the floorplan check and
 `signoff run --early` on the placed database. `.ci/run` calls it step by step.
 
+`make signoff` rebuilds every stage from a clean checkout to GDS and the
+hand-off views, runs `signoff run signoff/sack.toml` in full and then the
+project's own checks (`make own-checks`), and fails if either fails. It takes
+about 100 minutes on 8 threads (`THREADS=8`). `SIGNOFF_ARGS=--record` renews
+`runs/signoff.csv`. The own checks are the scan shift simulation (`make
+scan-sim`), a four-state simulation in which no control output is unknown after
+reset (`make xcheck`), clock insertion delay, skew and clock-pin slew at every
+corner (`make clock-check`), utilisation against 48 % (`make util-check`), the
+SLVT share (`make vt-check`) and idle power against full load (`make
+idle-power`).
+
 Other targets: `make trace` (port-trace comparison of the current RTL with the
 RTL before restructuring, commit c17f430), `make model` (Murphi models, outside
-CI), `make place`, `make place-image`.
+CI), `make place`, `make cts`, `make route`, `make eco`, `make finish`,
+`make views` (GDS, LEF, Liberty and SPEF for SS, TT and FF, netlist and SDC in
+`build/flow/views`), `make place-image` and `make layout-image`.
 
 ## Tools
 
 The project needs the machine's `signoff` command (version 1.6d), which is its
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
-Python 3 with pytest, and rumur for `make model`.
+Python 3 with pytest, rumur for `make model`, and ImageMagick for the
+reduced pictures.
 
 ## Layout of the repository
 
