@@ -31,12 +31,18 @@ read_constraints
 
 # A top level loses 4 to 6 ps of hold against the block alone, so the block
 # keeps 6 ps. Setup keeps 5 ps against the difference to sign-off's extraction.
-set hold_margin  6
-set setup_margin 5
+# Routing every wire again moved slack by up to 7 ps, so the repair aims above
+# these floors.
+set hold_floor   6
+set setup_floor  5
+set hold_margin  10
+set setup_margin 15
 set setup_before [expr {1e12 * [sta::worst_slack_scene ss max]}]
 set hold_before  [expr {1e12 * min([sta::worst_slack_scene ff min], [sta::worst_slack_scene ss min])}]
-set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] + [sta::max_fanout_violation_count]}]
-utl::report [format "before repair: setup %.1f ps at SS, hold %.1f ps, %d slew, capacitance and fanout violations" \
+# The fanout count crashes in this OpenSTA (CheckFanouts::check), and the
+# constraints set no fanout limit, so only slew and capacitance are counted.
+set electrical_before [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+utl::report [format "before repair: setup %.1f ps at SS, hold %.1f ps, %d slew and capacitance violations" \
     $setup_before $hold_before $electrical_before]
 
 # ------------------------------------------------------------------------------
@@ -44,7 +50,7 @@ utl::report [format "before repair: setup %.1f ps at SS, hold %.1f ps, %d slew, 
 # ------------------------------------------------------------------------------
 # Only cells that repair adds or resizes move. The rest stay LOCKED during
 # legalisation.
-if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_before > 0} {
+if {$setup_before < $setup_floor || $hold_before < $hold_floor || $electrical_before > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
@@ -52,7 +58,7 @@ if {$setup_before < $setup_margin || $hold_before < $hold_margin || $electrical_
 
     global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5
-    if {$setup_before < $setup_margin} {
+    if {$setup_before < $setup_floor} {
         repair_timing -setup -setup_margin $setup_margin -verbose
     }
     repair_timing -hold -hold_margin $hold_margin -verbose
