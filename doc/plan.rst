@@ -410,18 +410,21 @@ use the spares or are placed in the free area around them.
 ``scripts/eco_room.tcl`` reports that area and the spares for a database.
 
 The following table gives the room at the placed database of the flow with
-spares (``make place``, commit 2d93ccb).
+spares (``make place``, commit 2d93ccb) and at the final database of run R11.
 
-==================================== ==========
-Item                                 Figure
-==================================== ==========
-Window around the 65 flops           20 x 20 um
-Row area in the window               400 um2
-Cell area in the window              214 um2
-Free area in the window              186 um2
-Spare cells, ties included           82
-Pins on their clock gate, placed     156
-==================================== ==========
+==================================== ========== ==========
+Item                                 Placed     R11 final
+==================================== ========== ==========
+Window around the 65 flops           20 x 20 um 20 x 20 um
+Row area in the window               400 um2    400 um2
+Cell area in the window              214 um2    248 um2
+Free area in the window              186 um2    153 um2
+Spare cells, ties included           82         82
+Pins on the spare flops' clock nets  156        11 and 15
+==================================== ========== ==========
+
+The clock tree puts the spare flops on two leaves of the AG clock gate, with
+11 and 15 pins against the 50 that a leaf may take.
 
 The revision's logic is about 90 gates and five flip-flops, some 12 um2.
 

@@ -14,7 +14,8 @@ CHECK_RESULTS ?= $(CHECKS_ROOT)/build/flow/results
 CHECK_ODB     ?= $(CHECK_RESULTS)/final.odb
 CHECK_CHAINS  ?= $(CHECK_RESULTS)/3_2_place_scan.chains
 CHECK_VARS    ?= $(or $(ORFS_VARS),$(CHECKS_ROOT)/build/flow/orfs/objects/asap7/sack/base/vars.tcl)
-CHECK_SPEF    ?=
+# The final database comes with its extracted SPEF, which the clock check reads
+CHECK_SPEF    ?= $(if $(filter $(CHECK_RESULTS)/final.odb,$(CHECK_ODB)),$(wildcard $(CHECK_RESULTS)/final.spef))
 POWER_ODB     ?= $(CHECK_ODB)
 POWER_NETLIST ?= $(CHECKS_OUT)/netlist/sack_logic.v
 POWER_SPEF    ?=

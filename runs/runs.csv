@@ -9,3 +9,4 @@ R07,2026-12-25,2a6f41c,placement,0.8,0,8.2,,,,,"channel blockages removed; slice
 R08,2026-12-25,2078012,detailed route (first pass),-6.4,-0.053,9.4,0,18130,39567,4997,"M4 and M6 reserve lowered; overflow 0 but M6 capacity misreported (-228 % reduction); routing stopped in its second pass"
 R09,2026-12-25,9dabef1+,detailed route,11.1,0,2.1,0,0,38659,4995,"first routed database; M6 at full capacity, clock gates cloned per group of 50; shift-mode hold at scan_in[7] -19 ps and rst_n removal -45 ps not timed by the flow"
 R10,2026-12-25,1ed4b9b,sign-off (full),-10.4,-0.010,7.3,0,0,39238,5038,"first make signoff from a clean checkout; failed slack (1 endpoint) and electrical (24 slew pins at SS); IR 2.82 %, power 152.4 mW; own checks pass"
+R11,2026-12-25,19c8fad,sign-off (full),16.7,0,10.8,0,0,39425,5057,"spares, slew margin at global route, ECO stage (setup -5.2 to +16.7 ps); equiv undecided on 2 spare flops, 1 slew pin 1 ps over; own checks pass"

@@ -9,26 +9,31 @@ acknowledgment and up to four SACK blocks (RFC 2018). It is one flat level,
 
 <img src="doc/images/routed.png" width="300" alt="Routed layout: signal and clock wiring over the I/O and control band in the west, the context column and four bitmap bank columns">
 
-The picture is the routed design of run R10 (commit 1ed4b9b), made by
+The picture is the routed design of run R11 (commit 19c8fad), made by
 `make layout-image` and reduced with ImageMagick, with the supply grid and
 fill hidden. The register port pins are on the north edge, the scan pins on
 the south edge and the range and ACK pins on the west edge.
 
 ## Status
 
-The design is **not signed off**. The first full run of `make signoff` from a
-clean checkout (R10, commit 1ed4b9b) passed 26 checks of the sign-off command,
-DRC, LVS, routing, power and IR among them, and every one of the project's
-own checks. It failed two checks, which stand in `signoff/pending`:
+The design is **not signed off**. Run R11, `make signoff` from a clean
+checkout (commit b8c2db0, resumed at the ECO stage at commit 19c8fad), passed
+25 checks of the sign-off command, among them slack in both modes at every
+corner, DRC, LVS, routing, power and IR, and every one of the project's own
+checks. Two items are not met and stand in `signoff/pending`:
 
-* slack: setup at SS misses by 10.4 ps on one endpoint after extraction.
-* electrical: 24 pins are up to 21 ps over the 320 ps slew limit at SS.
+* equiv: two of the eight spare flops for the D-SACK revision are left
+  undecided by the equivalence check. The cause is not found.
+* electrical: one pin, the scan enable at a clock gate, is 1 ps over the
+  320 ps slew limit at SS.
 
-Both are repaired by the ECO stage after detailed routing (`make eco`) and by
-a slew margin at global route, which came after R10 and have not yet run to
-sign-off. The static IR drop (2.82 % at TT) is within the 3 % limit but above
-the 2 % that the grid is sized for, because the sign-off counts 6.2 mW for each
-macro (its Liberty power plus the specification's 1.5 mW).
+The slack check of R11 also failed on a pending row of R10 under which nothing
+failed any more. That row is removed, so the verdict of R11 with the present
+pending list is expected to be OPEN, but this has not been run.
+
+The static IR drop (2.82 % at TT) is within the 3 % limit but above the 2 %
+that the grid is sized for, because the sign-off counts 6.2 mW for each macro
+(its Liberty power plus the specification's 1.5 mW).
 
 The block is one flat level, so its flat timing is the sign-off timing.
 
@@ -39,34 +44,35 @@ of lines and branches, with two unreachable branches excluded in
 `signoff/sack.toml` with their reasons; mutants 100 %).
 
 Spares for the D-SACK revision (eight scan flops and 64 gates) are placed
-among the RB and AG acknowledgment registers from commit e842e16 on. R10 was
-built before them. The design plan, section 9.2, gives the room there.
+among the RB and AG acknowledgment registers. The design plan, section 9.2,
+gives the room there (153 um2 free in a 20 x 20 um window in R11).
 
 ## Targets and results
 
 The table compares each target of the specification with the latest measured
 figure and the run that gave it. Runs are listed in `runs/runs.csv`, and the
-sign-off figures of R10 in `runs/signoff.csv`.
+sign-off figures of R11 in `runs/signoff.csv`.
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS, extracted | 1.176 ns, slack >= 0 | -10.4 ps, 1 endpoint | R10, 1ed4b9b |
-| Hold at FF, extracted | >= 0 | +7.3 ps | R10, 1ed4b9b |
-| Shift mode, setup and hold | >= 0 | +343.6 ps, +7.3 ps | R10, 1ed4b9b |
-| Slew at SS | <= 320 ps | 341 ps, 24 pins over | R10, 1ed4b9b |
-| Throughput (bench workload) | >= 850 Mranges/s | 850.3 | R10, 1ed4b9b |
-| Latency, range to ACK | <= 12 cycles | 8 | R10, 1ed4b9b |
+| Core clock, setup at SS, extracted | 1.176 ns, slack >= 0 | +16.7 ps | R11, 19c8fad |
+| Hold at FF, extracted | >= 0 | +10.8 ps | R11, 19c8fad |
+| Shift mode, setup and hold | >= 0 | +357.0 ps, +10.8 ps | R11, 19c8fad |
+| Slew at SS | <= 320 ps | 321 ps, 1 pin over | R11, 19c8fad |
+| Throughput (bench workload) | >= 850 Mranges/s | 850.3 | R11, 19c8fad |
+| Latency, range to ACK | <= 12 cycles | 8 | R11, 19c8fad |
 | Outline | 1.5:1, 48 % | 1.4995, 47.98 % (117.40 x 176.04 um core) | R07 |
-| Utilisation after routing | 48 %, up to 7 points above | 53.5 % | R10, own check |
-| Cells | about 50,000 | 33,585 synthesised, 39,238 placed | R10, 1ed4b9b |
-| SLVT share | <= 32 % | 13.2 % | R10, own check |
-| Clock insertion, skew | <= 350 ps, <= 80 ps | 242 ps, 35 ps | R10, own check |
-| Router violations, DRC, LVS | 0 | 0, 0, pass | R10, 1ed4b9b |
-| Static IR drop at TT | <= 3 % (grid sized for 2 %) | 2.82 % | R10, 1ed4b9b |
-| Power on the workload at TT | | 152.4 mW, 130.5 mW of it in macros | R10, 1ed4b9b |
-| Idle power | <= 15 % of full load | 6.9 % | R10, own check |
-| Scan chains | every chain shifts | 9 of 9, 3,806 of 3,810 flops | R10, own check |
-| Layers | signals M2-M7, power M8-M9 | routing check passed | R10, 1ed4b9b |
+| Utilisation after routing | 48 %, up to 7 points above | 53.6 % | R11, own check |
+| Cells | about 50,000 | 33,585 synthesised, 39,425 placed | R11, 19c8fad |
+| SLVT share | <= 32 % | 12.8 % | R11, own check |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 310 ps, 39 ps at SS (extracted) | R11, own check with the SPEF |
+| Router violations, DRC, LVS | 0 | 0, 0, pass | R11, 19c8fad |
+| Equivalence, final to synthesised netlist | proved | 2 spare flops undecided | R11, 19c8fad |
+| Static IR drop at TT | <= 3 % (grid sized for 2 %) | 2.82 % | R11, 19c8fad |
+| Power on the workload at TT | | 152.4 mW, 130.5 mW of it in macros | R11, 19c8fad |
+| Idle power | <= 15 % of full load | 6.9 % | R11, own check |
+| Scan chains | every chain shifts | 9 of 9, 3,814 of 3,818 flops | R11, own check |
+| Layers | signals M2-M7, power M8-M9 | routing check passed | R11, 19c8fad |
 
 ## Known weaknesses
 
@@ -78,9 +84,14 @@ sign-off figures of R10 in `runs/signoff.csv`.
   the changed nets, the router stopped at a pin without an access point
   (DRT-1231) on a net that repair had not touched. A repair therefore costs a
   whole detailed route.
-* The sign-off DRC ran on 50 of the die's 247 windows in R10 (its default
-  sample), and the register file has no layout, so DRC sees it as its LEF
-  pins.
+* The sign-off DRC ran on 50 of the die's 247 windows in R10 and R11 (its
+  default sample), and the register file has no layout, so DRC sees it as its
+  LEF pins.
+* In R11, `make clock-check` read the final database with parasitics
+  estimated from placement (242 ps of insertion, 35 ps of skew), since
+  `CHECK_SPEF` was empty. Run again by hand with the extracted SPEF it gave
+  310 ps and 39 ps at SS. It now takes the final SPEF by default, which no
+  full run has used yet.
 * The static drop rests on the macro model's Liberty power, which makes up
   99 mW of the 130.5 mW counted in the macros, and on the 1.5 mW that the
   specification adds for each macro. Both are estimates.
