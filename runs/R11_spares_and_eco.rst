@@ -79,6 +79,15 @@ the extracted SPEF, it gave 309.8 ps of insertion and 39.3 ps of skew at SS,
 30.3 ps at TT and 27.1 ps at FF. ``flow/checks.mk`` now passes that SPEF by
 default.
 
+With that row removed (commit 671ebbe), the sign-off command was run again on
+the same database::
+
+    OPEN  equiv        5 of 6 items passed, 74 s
+    OPEN  electrical   11 of 13 items passed, 126 s
+    PASS  record       19 of 19 items passed, 0 s
+    SIGNOFF OPEN sack (not signed off): 27 passed; open: equiv, electrical;
+      not applicable: frozen, antenna, rebuilt, levels, faults
+
 The sign-off DRC again ran on 50 of the die's 247 windows. The spares' room
 after routing is in the design plan, section 9.2: 153 um2 free in the 20 x 20
 um window, and the spare flops on two clock leaves of 11 and 15 pins. The

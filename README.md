@@ -28,8 +28,10 @@ checks. Two items are not met and stand in `signoff/pending`:
   320 ps slew limit at SS.
 
 The slack check of R11 also failed on a pending row of R10 under which nothing
-failed any more. That row is removed, so the verdict of R11 with the present
-pending list is expected to be OPEN, but this has not been run.
+failed any more. With that row removed, `signoff run signoff/sack.toml` on
+R11's database (commit 671ebbe) gave `SIGNOFF OPEN sack (not signed off): 27
+passed; open: equiv, electrical`, and its record check passed against
+`runs/signoff.csv`.
 
 The static IR drop (2.82 % at TT) is within the 3 % limit but above the 2 %
 that the grid is sized for, because the sign-off counts 6.2 mW for each macro
