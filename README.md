@@ -39,6 +39,14 @@ that the grid is sized for, because the sign-off counts 6.2 mW for each macro
 
 The block is one flat level, so its flat timing is the sign-off timing.
 
+Five sign-off checks were not applicable in R11, with the command's reasons:
+frozen (the configuration freezes nothing, since there is no ECO
+configuration yet), antenna (ASAP7 has no antenna rules), rebuilt (no
+committed view is listed), levels (no macro is a hardened block) and faults
+(no project-specific fault is listed). The DRC check ran on 50 of the die's
+247 windows, its default sample, and LVS traced metal and vias to the cell
+pins, since ASAP7 has no LVS deck.
+
 RTL freeze is declared at commit 1f36bca, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
 failing test. From the freeze on, CI also runs the coverage check (R10: 100 %
@@ -63,7 +71,7 @@ sign-off figures of R11 in `runs/signoff.csv`.
 | Slew at SS | <= 320 ps | 321 ps, 1 pin over | R11, 19c8fad |
 | Throughput (bench workload) | >= 850 Mranges/s | 850.3 | R11, 19c8fad |
 | Latency, range to ACK | <= 12 cycles | 8 | R11, 19c8fad |
-| Outline | 1.5:1, 48 % | 1.4995, 47.98 % (117.40 x 176.04 um core) | R07 |
+| Outline | 1.5:1, 48 % | 1.4995, 47.98 % (117.40 x 176.04 um core) | R07, 2a6f41c |
 | Utilisation after routing | 48 %, up to 7 points above | 53.6 % | R11, own check |
 | Cells | about 50,000 | 33,585 synthesised, 39,425 placed | R11, 19c8fad |
 | SLVT share | <= 32 % | 12.8 % | R11, own check |
