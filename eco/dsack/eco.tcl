@@ -3,6 +3,7 @@
 # ==============================================================================
 
 source [file join $::env(SACK_ROOT) flow scripts route_common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 load_corners
 package require json
 
@@ -111,14 +112,45 @@ set new_registers {
     ack_output.ack_data[7] ack_output.ack_data[6]    {{data\[6\]} {data\[7\]}}
     ack_output.skid_data[7] ack_output.skid_data[6]  {{data\[6\]} {data\[7\]}}
 }
+# Spares sit in runs at the ends of their chains. A spare whose output feeds
+# a working flop's scan input was left undecided by equivalence (run R11, and
+# spare_SDFHx1_2, 4 and 6 in run R14a), so each new register takes the first
+# spare of its clock in its chain, and each run is stitched again below with
+# its used spares first.
+set chain_place {}
+set chain_members {}
+set chain_headers {}
+set stream [open $::env(BASE_CHAINS)]
+set place 0
+foreach line [split [read -nonewline $stream] \n] {
+    if {[string match "  *" $line]} {
+        set member [string trim $line]
+        dict set chain_place $member [incr place]
+        dict lappend chain_members [expr {[llength $chain_headers] - 1}] $member
+    } elseif {[string match "chain *" $line]} {
+        lappend chain_headers $line
+    } else {
+        utl::error FLW 194 "unparsed line in $::env(BASE_CHAINS): $line"
+    }
+}
+close $stream
+set spare_insts {}
+foreach inst $spares {
+    dict set spare_insts [$inst getName] $inst
+}
+
 set renamed {}
 foreach {name reference names} $new_registers {
     set key [clock_key [register $reference]]
     set spare ""
     foreach candidate $spares {
         if {[clock_key $candidate] eq $key} {
-            set spare $candidate
-            break
+            if {![dict exists $chain_place [$candidate getName]]} {
+                utl::error FLW 193 "spare [$candidate getName] is in no scan chain"
+            }
+            if {$spare eq "" || [dict get $chain_place [$candidate getName]] < [dict get $chain_place [$spare getName]]} {
+                set spare $candidate
+            }
         }
     }
     if {$spare eq ""} {
@@ -136,6 +168,84 @@ foreach {name reference names} $new_registers {
     [$spare findITerm D] disconnect
     utl::report "$name on $old_name, clock $key"
 }
+
+# Each run of spares at a chain end keeps its places but takes its used
+# spares first: the scan input of each spare in the new order is the link that
+# followed its predecessor before. The run's last flop, which feeds the scan
+# output, must stay last.
+set restitched 0
+dict for {chain members} $chain_members {
+    set run {}
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0 && [string match spare_SDFH* [lindex $members $i]]} {incr i -1} {
+        set run [linsert $run 0 [lindex $members $i]]
+    }
+    set used [lmap member $run {expr {[dict exists $renamed $member] ? $member : [continue]}}]
+    set order [concat $used [lmap member $run {expr {[dict exists $renamed $member] ? [continue] : $member}}]]
+    if {$order eq $run} {
+        continue
+    }
+    if {[lindex $order end] ne [lindex $run end]} {
+        utl::error FLW 195 "chain $chain would end on another flop after stitching its spares again"
+    }
+    set links {}
+    foreach member $run {
+        dict set links $member [[[dict get $spare_insts $member] findITerm SI] getNet]
+    }
+    for {set k 0} {$k < [llength $order]} {incr k} {
+        if {$k == 0} {
+            set link [dict get $links [lindex $run 0]]
+        } else {
+            set before_index [lsearch -exact $run [lindex $order [expr {$k - 1}]]]
+            set link [dict get $links [lindex $run [expr {$before_index + 1}]]]
+        }
+        set iterm [[dict get $spare_insts [lindex $order $k]] findITerm SI]
+        if {[$iterm getNet] ne $link} {
+            connect $iterm $link
+            incr restitched
+        }
+    }
+    set start [expr {[llength $members] - [llength $run]}]
+    dict set chain_members $chain [concat [lrange $members 0 [expr {$start - 1}]] $order]
+    utl::report "chain $chain: spares stitched again as $order"
+}
+utl::report "$restitched scan inputs of spare flops moved"
+
+proc driver_of_net {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return $iterm
+        }
+    }
+    utl::error FLW 189 "net [$net getName] has no driver"
+}
+
+# ------------------------------------------------------------------------------
+# ACK bit 7 output
+# ------------------------------------------------------------------------------
+# The base ties ACK bit 7 low through a tie cell ahead of its port buffer. The
+# revision drives it from ACK_DATA[7] through an inverter on QN, as bit 6 is
+# driven from ACK_DATA[6], and the tie cell is removed.
+set removed {}
+set port_net [[$block findBTerm {ack_data[7]}] getNet]
+set port_buffer [[driver_of_net $port_net] getInst]
+set tie_net [[$port_buffer findITerm A] getNet]
+set tie [[driver_of_net $tie_net] getInst]
+if {![string match TIELO* [[$tie getMaster] getName]] || [llength [$tie_net getITerms]] != 2} {
+    utl::error FLW 188 "ACK bit 7's port buffer is not fed by a tie cell alone"
+}
+lappend removed [$tie getName]
+dict unset before $tie
+set dont_touch_insts [lsearch -all -inline -not -exact $dont_touch_insts $tie]
+odb::dbInst_destroy $tie
+$tie_net setDoNotTouch 0
+set port_inverter [new_inst INVx1_ASAP7_75t_R dsack_port_inverter]
+set ack7_qn [[[register ack_output.ack_data[7]] findITerm QN] getNet]
+[$port_inverter findITerm A] connect $ack7_qn
+[$port_inverter findITerm Y] connect $tie_net
+touch $ack7_qn
+touch $tie_net
+$port_inverter setLocation {*}[$port_buffer getLocation]
+utl::report "ack_data\[7\]: [lindex $removed 0] removed, driven from ack_output.ack_data\[7\] by [$port_inverter getName]"
 
 # ------------------------------------------------------------------------------
 # Enable register
@@ -320,6 +430,23 @@ dict for {port entry} [dict get $module ports] {
 }
 utl::report "delta: $cells cells, $inverters new inverters for true register outputs"
 
+# A delta cell that drives a register's D pin sits at that register. Placed at
+# the centre of its inputs, the output multiplexer of the new-block edges lay
+# far from both the base cone that feeds it and the register, and the route
+# lost 20 ps at SS there (run R14a).
+set anchored {}
+dict for {key name} $outputs {
+    set driver [driver_of [d_net $name]]
+    if {$driver ne "NULL" && [$driver getInst] in $added} {
+        dict set anchored [$driver getInst] [[register $name] getLocation]
+    }
+}
+dict for {inst location} $anchored {
+    $inst setLocation {*}$location
+    $inst setPlacementStatus PLACED
+}
+utl::report "[dict size $anchored] delta cells placed at the registers they drive"
+
 # ------------------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------------------
@@ -327,6 +454,9 @@ utl::report "delta: $cells cells, $inverters new inverters for true register out
 # only they move in legalisation.
 for {set pass 0} {$pass < 3} {incr pass} {
     foreach inst $added {
+        if {[dict exists $anchored $inst]} {
+            continue
+        }
         set xs {}
         set ys {}
         foreach iterm [$inst getITerms] {
@@ -533,60 +663,45 @@ dict for {net flag} $touched {
         incr rerouted
     }
 }
-utl::report [format "ECO: %d cells added, %d moved, %d resized, 0 removed, %d nets rerouted" \
-    [llength $added] $moved $resized $rerouted]
+utl::report [format "ECO: %d cells added, %d moved, %d resized, %d removed, %d nets rerouted" \
+    [llength $added] $moved $resized [llength $removed] $rerouted]
 
 global_route -end_incremental -congestion_report_file $reports/congestion_dsack.rpt
-set_routing_layers -signal M2-M7
-
-# The clock nets carry the tree's double-spacing rule. Read back from the
-# routed database, the router counts 818 spacing violations on M1 and M2
-# between those nets' pin vias and the supply rails, which the base route had
-# accepted at pin access, and in its repair passes it rips up the nets around
-# them until it stops at a pin without an access point (DRT-1231). With the
-# edits left out, the unchanged base database gave the same 818 after
-# iteration 0. The rule is therefore lifted for this route and put back after
-# it: the clock wires themselves are not drawn again, and new wires keep the
-# default spacing to them.
-set ndr_nets {}
-foreach net [$block getNets] {
-    set rule [$net getNonDefaultRule]
-    if {$rule ne "NULL"} {
-        lappend ndr_nets $net $rule
-        $net setNonDefaultRule NULL
-    }
-}
-utl::report "double-spacing rule lifted from [expr {[llength $ndr_nets] / 2}] nets for the route"
-
-detailed_route -output_drc $reports/dsack_drc.rpt -droute_end_iter 64 -verbose 1
-set violations [drt::detailed_route_num_drvs]
-foreach {net rule} $ndr_nets {
-    $net setNonDefaultRule $rule
-}
-if {![design_is_routed]} {
-    utl::error FLW 186 "the design has unrouted nets after the ECO"
-}
-global_connect
+set violations [eco_route $reports/dsack_drc.rpt "the ECO"]
 save_stage
+
+# The timing round after this stage reads which cells are new and which nets
+# the ECO changed.
+set stream [open [file rootname $::env(STAGE_OUT)].touched w]
+foreach inst $added {
+    puts $stream "inst [$inst getName]"
+}
+dict for {net flag} $touched {
+    puts $stream "net [$net getName]"
+}
+close $stream
 
 # ------------------------------------------------------------------------------
 # Chains and report
 # ------------------------------------------------------------------------------
-# The new flops keep the spares' chain places under their own names.
-set stream [open $::env(BASE_CHAINS)]
-set lines [split [read -nonewline $stream] \n]
-close $stream
+# The new flops keep the spares' places in their chains under their own
+# names, with each run of spares in its new order.
 set stream [open [file rootname $::env(STAGE_OUT)].chains w]
-foreach line $lines {
-    set name [string trim $line]
-    if {[string match "  *" $line] && [dict exists $renamed $name]} {
-        set line "  [dict get $renamed $name]"
+for {set chain 0} {$chain < [llength $chain_headers]} {incr chain} {
+    puts $stream [lindex $chain_headers $chain]
+    foreach member [dict get $chain_members $chain] {
+        if {[dict exists $renamed $member]} {
+            set member [dict get $renamed $member]
+        }
+        puts $stream "  $member"
     }
-    puts $stream $line
 }
 close $stream
 
-estimate_parasitics -placement
+# The timing round reads these parasitics.
+eco_extract [file rootname $::env(STAGE_OUT)].spef
+read_constraints
 report_worst_slack -max
 report_worst_slack -min
-record_stage 5_4_dsack - $violations
+report_checks -path_delay max -scenes ss -group_path_count 10 -format end
+record_stage 5_4_dsack_route - $violations
