@@ -11,10 +11,13 @@ files, the core clock ``clk`` at 850 MHz and the register port clock
 ``reg_clk`` at 100 MHz. Its ports, registers and behaviour are defined in the
 Flagfish-SACK interface specification.
 
-The views describe the base revision. The D-SACK revision has the same ports
-and will be delivered with its own set of views (section 8). Every measured
-figure names the run that gave it. The base revision is signed off by run
-R12 (commit 83afd33), whose sign-off passed every check.
+Both revisions are delivered, each with its own set of views (section 2):
+the base revision and the D-SACK revision (section 8), which has the same
+ports, outline and pins. Every measured figure names the run that gave it.
+Both revisions are signed off by run R15, the release run of version 1.0,
+whose sign-off passed every check on both. The base revision was first
+signed off by run R12 (commit 83afd33), and R15 rebuilt it with the same
+figures.
 
 The register file has only a typical timing model. Every timing figure of a
 path that starts or ends at a register file therefore rests on that model, at
@@ -23,8 +26,10 @@ every corner.
 2 Views
 =======
 
-``make views`` builds the final database and writes the hand-off views into
-``build/flow/views``. They are listed below.
+``make views`` builds the base revision's final database and writes its
+hand-off views into ``build/flow/views``. ``make dsack-views`` builds the
+D-SACK revision as an ECO on that database and writes the same set of files
+into ``build/eco/flow/views``. They are listed below.
 
 ============================= ===============================================
 File                          Content
@@ -347,17 +352,20 @@ and loads against them.
 
 The block's own slack, timed flat on sign-off's extraction, is given below.
 
-====================== ========== ========== =====
-Check                  Corner     Slack      Run
-====================== ========== ========== =====
-Setup, ``func``        SS         +19.0 ps   R12
-Hold, ``func``         FF         +9.9 ps    R12
-Setup, ``shift``       SS         +281.6 ps  R12
-Hold, ``shift``        FF         +9.9 ps    R12
-====================== ========== ========== =====
+====================== ========== ============== =============== =====
+Check                  Corner     Base revision  D-SACK revision Run
+====================== ========== ============== =============== =====
+Setup, ``func``        SS         +19.0 ps       +10.8 ps        R15
+Hold, ``func``         FF         +9.9 ps        +10.3 ps        R15
+Setup, ``shift``       SS         +281.6 ps      +258.0 ps       R15
+Hold, ``shift``        FF         +9.9 ps        +10.3 ps        R15
+====================== ========== ============== =============== =====
 
-The ECO stage repairs hold whenever it is below 6 ps, because a top level
-loses 4 to 6 ps of hold against the block alone.
+The base revision's ECO stage and the D-SACK revision's timing round repair
+hold whenever it is below 6 ps, because a top level loses 4 to 6 ps of hold
+against the block alone. The D-SACK revision's worst setup paths end at the
+new-block edge registers ``pipeline.ag_new_left`` through the revision's
+output multiplexers.
 
 6 Scan and test mode
 ====================
@@ -377,8 +385,14 @@ Chains     Clock       Pins
 The eight ``clk`` chains are balanced by length. The flow's scan stage writes
 the length, clock and order of every chain to
 ``build/flow/results/3_2_place_scan.chains``, which is not among the views.
-The ten spare flip-flops of the D-SACK revision take the last places of
-their chains.
+The base revision's ten spare flip-flops take the last places of their
+chains. In the D-SACK revision five of them are the revision's new registers
+under their RTL names, in the same chains and lengths. Chain 0 ends on four
+spares, whose order the ECO changes so that the used ones come first
+(``spare_SDFHx1_6``, ``4``, ``7`` and ``5``, with ``6`` and ``4`` now
+``ack_output.skid_data[7]`` and ``ack_output.ack_data[7]``). The D-SACK
+revision's chain list is ``build/eco/flow/results/5_4_dsack.chains``. In run
+R15 every chain of both revisions shifted its exact length.
 
 The ASAP7 scan flip-flop (``SDFH``) has only an inverted output, and each
 flip-flop's QN drives the next scan input. A bit is therefore inverted at
@@ -425,7 +439,8 @@ SS      0.63 V  18.9 mV  149.1 mW   12.8 mV     2.04 %      6.1 mV (0.96 %)
 The figures are sign-off's power and IR checks on run R11's final database
 with the M8 and M9 straps rebuilt at the 10.8 um pitch. The slow corner was
 analysed through a copy of the sign-off configuration set to SS. The full run
-R12, built with that pitch, gave 1.66 % (11.6 mV) at TT.
+R12, built with that pitch, gave 1.66 % (11.6 mV) at TT, and run R15 the same
+in both revisions (152.4 mW in the base, 152.5 mW in the D-SACK revision).
 
 The power is that of the workload bench, one range per cycle. The register
 files make up 130.5 mW of it at TT in R12, counted at their Liberty power plus
@@ -449,8 +464,19 @@ Reset value of bit 1     0                            0, by ``rst_n``
                                                       a D-SACK block
 With bit 1 at 0          Not applicable               Exactly as the base,
                                                       cycle for cycle
-Views                    This set                     A set of its own
+Views                    ``build/flow/views``         ``build/eco/flow/views``
 ======================== ============================ ==========================
+
+The D-SACK revision is the base revision's final database changed by an ECO:
+five spare flip-flops become its new registers, 355 cells are added and the
+tie cell of ``ack_data[7]`` is removed. The ECO removes the wires of the 630
+nets that it changed and routes them again; the router also changed wires of
+nets that the ECO did not touch (sign-off counts 1,295 nets rerouted in
+R15). Its sign-off in run R15 found the clock tree, ports, pin shapes,
+pin order and outline unchanged against the base, apart from the five spare
+flip-flops that the clock tree check sees renamed. The chip top can therefore
+exchange one revision for the other without a change to its floorplan or its
+clock tree.
 
 Software written for the D-SACK revision runs on the base, which ignores the
 bit. Reading bit 1 back after writing 1 tells the revisions apart. A write to
@@ -471,7 +497,8 @@ them.
      - What the top verifies
    * - Hold, flat
      - Hold at FF in both modes with the block's netlist and SPEF in place.
-       The block keeps at least 6 ps of hold slack (+9.9 ps in R12), because
+       The block keeps at least 6 ps of hold slack (+9.9 ps in the base and
+       +10.3 ps in the D-SACK revision, R15), because
        a top loses 4 to 6 ps against the block alone.
    * - Clock balance
      - The ``clk`` and ``reg_clk`` pins are reached earlier than the top's

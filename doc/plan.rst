@@ -428,8 +428,10 @@ at the ends of their chains, where each drives only other spares and the
 gated scan output, which keeps it out of the functional logic that
 equivalence compares. Two spares placed ahead of working flops were left
 undecided by that proof in run R11. The revision's new flops then take the
-spare flops' clock leaves and chain positions, and its gates either use the
-spares or are placed in the free area around them.
+spare flops' clock leaves and chain positions, and its gates are new cells
+placed in the free area around them; the spare gates are not used. Where a
+chain ends on spares of two clocks, the ECO stitches them again with the used
+spares first, so that no unused spare drives a working flop's scan input.
 ``scripts/eco_room.tcl`` reports that area and the spares for a database.
 
 The following table gives the room at the final database of run R11 (eight
@@ -452,8 +454,18 @@ leaf may take.
 
 The revision's RTL logic is about 100 gates and five flip-flops. The ECO
 maps it from the base netlist's registers (``eco/dsack/delta.sv``), which
-adds the subtraction of the segment count, and took 354 cells in a trial on
-the routed base.
+adds the subtraction of the segment count. In runs R14c and R15 it added 355
+cells (the delta's 321, 30 inverters for true register outputs, three cells
+copied from ``CONTROL.ENABLE``'s D cone and the inverter that drives
+``ack_data[7]``), removed that port's tie cell and removed the wires of 630
+nets to route them again. Sign-off counts 360 cells added (the 355 and the
+five renamed spares, whose old names it counts among 6 cells removed), none
+moved or resized, which is 360 of the 500 instances allowed, and 1,295 nets
+rerouted: the router also changed wires of nets that the ECO did not
+touch.
+The delta cells that drive a register's D pin are placed at that register.
+The worst setup path of the revision, +10.8 ps at SS in R15, runs through
+them into ``pipeline.ag_new_left``.
 
 9.3 Pins
 --------

@@ -96,3 +96,15 @@ R14c. Each run of spares at a chain end is stitched again with its used
 spares first, reusing the links (and their hold buffers) between the spares:
 chain 0 becomes 6, 4, 7, 5, with 5 still last. The other four runs already
 had their used spare first.
+The route again converged in four iterations (1,987, 75, 30 and 0
+violations), and the timing round found +10.8 ps of setup and +10.3 ps of
+hold. The revision's sign-off passed every check but record, which failed
+only because ``runs/signoff.csv`` had no row for ``sack_dsack`` yet::
+
+    SIGNOFF FAIL sack_dsack (not signed off): 29 passed; failed: record; not applicable: antenna, rebuilt, levels, faults
+
+``make dsack-checks`` passed: 9 of 9 chains shifted (3,816 of 3,820 flops),
+no control output unknown after reset, clock insertion 310.0 ps and skew
+39.0 ps at SS with clock-pin slew 92.3 ps, SLVT share 13.84 %, utilisation
+53.79 % and idle power 7.01 % of full load. Run R15 repeated R14c in a build
+of both revisions (``runs/R15_release.rst``).

@@ -12,3 +12,5 @@ R10,2026-12-25,1ed4b9b,sign-off (full),-10.4,-0.010,7.3,0,0,39238,5038,"first ma
 R11,2026-12-25,19c8fad,sign-off (full),16.7,0,10.8,0,0,39425,5057,"spares, slew margin at global route, ECO stage (setup -5.2 to +16.7 ps); equiv undecided on 2 spare flops, 1 slew pin 1 ps over; own checks pass"
 R12,2026-12-25,83afd33,sign-off (full),19.0,0,9.9,0,0,39438,5059,"scan enable tree, spares at chain ends, M8/M9 at 10.8 um, placement without halo double count; SIGNOFF PASS (28 passed); IR 1.66 %, equiv 3,852 of 3,852, worst slew 312.7 ps; own checks pass"
 R13,2026-12-25,311c39f,D-SACK ECO detailed route (failed),,,,,,,"ECO edits 354 cells, +17 ps with placement parasitics; incremental detailed route stopped at DRT-1231 on untouched pins in every attempt (R13a 84f9e78, R13b 311c39f, R13c a240736 with pin_access)"
+R14,2026-12-25,c089db7,D-SACK ECO and sign-off,10.8,0,10.3,,0,39792,5098,"route stops traced to the clock nets' double-spacing rule read back (818 violations with no edit, 0 with the rule lifted); R14a 6b94124 routed at -19.6 ps and failed sign-off (ack_data[7] tied, spares undecided); R14c c089db7 sign-off passed all but record"
+R15,2026-12-25,9dca812,release (both revisions),19.0,0,9.9,0,0,39438,5059,"base as R12; D-SACK revision +10.8 ps setup, +10.3 ps hold, 355 cells added, 1 removed, 630 nets rerouted, 360 ECO instances; both SIGNOFF PASS with --record; release run in runs/R15_release.rst"
