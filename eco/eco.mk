@@ -109,3 +109,13 @@ dsack-checks:
 	@$(MAKE) --no-print-directory -f $(ECO_ROOT)/flow/checks.mk worst-paths CHECK_RESULTS=$(ECO_RESULTS) \
 	    CHECKS_OUT=$(ECO_ROOT)/build/eco/checks CHECK_VARS=$(ECO_FLOW)/orfs/objects/asap7/sack/base/vars.tcl \
 	    PATHS_SPEF='$(ECO_ROOT)/build/signoff/sack_dsack/parasitics/{corner}.spef' > $(ECO_ROOT)/build/eco/checks/worst-paths.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Picture
+# ------------------------------------------------------------------------------
+# The revision's cells and macros, with the cells that the ECO added and the
+# five new registers marked, in $(ECO_RESULTS)/final_eco.png.
+.PHONY: dsack-image
+dsack-image: dsack
+	@env SACK_ROOT=$(ECO_ROOT) ORFS_VARS=$(ECO_FLOW)/orfs/objects/asap7/sack/base/vars.tcl \
+	    $(ECO_DIR)/eco_image.sh $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final_eco.png

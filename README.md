@@ -14,6 +14,14 @@ The picture is the routed base revision of run R12 (commit 83afd33), made by
 fill hidden. The register port pins are on the north edge, the scan pins on
 the south edge and the range and ACK pins on the west edge.
 
+<img src="doc/images/dsack_eco.png" width="300" alt="D-SACK revision: cells and macros without wiring, the ECO's cells and new registers marked red in the west band">
+
+The second picture is the D-SACK revision of run R15 with its cells and
+macros only. The 355 cells that the ECO added and its five new registers are
+drawn red with a yellow edge, at least 0.6 um wide; they sit among the RB and
+AG registers in the band. It was made by `eco/dsack/eco_image.sh` (`make
+dsack-image`) on R15's final database and reduced with ImageMagick.
+
 ## Status
 
 Both revisions are **signed off**, and release 1.0 is made from run R15
