@@ -18,8 +18,8 @@ the south edge and the range and ACK pins on the west edge.
 
 The second picture is the D-SACK revision of run R15 with its cells and
 macros only. The 355 cells that the ECO added and its five new registers are
-drawn red with a yellow edge, at least 0.6 um wide; they sit among the RB and
-AG registers in the band. It was made by `eco/dsack/eco_image.sh` (`make
+drawn red with a yellow edge, at least 0.6 um wide; they sit in the band
+in the west. It was made by `eco/dsack/eco_image.sh` (`make
 dsack-image`) on R15's final database and reduced with ImageMagick.
 
 ## Status
