@@ -13,10 +13,11 @@ a 1,024-segment receive window for each of 128 connections. A register port
 on its own clock initialises connections and reads back their state and the
 counters.
 
-The block comes in two revisions. The D-SACK revision adds D-SACK reporting
-(RFC 2883) under ``CONTROL.DSACK_ENABLE`` (section 4.4), and with that bit at
-0 it behaves exactly as the base revision, cycle for cycle. A statement that
-holds for one revision only names it.
+The block comes in three revisions. The D-SACK revision adds D-SACK reporting
+(RFC 2883) under ``CONTROL.DSACK_ENABLE`` (section 4.4). The limit revision
+caps every ACK at three SACK blocks under ``CONTROL.LIMIT3`` (section 4.5).
+With its bit at 0, each revision behaves exactly as the base revision, cycle
+for cycle. A statement that holds for one revision only names it.
 
 This document gives everything that is seen at the ports and registers. It is
 the reference for the testbench and the reference model. The internal
@@ -338,6 +339,43 @@ transferred after ``reg_ack`` rose for the write uses the new value. Each range
 in between may use either value, independently of the others, and its ACK is
 then exactly that of the value it used.
 
+4.5 Three-block limit
+---------------------
+
+In the limit revision, with ``CONTROL.LIMIT3`` at 1, every ACK carries at most
+three SACK blocks. A SACK option sent beside the Timestamps option has room
+for at most three blocks (RFC 2018, section 3), so a sender that uses
+timestamps sees exactly what it would receive on the wire.
+
+The limit changes only the ACK. With *n* the number of blocks that the ACK
+would carry with the bit at 0, the ACK carries the following fields.
+
+============== ========================================================
+Field          Value with ``LIMIT3`` at 1
+============== ========================================================
+``count``      min(*n*, 3)
+Blocks 0 to 2  As with the bit at 0
+Block 3        0 (``ack_data[319:256]``)
+Other fields   As with the bit at 0
+============== ========================================================
+
+The list of the connection, *A*, the window and the counters are exactly
+those of the base revision after the same ranges, whatever the bit. A fourth
+block stays in the list and ages as in section 4.2, so an ACK formatted after
+the bit is cleared carries it again if it is still in the list.
+
+The bit is sampled for each range in the FMT stage of the pipeline (design
+plan, section 4.2), on the edge at which the range's ACK enters the output
+buffer. With ``ack_ready`` high and no register command in between, that is
+the seventh rising edge of ``clk`` after the range was transferred. A write to
+``CONTROL`` therefore takes effect between two ranges, which the host cannot
+choose. Verification checks the rule of section 4.4 for ``DSACK_ENABLE``. A
+range whose ACK was transferred before the host raised ``reg_req`` for the
+write uses the old value. A range transferred after ``reg_ack`` rose for the
+write uses the new value. Each range in between may use either value,
+independently of the others, and its ACK is then exactly that of the value it
+used.
+
 5 Registers
 ===========
 
@@ -351,7 +389,8 @@ registers are in the core domain and are reset by ``rst_n``.
 ======= ================ ==== =========== =====================================================
 Address Name             Type Reset       Fields
 ======= ================ ==== =========== =====================================================
-0x00    ``CONTROL``      RW   0x00000000  [0] ``ENABLE``, [1] ``DSACK_ENABLE`` (D-SACK revision)
+0x00    ``CONTROL``      RW   0x00000000  [0] ``ENABLE``, [1] ``DSACK_ENABLE`` (D-SACK revision),
+                                          [2] ``LIMIT3`` (limit revision)
 0x01    ``STATUS``       RO   0x00000000  [0] ``READY``, [1] ``BUSY``
 0x02    ``CONNECTION``   RW   0x00000000  [6:0] connection for ``COMMAND``
 0x03    ``BASE``         RW   0x00000000  [31:0] base for ``INITIALISE``
@@ -368,8 +407,10 @@ Address Name             Type Reset       Fields
 ======= ================ ==== =========== =====================================================
 
 ``ENABLE`` lets ranges in when 1. In the D-SACK revision, ``DSACK_ENABLE``
-turns D-SACK reporting on when 1 (section 4.4). In the base revision it is
-reserved, reads 0 and ignores writes. ``READY`` is 1 once the reset sweep has
+turns D-SACK reporting on when 1 (section 4.4). In the limit revision,
+``LIMIT3`` caps every ACK at three blocks when 1 (section 4.5). Each of the
+two bits is reserved in the other revisions, reads 0 there and ignores
+writes. ``READY`` is 1 once the reset sweep has
 ended. ``BUSY`` is 1 while a
 range or command is in the pipeline or an ACK waits in the output buffer, as
 sampled when the read is served.
@@ -491,4 +532,6 @@ Core reset with ACKs waiting            The waiting ACKs and the ranges in the p
                                         discarded
 ``DSACK_ENABLE`` written while ranges   Each ACK follows the old or the new value as a
 are in flight (D-SACK revision)         whole (section 4.4)
+``LIMIT3`` written while ranges are in  Each ACK follows the old or the new value as a
+flight (limit revision)                 whole (section 4.5)
 ======================================= ==================================================
