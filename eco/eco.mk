@@ -1,61 +1,78 @@
 # ==============================================================================
-# eco.mk : source tree of the D-SACK revision
+# eco.mk : source trees of the revisions and the D-SACK ECO
 # ==============================================================================
 
 ECO_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))..)
 ECO_DIR    := $(ECO_ROOT)/eco/dsack
 ECO_TREE   := $(ECO_ROOT)/build/eco/dsack
-ECO_DIGEST := $(ECO_ROOT)/build/eco/dsack.sha256
 
 # Copied from the checkout, relative to its root
-ECO_COPIED   := rtl sim tb tests design.json
-ECO_TB_PATCH := $(if $(wildcard $(ECO_DIR)/tb.patch),eco/dsack/tb.patch)
+ECO_COPIED := rtl sim tb tests design.json
 
-.PHONY: eco-tree eco-digest-check
+# $(call eco_tb_patch,NAME) names eco/NAME/tb.patch if it exists
+eco_tb_patch = $(if $(wildcard $(ECO_ROOT)/eco/$(1)/tb.patch),eco/$(1)/tb.patch)
+
+# $(call eco_sources,NAME) lists the RTL files of eco/NAME/design.json
+eco_sources = $(addprefix $(ECO_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "/rtl/" in f))' $(ECO_ROOT)/eco/$(1)/design.json))
+
+.PHONY: eco-tree limit3-tree
 
 eco-tree: $(ECO_TREE)/.built
 
+limit3-tree: $(ECO_ROOT)/build/eco/limit3/.built
+
 # ------------------------------------------------------------------------------
-# Content digest
+# Patch
 # ------------------------------------------------------------------------------
+# $(call eco_apply,NAME,AREA) applies eco/NAME/AREA.patch with -p1 at the root
+# of the new tree of NAME. Every file it names must lie in AREA/, and a hunk
+# that needs fuzz or an offset fails the build, since the patch must fit the
+# frozen base exactly.
+eco_apply = cd $(ECO_ROOT)/build/eco/$(1).new \
+    && awk '/^\+\+\+ / { path = $$2; sub(/^[^\/]*\//, "", path); if (path !~ /^$(2)\//) { print "[eco-tree] $(1)/$(2).patch changes " path >"/dev/stderr"; bad = 1 } } END { exit bad }' $(ECO_ROOT)/eco/$(1)/$(2).patch \
+    && patch -p1 -F0 -N --batch --no-backup-if-mismatch -r - -i $(ECO_ROOT)/eco/$(1)/$(2).patch > $(ECO_ROOT)/build/eco/$(1).$(2).log 2>&1 \
+    && ! grep -qE 'offset|fuzz' $(ECO_ROOT)/build/eco/$(1).$(2).log \
+    || { cat $(ECO_ROOT)/build/eco/$(1).$(2).log >&2 2>/dev/null; echo "[eco-tree] $(1)/$(2).patch does not apply cleanly" >&2; exit 1; }
+
+# ------------------------------------------------------------------------------
+# Digest and tree of a revision
+# ------------------------------------------------------------------------------
+# $(call eco_revision,NAME) builds build/eco/NAME from the checkout and the
+# patches in eco/NAME, of which tb.patch is optional.
+#
 # The digest lists a hash for every copied file, every patch and this file. It
-# is rewritten only when that list changes, so the tree below is rebuilt on a
-# change of content and never on file dates alone.
-$(ECO_DIGEST): eco-digest-check
-	@mkdir -p $(dir $@)
-	@cd $(ECO_ROOT) && find $(ECO_COPIED) eco/dsack/rtl.patch $(ECO_TB_PATCH) eco/eco.mk -type f -print0 \
-	    | LC_ALL=C sort -z | xargs -0 sha256sum > $@.new
-	@cmp -s $@.new $@ || mv $@.new $@
-	@rm -f $@.new
+# is rewritten only when that list changes, so the tree is rebuilt on a change
+# of content and never on file dates alone. The old tree is removed first, so
+# that a failed patch leaves no stale tree.
+define eco_revision
+.PHONY: eco-digest-check-$(1)
 
-eco-digest-check:
-	@test -f $(ECO_DIR)/rtl.patch || { echo "[eco-tree] $(ECO_DIR)/rtl.patch is missing" >&2; exit 1; }
+$(ECO_ROOT)/build/eco/$(1).sha256: eco-digest-check-$(1)
+	@mkdir -p $$(dir $$@)
+	@cd $(ECO_ROOT) && find $(ECO_COPIED) eco/$(1)/rtl.patch $$(call eco_tb_patch,$(1)) eco/eco.mk -type f -print0 \
+	    | LC_ALL=C sort -z | xargs -0 sha256sum > $$@.new
+	@cmp -s $$@.new $$@ || mv $$@.new $$@
+	@rm -f $$@.new
 
-# ------------------------------------------------------------------------------
-# Tree
-# ------------------------------------------------------------------------------
-# $(call eco_apply,AREA) applies eco/dsack/AREA.patch with -p1 at the tree root.
-# Every file it names must lie in AREA/, and a hunk that needs fuzz or an offset
-# fails the build, since the patch must fit the frozen base exactly.
-eco_apply = cd $(ECO_TREE).new \
-    && awk '/^\+\+\+ / { path = $$2; sub(/^[^\/]*\//, "", path); if (path !~ /^$(1)\//) { print "[eco-tree] $(1).patch changes " path >"/dev/stderr"; bad = 1 } } END { exit bad }' $(ECO_DIR)/$(1).patch \
-    && patch -p1 -F0 -N --batch --no-backup-if-mismatch -r - -i $(ECO_DIR)/$(1).patch > $(ECO_TREE).$(1).log 2>&1 \
-    && ! grep -qE 'offset|fuzz' $(ECO_TREE).$(1).log \
-    || { cat $(ECO_TREE).$(1).log >&2 2>/dev/null; echo "[eco-tree] $(1).patch does not apply cleanly" >&2; exit 1; }
+eco-digest-check-$(1):
+	@test -f $(ECO_ROOT)/eco/$(1)/rtl.patch || { echo "[eco-tree] $(ECO_ROOT)/eco/$(1)/rtl.patch is missing" >&2; exit 1; }
 
-# The old tree is removed first, so that a failed patch leaves no stale tree.
-$(ECO_TREE)/.built: $(ECO_DIGEST)
-	@echo "[eco-tree] building $(ECO_TREE)"
-	@rm -rf $(ECO_TREE) $(ECO_TREE).new $(ECO_TREE).*.log
-	@mkdir -p $(ECO_TREE).new
-	@cd $(ECO_ROOT) && cp -R $(ECO_COPIED) $(ECO_TREE).new/
-	@$(call eco_apply,rtl)
-	@$(if $(ECO_TB_PATCH),$(call eco_apply,tb))
-	@mv $(ECO_TREE).new $(ECO_TREE)
-	@cp $(ECO_DIGEST) $@
+$(ECO_ROOT)/build/eco/$(1)/.built: $(ECO_ROOT)/build/eco/$(1).sha256
+	@echo "[eco-tree] building $(ECO_ROOT)/build/eco/$(1)"
+	@rm -rf $(ECO_ROOT)/build/eco/$(1) $(ECO_ROOT)/build/eco/$(1).new $(ECO_ROOT)/build/eco/$(1).*.log
+	@mkdir -p $(ECO_ROOT)/build/eco/$(1).new
+	@cd $(ECO_ROOT) && cp -R $(ECO_COPIED) $(ECO_ROOT)/build/eco/$(1).new/
+	@$$(call eco_apply,$(1),rtl)
+	@$$(if $$(call eco_tb_patch,$(1)),$$(call eco_apply,$(1),tb))
+	@mv $(ECO_ROOT)/build/eco/$(1).new $(ECO_ROOT)/build/eco/$(1)
+	@cp $(ECO_ROOT)/build/eco/$(1).sha256 $$@
+endef
+
+$(eval $(call eco_revision,dsack))
+$(eval $(call eco_revision,limit3))
 
 # ------------------------------------------------------------------------------
-# Revision netlist and ECO
+# D-SACK netlist and ECO
 # ------------------------------------------------------------------------------
 # The revision's own synthesis gives the netlist that equivalence proves the
 # ECO against. The ECO stage edits the base's final database with the delta
@@ -64,7 +81,7 @@ $(ECO_TREE)/.built: $(ECO_DIGEST)
 # near-critical path, so it gets a Han-Carlson carry tree and SLVT cells.
 ECO_FLOW    := $(ECO_ROOT)/build/eco/flow
 ECO_RESULTS := $(ECO_FLOW)/results
-ECO_SOURCES  = $(addprefix $(ECO_ROOT)/,$(shell python3 -c 'import json, sys; print(" ".join(f for f in json.load(open(sys.argv[1]))["files"] if "/rtl/" in f))' $(ECO_DIR)/design.json))
+ECO_SOURCES  = $(call eco_sources,dsack)
 ECO_LIBS    := $(foreach kind,AO_SLVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122 OA_SLVT_SS_nldm_211120 SIMPLE_SLVT_SS_nldm_211120,\
                  $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(kind).lib.gz)
 ECO_CHAINS  := $(FLOW_RESULTS)/3_2_place_scan.chains
@@ -99,7 +116,7 @@ dsack-views: dsack
 	@$(MAKE) --no-print-directory views-only FLOW_OUT=$(ECO_FLOW)
 
 # ------------------------------------------------------------------------------
-# Revision checks
+# D-SACK checks
 # ------------------------------------------------------------------------------
 dsack-checks:
 	@$(MAKE) --no-print-directory -f $(ECO_ROOT)/flow/checks.mk own-checks CHECK_RESULTS=$(ECO_RESULTS) \
@@ -111,7 +128,7 @@ dsack-checks:
 	    PATHS_SPEF='$(ECO_ROOT)/build/signoff/sack_dsack/parasitics/{corner}.spef' > $(ECO_ROOT)/build/eco/checks/worst-paths.log 2>&1
 
 # ------------------------------------------------------------------------------
-# Picture
+# D-SACK picture
 # ------------------------------------------------------------------------------
 # The revision's cells and macros, with the cells that the ECO added and the
 # five new registers marked, in $(ECO_RESULTS)/final_eco.png.
@@ -119,3 +136,15 @@ dsack-checks:
 dsack-image: dsack
 	@env SACK_ROOT=$(ECO_ROOT) ORFS_VARS=$(ECO_FLOW)/orfs/objects/asap7/sack/base/vars.tcl \
 	    $(ECO_DIR)/eco_image.sh $(ECO_RESULTS)/final.odb $(ECO_RESULTS)/final_eco.png
+
+# ------------------------------------------------------------------------------
+# Limit revision netlist
+# ------------------------------------------------------------------------------
+# The limit revision's own synthesis gives the netlist that equivalence proves
+# its layout against.
+LIMIT3_FLOW := $(ECO_ROOT)/build/limit3/flow
+
+.PHONY: limit3-synth
+
+limit3-synth: limit3-tree
+	@$(MAKE) --no-print-directory synth FLOW_OUT=$(LIMIT3_FLOW) SACK_SOURCES="$(call eco_sources,limit3)"
