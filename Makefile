@@ -9,7 +9,7 @@ THREADS ?= 4
 # Extra flags for the full sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-test function function-dsack trace trace-dsack model signoff
+.PHONY: test ci model-test function function-dsack function-limit3 trace trace-dsack trace-limit3 model signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -17,7 +17,7 @@ SIGNOFF_ARGS ?=
 
 test: ci
 
-ci: model-test function function-dsack ci-place
+ci: model-test function function-dsack function-limit3 ci-place
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -27,6 +27,9 @@ function:
 
 function-dsack: eco-tree
 	signoff run signoff/sack_dsack.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_dsack -j $(THREADS)
+
+function-limit3: limit3-tree
+	signoff run signoff/sack_limit3.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_limit3 -j $(THREADS)
 
 # ----------------------------------------------------------------------------
 # Verification outside CI
@@ -38,6 +41,10 @@ trace:
 # The trace bench leaves CONTROL.DSACK_ENABLE clear, so the revision must match the base
 trace-dsack: eco-tree
 	scripts/trace.sh build/eco/dsack
+
+# The trace bench leaves CONTROL.LIMIT3 clear, so the revision must match the base
+trace-limit3: limit3-tree
+	scripts/trace.sh build/eco/limit3
 
 model:
 	model/murphi/run.sh
