@@ -31,8 +31,8 @@ CHECK_CELLS   := $(CHECKS_OUT)/models/asap7_cells.v
 CHECK_LIBS    := $(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*)
 CHECK_MODELS  := $(CHECKS_ROOT)/sim/icg_model.v $(CHECKS_ROOT)/sim/fakeregfile_128x64.v
 
-.PHONY: own-checks scan-sim xcheck clock-check vt-check util-check idle-power route-readback check-netlist check-cells \
-        worst-paths
+.PHONY: own-checks scan-sim xcheck clock-check vt-check util-check idle-power route-readback spare-check check-netlist \
+        check-cells worst-paths
 
 # ------------------------------------------------------------------------------
 # Netlist and cell models
@@ -105,6 +105,9 @@ route-readback:
 	env READBACK_ODB=$(CHECK_ODB) READBACK_OUT=$(CHECKS_OUT)/readback READBACK_THREADS=$(or $(THREADS),$(CHECK_THREADS)) \
 	    openroad -exit -no_init $(CHECKS_ROOT)/scripts/route_readback.tcl
 
+spare-check:
+	env CHECK_ODB=$(CHECK_ODB) openroad -exit -no_init $(CHECKS_ROOT)/scripts/spare_check.tcl
+
 # ------------------------------------------------------------------------------
 # Reports
 # ------------------------------------------------------------------------------
@@ -113,7 +116,7 @@ worst-paths:
 	    openroad -exit -no_init $(CHECKS_ROOT)/scripts/worst_paths.tcl
 
 # Every check runs, so that one miss does not hide another.
-CHECK_TARGETS := scan-sim xcheck clock-check vt-check util-check idle-power route-readback
+CHECK_TARGETS := scan-sim xcheck clock-check vt-check util-check idle-power route-readback spare-check
 
 own-checks:
 	@mkdir -p $(CHECKS_OUT)

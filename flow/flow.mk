@@ -38,7 +38,7 @@ export ORFS_VARS NUM_CORES
 flow_stage = $(FLOW_STAGE) $(1) $(FLOW_RESULTS)/$(1).odb $(3) $(FLOW_SCRIPTS)/$(2).tcl $(FLOW_SCRIPTS)/load.tcl $(4) -- \
              env STAGE_IN=$(3) STAGE_OUT=$(FLOW_RESULTS)/$(1).odb openroad -exit -no_init $(FLOW_SCRIPTS)/$(2).tcl
 
-.PHONY: synth floorplan place ci-place check-floorplan-test place-image
+.PHONY: synth floorplan place ci-place check-floorplan-test spare-check-test place-image
 
 synth:
 	@mkdir -p $(FLOW_RESULTS)
@@ -55,7 +55,7 @@ floorplan: synth
 
 place: floorplan
 	@$(call flow_stage,3_1_place_gp,global_place,$(FLOW_RESULTS)/2_5_pdn.odb,$(FLOW_SDC))
-	@$(call flow_stage,3_2_place_scan,scan,$(FLOW_RESULTS)/3_1_place_gp.odb,$(FLOW_SDC))
+	@$(call flow_stage,3_2_place_scan,scan,$(FLOW_RESULTS)/3_1_place_gp.odb,$(FLOW_SDC) $(FLOW_SCRIPTS)/spares.tcl)
 	@$(call flow_stage,3_3_place_dp,detail_place,$(FLOW_RESULTS)/3_2_place_scan.odb,$(FLOW_SDC))
 
 # ------------------------------------------------------------------------------
@@ -84,6 +84,17 @@ check-floorplan-test: place
 	else \
 	    grep -E "^FAIL|^check_floorplan" $(FLOW_OUT)/logs/check_floorplan_rotated.log; \
 	fi
+
+# The spare check must judge the database from before the spares and fail it
+# on its misses, not stop early.
+spare-check-test: place
+	@if env CHECK_ODB=$(FLOW_RESULTS)/3_1_place_gp.odb openroad -exit -no_init $(SACK_ROOT)/scripts/spare_check.tcl \
+	        > $(FLOW_OUT)/logs/spare_check_unspared.log 2>&1; then \
+	    echo "spare_check passed a database without spares"; exit 1; \
+	fi
+	@grep -q "^spare_check: FAIL, [0-9]* misses" $(FLOW_OUT)/logs/spare_check_unspared.log \
+	    || { tail -n 5 $(FLOW_OUT)/logs/spare_check_unspared.log; echo "spare_check stopped before judging"; exit 1; }
+	@grep -E "^spare_check: FAIL|^FIGURE" $(FLOW_OUT)/logs/spare_check_unspared.log
 
 place-image: place
 	@env STAGE_IN=$(FLOW_PLACED) QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_SCRIPTS)/image.tcl \

@@ -134,9 +134,12 @@ foreach line [split [read -nonewline $stream] \n] {
     }
 }
 close $stream
+# Every spare flop, the block's own as well, is part of a chain's run.
 set spare_insts {}
-foreach inst $spares {
-    dict set spare_insts [$inst getName] $inst
+foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]] && [$inst findITerm SI] ne "NULL"} {
+        dict set spare_insts [$inst getName] $inst
+    }
 }
 
 set renamed {}
@@ -176,7 +179,7 @@ foreach {name reference names} $new_registers {
 set restitched 0
 dict for {chain members} $chain_members {
     set run {}
-    for {set i [expr {[llength $members] - 1}]} {$i >= 0 && [string match spare_SDFH* [lindex $members $i]]} {incr i -1} {
+    for {set i [expr {[llength $members] - 1}]} {$i >= 0 && [dict exists $spare_insts [lindex $members $i]]} {incr i -1} {
         set run [linsert $run 0 [lindex $members $i]]
     }
     set used [lmap member $run {expr {[dict exists $renamed $member] ? $member : [continue]}}]

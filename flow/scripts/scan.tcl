@@ -261,6 +261,11 @@ dict for {kind count} $spare_kinds {
 utl::report "$spare_count spare cells, $flop_number of them flops, gates at ([expr {$spare_x / 1000.0}], [expr {$spare_y / 1000.0}]) um"
 
 # ------------------------------------------------------------------------------
+# Spares for any change
+# ------------------------------------------------------------------------------
+source [file join [file dirname [info script]] spares.tcl]
+
+# ------------------------------------------------------------------------------
 # Flops by clock
 # ------------------------------------------------------------------------------
 set flops {}
@@ -408,9 +413,12 @@ lappend chains [serpentine [dict get $chains_of reg_clk]]
 
 # Spare flops take the last places of their chains, so that in functional
 # operation they feed only each other and the scan-out gate. One placed ahead
-# of a working flop was left undecided by the equivalence proof.
+# of a working flop was left undecided by the equivalence proof. The D-SACK
+# ECO stitches a chain's spares again with the ones it uses first and keeps
+# the last flop last, so the block's spares follow the revision's.
 set chains [lmap chain $chains {
-    concat [lsearch -all -inline -not -glob $chain spare_*] [lsearch -all -inline -glob $chain spare_*]
+    concat [lsearch -all -inline -not -glob $chain spare_*] [lsearch -all -inline -glob $chain spare_SDFH*] \
+           [lsearch -all -inline -glob [lsearch -all -inline -not -glob $chain spare_SDFH*] spare_*]
 }]
 
 # ------------------------------------------------------------------------------
