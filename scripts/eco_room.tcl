@@ -50,6 +50,7 @@ set used 0.0
 set spares {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    # The revision's own spares, not the modules and flops over the whole block
     if {[string match spare_* [$inst getName]] && ![regexp {^spare_(m\d+|flop)_} [$inst getName]]} {
         lappend spares $inst
     }
@@ -70,8 +71,6 @@ puts [format "free area   %7.1f um2" [expr {($row_area - $used) / $um2}]]
 # ------------------------------------------------------------------------------
 # Spares
 # ------------------------------------------------------------------------------
-# The revision's own spares only, without the modules and flops that cover
-# the whole block.
 set kinds {}
 set far 0.0
 set clock_nets {}
