@@ -12,7 +12,7 @@ ROUTE_VIEWS  := $(FLOW_OUT)/views
 route_table = { printf '%-10s %6s %8s %10s %8s %8s %8s %6s %7s %9s\n' stage time_s setup_ss tns_ss hold_ff hold_ss \
                     overflow drc cells area_um2; cat $(FLOW_OUT)/reports/*.stage; } > $(ROUTE_TABLE)
 
-.PHONY: cts route eco finish finish-stage views views-only layout-image
+.PHONY: cts route eco finish finish-stage final-gds views views-only layout-image
 
 # ------------------------------------------------------------------------------
 # Clock trees and routing
@@ -59,6 +59,11 @@ finish: eco finish-stage
 finish-stage:
 	@$(call flow_stage,final,finish,$(FINISH_IN),$(FLOW_SDC) $(ROUTE_COMMON))
 	@$(route_table)
+	@$(MAKE) --no-print-directory final-gds
+
+# The limit revision's metal-only stage writes its final database itself and
+# takes only the stream from here.
+final-gds:
 	@mkdir -p $(dir $(ROUTE_LYT))
 	@$(FLOW_STAGE) final_gds $(ROUTE_GDS) $(FLOW_RESULTS)/final.def $(ROUTE_LEFS) $(ROUTE_CELLS) -- \
 	    sh -c "python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(PLATFORM_DIR)/KLayout/asap7.lyt \

@@ -86,7 +86,7 @@ diff -ru a/rtl/sack_format.sv b/rtl/sack_format.sv
 +    // Three-block limit
 +    // The cap applies to the ACK alone. The list keeps its fourth block, and
 +    // block 3 is cleared by the count rule below.
-+    assign sent_count = (limit3 && count == 3'd4) ? 3'd3 : count;
++    assign sent_count = (limit3 && count > 3'd3) ? 3'd3 : count;
 +
      // ACK fields
      always_comb begin
