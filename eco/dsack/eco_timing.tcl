@@ -187,3 +187,10 @@ utl::report [format "after the timing round: setup %.1f ps at SS, hold %.1f ps, 
 report_checks -path_delay max -scenes ss -group_path_count 10 -format end
 report_checks -path_delay min -scenes ff -group_path_count 5 -format end
 record_stage 5_4_dsack - $violations
+
+# Repair's estimates can be optimistic on the nets it tried (run D3), so the
+# round stands only if the extraction keeps the floors.
+set misses [eco_misses $setup_floor $hold_floor]
+if {[llength $misses]} {
+    utl::error FLW 196 "misses remain after the timing round: [join $misses {, }]"
+}

@@ -647,18 +647,12 @@ utl::report [format "through the change: setup %.1f ps at SS, hold %.1f ps at FF
 utl::report [format "block: setup %.1f ps at SS (base %.1f), hold %.1f ps at FF (base %.1f)" \
     $setup_after $setup_base $hold_after $hold_base]
 
-set misses [eco_misses]
+set misses [eco_misses $setup_floor $hold_floor]
 if {$setup_patch < $setup_floor} {
     lappend misses [format "setup through the change %.1f ps" $setup_patch]
 }
 if {$hold_patch < $hold_floor} {
     lappend misses [format "hold through the change %.1f ps" $hold_patch]
-}
-if {$setup_after < $setup_floor} {
-    lappend misses [format "setup %.1f ps" $setup_after]
-}
-if {$hold_after < $hold_floor} {
-    lappend misses [format "hold %.1f ps" $hold_after]
 }
 if {$violations > 0} {
     lappend misses "$violations routing violations"

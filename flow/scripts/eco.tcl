@@ -119,7 +119,10 @@ if {$setup_before < $setup_floor || $hold_before < $hold_floor || $electrical_be
 
     eco_extract $spef
     read_constraints
-    set misses [eco_misses]
+    # Repair judges hold on estimates for the nets it touched and tried, which
+    # were 11.7 ps optimistic on one scan link in run D3, so the route is
+    # held to the floors on its extraction.
+    set misses [eco_misses $setup_floor $hold_floor]
     if {[llength $misses]} {
         utl::error FLW 162 "misses remain after the repair and its route: [join $misses {, }]"
     }

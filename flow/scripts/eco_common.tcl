@@ -145,12 +145,13 @@ proc eco_extract {spef} {
     read_spef -corner ff $spef
 }
 
-# eco_misses
+# eco_misses SETUP_FLOOR HOLD_FLOOR
 #
-# Slew, capacitance and timing misses on the extracted parasitics. The fanout
-# count crashes in this OpenSTA (CheckFanouts::check), and the constraints set
-# no fanout limit, so only slew and capacitance are counted.
-proc eco_misses {} {
+# Slew, capacitance and timing misses on the extracted parasitics, against the
+# floors in ps. The fanout count crashes in this OpenSTA (CheckFanouts::check),
+# and the constraints set no fanout limit, so only slew and capacitance are
+# counted.
+proc eco_misses {setup_floor hold_floor} {
     set slew [sta::max_slew_violation_count]
     set capacitance [sta::max_capacitance_violation_count]
     set setup [expr {1e12 * [sta::worst_slack_scene ss max]}]
@@ -162,11 +163,11 @@ proc eco_misses {} {
         report_check_types -max_slew -max_capacitance -violators
         lappend misses "$slew slew and $capacitance capacitance violations"
     }
-    if {$setup < 0} {
-        lappend misses [format "setup %.1f ps" $setup]
+    if {$setup < $setup_floor} {
+        lappend misses [format "setup %.1f ps, floor %.1f" $setup $setup_floor]
     }
-    if {$hold < 0} {
-        lappend misses [format "hold %.1f ps" $hold]
+    if {$hold < $hold_floor} {
+        lappend misses [format "hold %.1f ps, floor %.1f" $hold $hold_floor]
     }
     return $misses
 }
