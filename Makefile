@@ -59,19 +59,23 @@ include flow/route.mk
 CHECK_RESULTS ?= $(FLOW_RESULTS)
 include flow/checks.mk
 include eco/eco.mk
+include eco/limit3/layout.mk
 
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
-# The whole sign-off: both revisions to GDS and views, the base first and its
-# D-SACK ECO after it, the sign-off command on each, then the project's own
-# checks on each, which run even when sign-off reports a miss.
-signoff: views dsack-views
+# The whole sign-off: the three revisions to GDS and views, the base first and
+# its D-SACK ECO and metal-only limit change after it, the sign-off command on
+# each, then the project's own checks on each, which run even when sign-off
+# reports a miss.
+signoff: views dsack-views limit3-views
 	status=0; \
 	signoff run $(CONFIG) -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory -f flow/checks.mk worst-paths > build/checks/worst-paths.log 2>&1 || status=1; \
 	signoff run signoff/sack_dsack.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
 	$(MAKE) --no-print-directory dsack-checks || status=1; \
+	signoff run signoff/sack_limit3.toml -j $(THREADS) $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory limit3-checks || status=1; \
 	exit $$status
