@@ -13,6 +13,7 @@ set core [$block getCoreArea]
 # for legalisation and for the module's own spread.
 set module_radius [expr {20 * $dbu}]
 set flops_per_spare 100
+set share_floor     8
 
 # ------------------------------------------------------------------------------
 # Regions
@@ -311,11 +312,13 @@ utl::report "$module spare modules of [llength $module_cells] gates and $module_
 # Spare flops
 # ------------------------------------------------------------------------------
 # Every clock gate that drives flops, and each clock port's own flops, make a
-# branch. A branch gets one spare scan flop for every 100 of its flops or part
-# of it, each beside the flop nearest the centre of an equal share of the
-# branch's flops along its longer side, and on that flop's clock net, so that
-# the tree puts it on the same leaf. The spares are not dont_touch, since the
-# tree builder stops at a dont_touch sink (ODB-0370).
+# branch. In every region where a branch has at least 8 flops, it gets one
+# spare scan flop for each 100 of them or part of it. Each spare sits beside
+# the flop nearest the centre of an equal share of those flops along their
+# longer side, on that flop's clock net, so that the tree puts it on the same
+# leaf. Fewer flops are stragglers of a group across a region's edge. The
+# spares are not dont_touch, since the tree builder stops at a dont_touch sink
+# (ODB-0370).
 proc clock_branch {iterm} {
     set net [$iterm getNet]
     for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
@@ -363,43 +366,59 @@ set spare_flops 0
 dict for {branch members} $branches {
     regsub {(_gate)?\.gate_cell$} [string map {\\ {}} $branch] {} label
     set label [string trim [regsub -all {[^A-Za-z0-9]+} $label _] _]
-    set count [expr {([llength $members] + $flops_per_spare - 1) / $flops_per_spare}]
 
-    set xs [lmap member $members {lindex $member 0}]
-    set ys [lmap member $members {lindex $member 1}]
-    set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-    set members [lsort -integer -index $axis $members]
-    for {set number 0} {$number < $count} {incr number} {
-        set share [lrange $members [expr {$number * [llength $members] / $count}] [expr {($number + 1) * [llength $members] / $count - 1}]]
-        set centre_x [expr {[tcl::mathop::+ {*}[lmap member $share {lindex $member 0}]] / double([llength $share])}]
-        set centre_y [expr {[tcl::mathop::+ {*}[lmap member $share {lindex $member 1}]] / double([llength $share])}]
-        set anchor ""
-        foreach member $share {
-            set distance [expr {abs([lindex $member 0] - $centre_x) + abs([lindex $member 1] - $centre_y)}]
-            if {$anchor eq "" || $distance < [lindex $anchor 0]} {
-                set anchor [list $distance [lindex $member 2]]
-            }
-        }
-        set anchor [lindex $anchor 1]
-        lassign [$anchor getLocation] x y
-        set name spare_flop_${label}_$number
-
-        set tie [odb::dbInst_create $block $tie_master ${name}_tie]
-        set net [odb::dbNet_create $block ${name}_low]
-        [$tie findITerm L] connect $net
-        $tie setLocation [expr {$x + $flop_width}] [expr {$y + $row_height}]
-        $tie setPlacementStatus PLACED
-        lappend spare_holds $tie
-        lappend tie_nets $net
-
-        set spare [odb::dbInst_create $block $flop_master $name]
-        [$spare findITerm CLK] connect [[$anchor findITerm CLK] getNet]
-        [$spare findITerm SE] connect $scan_en
-        [$spare findITerm D] connect $net
-        $spare setLocation $x [expr {$y + $row_height}]
-        $spare setPlacementStatus PLACED
-        incr spare_flops
+    set shares {}
+    foreach member $members {
+        dict lappend shares [region_of {*}[into_regions {*}[lrange $member 0 1]]] $member
     }
-    utl::report [format "branch %-52s %4d flops, %d spare flops" [string map {\\ {}} $branch] [llength $members] $count]
+    set kept [dict filter $shares script {region share} {expr {[llength $share] >= $share_floor}}]
+    if {[dict size $kept] == 0} {
+        set largest [lindex [lsort -integer -decreasing -index 1 [lmap {region share} $shares {list $region [llength $share]}]] 0 0]
+        set kept [dict create $largest [dict get $shares $largest]]
+    }
+
+    set number 0
+    set placed {}
+    dict for {region share} $kept {
+        set count [expr {([llength $share] + $flops_per_spare - 1) / $flops_per_spare}]
+        set xs [lmap member $share {lindex $member 0}]
+        set ys [lmap member $share {lindex $member 1}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set share [lsort -integer -index $axis $share]
+        for {set part 0} {$part < $count} {incr part} {
+            set group [lrange $share [expr {$part * [llength $share] / $count}] [expr {($part + 1) * [llength $share] / $count - 1}]]
+            set centre_x [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 0}]] / double([llength $group])}]
+            set centre_y [expr {[tcl::mathop::+ {*}[lmap member $group {lindex $member 1}]] / double([llength $group])}]
+            set anchor ""
+            foreach member $group {
+                set distance [expr {abs([lindex $member 0] - $centre_x) + abs([lindex $member 1] - $centre_y)}]
+                if {$anchor eq "" || $distance < [lindex $anchor 0]} {
+                    set anchor [list $distance [lindex $member 2]]
+                }
+            }
+            set anchor [lindex $anchor 1]
+            lassign [$anchor getLocation] x y
+            set name spare_flop_${label}_$number
+
+            set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+            set net [odb::dbNet_create $block ${name}_low]
+            [$tie findITerm L] connect $net
+            $tie setLocation [expr {$x + $flop_width}] [expr {$y + $row_height}]
+            $tie setPlacementStatus PLACED
+            lappend spare_holds $tie
+            lappend tie_nets $net
+
+            set spare [odb::dbInst_create $block $flop_master $name]
+            [$spare findITerm CLK] connect [[$anchor findITerm CLK] getNet]
+            [$spare findITerm SE] connect $scan_en
+            [$spare findITerm D] connect $net
+            $spare setLocation $x [expr {$y + $row_height}]
+            $spare setPlacementStatus PLACED
+            incr number
+            incr spare_flops
+        }
+        lappend placed "$region $count"
+    }
+    utl::report [format "branch %-52s %4d flops, spare flops: %s" [string map {\\ {}} $branch] [llength $members] [join $placed ", "]]
 }
 utl::report "$spare_flops spare flops on [dict size $branches] clock branches"
