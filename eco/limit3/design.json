@@ -71,7 +71,8 @@
       "+test=resets_core",
       "+test=resets_port",
       "+test=resets_both",
-      "+test=vectors"
+      "+test=vectors",
+      "+test=limit3_vectors,limit3_random,limit3_toggle"
     ]
   },
   "spec": "doc/interface.rst",
