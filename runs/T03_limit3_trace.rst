@@ -5,12 +5,15 @@ T03 Trace comparison of the limit revision
 The limit revision caps every ACK at three SACK blocks while
 ``CONTROL.LIMIT3`` is 1 and must behave exactly as the base revision, cycle
 for cycle, while the bit is 0. Run T03 compared the port traces of the limit
-revision with those of the base RTL in a checkout of commit 457dc58. The
+revision with those of the base RTL in a checkout of commit 9a2728c. The
 limit tree ``build/eco/limit3`` is the checkout's ``rtl``, ``sim``, ``tb``,
 ``tests`` and ``design.json`` with ``eco/limit3/rtl.patch`` (SHA-256
-e64cda9d5cf7...) applied. No testbench patch of the revision existed, so the
-tree's ``tb`` is the checkout's. Verilator 5.046 built every model with 4
-threads.
+fe0f4de4cb9a...) and ``eco/limit3/tb.patch`` (a459dbb7b4c7...) applied. The
+testbench patch changes only ``sack_reference.sv`` and ``sack_tb.sv``, and
+both sides are compiled with the checkout's trace bench and clock-gate model.
+Verilator 5.046 built every model with 4 threads. The same figures were
+obtained at commit 457dc58, before the testbench patch and with the first
+form of the count cap, which compared the count with 4 rather than 3.
 
 1 Comparison with the bit clear
 ===============================
