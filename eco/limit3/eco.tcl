@@ -267,14 +267,14 @@ set write_data2 [qn_net reg_port.write_data\[2\]]
 
 set gates [list \
     [list limit3_format       INV   [list A limit3_qn]                                   limit3_at_format] \
-    [list count2_low          INV   [list A count2_raw]                                  count2_low] \
+    [list count2_low          INV   [list A $count2]                                     count2_low] \
     [list count2_limited      NOR2  [list A count2_low B limit3_at_format]               count2_limited] \
-    [list count2_buffer       BUFx4 [list A count2_limited]                              $count2] \
-    [list four_limited        NAND2 [list A count2_raw B limit3_at_format]               four_limited_low] \
-    [list count1_low          INV   [list A count1_raw]                                  count1_low] \
-    [list count1_limited      NAND2 [list A count1_low B four_limited_low]               $count1] \
-    [list count0_low          INV   [list A count0_raw]                                  count0_low] \
-    [list count0_limited      NAND2 [list A count0_low B four_limited_low]               $count0] \
+    [list count2_buffer       BUFx4 [list A count2_limited]                              count2_sent] \
+    [list four_limited        NAND2 [list A $count2 B limit3_at_format]                  four_limited_low] \
+    [list count1_low          INV   [list A $count1]                                     count1_low] \
+    [list count1_limited      NAND2 [list A count1_low B four_limited_low]               count1_sent] \
+    [list count0_low          INV   [list A $count0]                                     count0_low] \
+    [list count0_limited      NAND2 [list A count0_low B four_limited_low]               count0_sent] \
     [list write_select_high   INV   [list A $write_select]                               write_select_high] \
     [list limit3_next_low     AOI22 [list A1 $write_data2 A2 write_select_high B1 limit3_qn B2 $write_select] limit3_next] \
     [list limit3_reset        NAND2 [list A limit3_next B $reset]                        limit3_d_low] \
@@ -365,10 +365,77 @@ proc patch_net {name} {
     return [dict get $::patch_nets $name]
 }
 
-foreach {name net} [list count2_raw $count2 count1_raw $count1 count0_raw $count0 read2_raw $read2] {
+foreach {name net} [list read2_raw $read2] {
     set raw [patch_net $name]
     connect [driver_of $net] $raw
     utl::report "[$net getName]: old driver moved to [$raw getName]"
+}
+
+# The formatter reads the count bits for the ACK's count field, for block 3
+# and for the enables of blocks 0 to 2, which synthesis computes from count
+# bit 2 and the count's own terms. Only the field and block 3 take the
+# limited count: blocks 0 to 2 are sent for a count above 0, 1 or 2, which
+# the limit does not change. Each load, with a buffer tree taken whole, is
+# judged by the output register bits that it reaches.
+proc reached_bits {iterm} {
+    set inst [$iterm getInst]
+    if {[dict exists $::reach_memo $inst]} {
+        return [dict get $::reach_memo $inst]
+    }
+    set master [$inst getMaster]
+    set bits {}
+    if {[$inst findITerm QN] ne "NULL" || [$master isBlock]} {
+        regsub {\$.*$} [string map {\\ {}} [$inst getName]] {} name
+        if {[[$iterm getMTerm] getName] ne "D"} {
+            set bits other
+        } elseif {[regexp {^ack_output\.(ack|skid)_data\[(\d+)\]$} $name -> kind bit]} {
+            set bits [expr {$bit >= 8 && $bit <= 10 ? "field" : ($bit >= 256 && $bit <= 319 ? "block3" : "other")}]
+        } else {
+            set bits other
+        }
+    } else {
+        dict set ::reach_memo $inst {}
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            foreach load [[$output getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend bits {*}[reached_bits $load]
+                }
+            }
+        }
+        set bits [lsort -unique $bits]
+    }
+    dict set ::reach_memo $inst $bits
+    return $bits
+}
+
+set reach_memo {}
+foreach {bit net limited_kinds} [list 2 $count2 {field block3} 1 $count1 {field} 0 $count0 {field}] {
+    set sent [patch_net count${bit}_sent]
+    set moved 0
+    set kept 0
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set kinds [reached_bits $iterm]
+        set limited [lmap kind $kinds {expr {$kind in $limited_kinds ? $kind : [continue]}}]
+        if {[llength $limited] && [llength $limited] < [llength $kinds]} {
+            utl::error FLW 216 "load [[$iterm getInst] getName]/[[$iterm getMTerm] getName] of count bit $bit reaches both limited and other bits ($kinds)"
+        }
+        if {[llength $limited]} {
+            connect $iterm $sent
+            incr moved
+        } else {
+            incr kept
+        }
+    }
+    if {$moved == 0} {
+        utl::error FLW 217 "no load of count bit $bit reaches the count field"
+    }
+    utl::report "count bit $bit: $moved loads take the limited bit, $kept loads for blocks 0 to 2 keep [$net getName]"
 }
 
 # A net of the patch is an odb object for a base net, or else a name.
