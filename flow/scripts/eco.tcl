@@ -50,6 +50,64 @@ if {$setup_before < $setup_floor || $hold_before < $hold_floor || $electrical_be
 
     global_route -start_incremental
     repair_design -slew_margin 5 -cap_margin 5
+
+    # Repair buffers a net by its own wire estimate, which can find nothing
+    # wrong with a net that is over a limit on the extraction. It left a 98 um
+    # net 0.5 ps over the slew limit after the spare cells went in. The driver
+    # of each net still over a limit is sized up within its cell family,
+    # smallest first, until the extracted wire keeps the 5 % margin.
+    sta::redirect_string_begin
+    report_check_types -max_slew -max_capacitance -violators
+    set violators [sta::redirect_string_end]
+    set check slew
+    foreach line [split $violators \n] {
+        if {[regexp {^max (slew|capacitance)} $line -> check]} {
+            continue
+        }
+        if {![regexp {^\s*(\S+/\S+)\s+([-\d.]+)\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name limit]} {
+            continue
+        }
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} {
+            continue
+        }
+        set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+        if {$driver eq ""} {
+            continue
+        }
+        set cell     [get_cells -of_objects $driver]
+        set original [get_property $cell ref_name]
+        set inst     [$block findInst [get_full_name $cell]]
+        if {$inst eq "NULL" || [$inst isDoNotTouch] || ![regexp {^([A-Za-z0-9]+?)x[0-9p]+f?_ASAP7_75t_(\w+)$} $original -> family vt]} {
+            continue
+        }
+        set area [get_property [lindex [get_lib_cells -of_objects $cell] 0] area]
+        set sizes {}
+        foreach lib_cell [get_lib_cells */${family}x*_ASAP7_75t_$vt] {
+            set name [get_name $lib_cell]
+            set usable [regexp "^${family}x\[0-9p\]+f?_ASAP7_75t_$vt\$" $name]
+            if {[get_property $lib_cell area] <= $area || [lsearch -exact -index 1 $sizes $name] >= 0} {
+                set usable 0
+            }
+            foreach pattern $::env(DONT_USE_CELLS) {
+                if {[string match $pattern $name]} {
+                    set usable 0
+                }
+            }
+            if {$usable} {
+                lappend sizes [list [get_property $lib_cell area] $name $lib_cell]
+            }
+        }
+        set capacitance_before [sta::max_capacitance_violation_count]
+        foreach size [lsort -real -index 0 $sizes] {
+            replace_cell $cell [lindex $size 2]
+            if {$check eq "slew" ? [get_property $pin slew_max] <= 0.95 * $limit
+                                 : [sta::max_capacitance_violation_count] < $capacitance_before} {
+                break
+            }
+        }
+        utl::report "$pin_name over its $check limit on the extraction: [get_full_name $cell] sized from $original to [get_property $cell ref_name]"
+    }
     if {$setup_before < $setup_floor} {
         repair_timing -setup -setup_margin $setup_margin -verbose
     }
