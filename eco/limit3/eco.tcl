@@ -451,8 +451,9 @@ proc resolve {net} {
 # Spare choice
 # ------------------------------------------------------------------------------
 # Each gate takes the free spare of its function nearest the centre of the
-# pins that it joins: the placed cells on its nets, with the spares already
-# chosen for the gates that share a net of the patch. The gates are taken in
+# pins that it joins: the placed cells on its nets, the LIMIT3 flop among
+# them, with the spares already chosen for the gates that share a net of the
+# patch. The gates are taken in
 # order, inputs first, and the choice is made twice, so that the second round
 # sees every other gate's spare.
 set tie_insts {}
@@ -472,7 +473,7 @@ proc net_points {net gate} {
     if {$net ne ""} {
         foreach iterm [$net getITerms] {
             set inst [$iterm getInst]
-            if {![dict exists $::tie_insts $inst] && ![string match spare_* [$inst getName]]} {
+            if {![dict exists $::tie_insts $inst] && (![string match spare_* [$inst getName]] || $inst eq $::flop)} {
                 lappend points [location $inst]
             }
         }
