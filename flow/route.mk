@@ -12,7 +12,7 @@ ROUTE_VIEWS  := $(FLOW_OUT)/views
 route_table = { printf '%-10s %6s %8s %10s %8s %8s %8s %6s %7s %9s\n' stage time_s setup_ss tns_ss hold_ff hold_ss \
                     overflow drc cells area_um2; cat $(FLOW_OUT)/reports/*.stage; } > $(ROUTE_TABLE)
 
-.PHONY: cts route eco finish finish-stage final-gds views views-only layout-image
+.PHONY: cts route eco finish finish-stage final-gds views views-only layout-image spare-image
 
 # ------------------------------------------------------------------------------
 # Clock trees and routing
@@ -97,9 +97,14 @@ views-only:
 	@ls $(ROUTE_VIEWS)
 
 # ------------------------------------------------------------------------------
-# Picture
+# Pictures
 # ------------------------------------------------------------------------------
 layout-image: finish
 	@env STAGE_IN=$(ROUTE_FINAL) QT_QPA_PLATFORM=offscreen openroad -exit -no_init $(FLOW_SCRIPTS)/route_image.tcl \
 	    > $(FLOW_OUT)/logs/route_image.log 2>&1 || { tail -n 20 $(FLOW_OUT)/logs/route_image.log; exit 1; }
 	@grep "wrote" $(FLOW_OUT)/logs/route_image.log
+
+# The cells and macros with the spare modules, the spare flops and the D-SACK
+# spares marked, in $(FLOW_RESULTS)/final_spares.png
+spare-image: finish
+	@$(SACK_ROOT)/scripts/spare_image.sh $(ROUTE_FINAL) $(FLOW_RESULTS)/final_spares.png
