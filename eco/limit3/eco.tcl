@@ -330,19 +330,50 @@ proc distance {a b} {
     expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
 
+# A spare at the head of its chain's run of spares already takes its scan
+# input from a working flop, so it becomes a register with no scan link
+# changed. A spare further down the run would be moved to the head, and the
+# spares on either side of its old place would then be joined by a new link:
+# one such link between two adjacent spare flops had 1.4 ps of hold at FF.
+# Heads are therefore taken first, nearest first.
+set stream [open $::env(BASE_CHAINS)]
+set chain_headers {}
+set chain_members {}
+foreach line [split [read -nonewline $stream] \n] {
+    if {[string match "  *" $line]} {
+        dict lappend chain_members [expr {[llength $chain_headers] - 1}] [string trim $line]
+    } elseif {[string match "chain *" $line]} {
+        lappend chain_headers $line
+    } else {
+        utl::error FLW 208 "unparsed line in $::env(BASE_CHAINS): $line"
+    }
+}
+close $stream
+set run_heads {}
+dict for {chain members} $chain_members {
+    set start [llength $members]
+    while {$start > 0 && [string match spare_* [lindex $members [expr {$start - 1}]]]} {
+        incr start -1
+    }
+    if {$start < [llength $members]} {
+        dict set run_heads [lindex $members $start] $chain
+    }
+}
+
 set key [clock_key [register control.enable]]
-lassign [location [register control.enable]] enable_x enable_y
 set target [pin_centre [list $write_select $write_data2 $reset]]
 set flop ""
 foreach candidate $free_flops {
     if {[clock_key $candidate] ne $key} {
         continue
     }
+    set head [dict exists $run_heads [$candidate getName]]
     set reach [distance [location $candidate] $target]
-    utl::report [format "spare flop %s on the enable's clock, %.1f um from the write select, data and reset pins" \
-        [$candidate getName] [expr {double($reach) / $dbu}]]
-    if {$flop eq "" || $reach < $flop_reach} {
+    utl::report [format "spare flop %s on the enable's clock%s, %.1f um from the write select, data and reset pins" \
+        [$candidate getName] [expr {$head ? ", head of its chain's spares" : ""}] [expr {double($reach) / $dbu}]]
+    if {$flop eq "" || $head > $flop_head || ($head == $flop_head && $reach < $flop_reach)} {
         set flop $candidate
+        set flop_head $head
         set flop_reach $reach
     }
 }
@@ -350,7 +381,8 @@ if {$flop eq ""} {
     utl::error FLW 205 "no free spare flop on the clock of CONTROL.ENABLE ($key)"
 }
 set flop_name [$flop getName]
-utl::report "LIMIT3 on $flop_name, the nearest free spare flop on clock $key"
+utl::report [format "LIMIT3 on %s, the nearest free spare flop on clock %s%s" $flop_name $key \
+    [expr {$flop_head ? " at the head of its chain's spares" : ""}]]
 
 # ------------------------------------------------------------------------------
 # Net surgery
@@ -553,20 +585,8 @@ connect [$flop findITerm D] [patch_net limit3_d]
 # ------------------------------------------------------------------------------
 # The new register takes the first place of the run of spares at its chain's
 # end, since a spare that feeds a working flop's scan input was left undecided
-# by equivalence. Each scan input of the run is moved to keep the run's places.
-set stream [open $::env(BASE_CHAINS)]
-set chain_headers {}
-set chain_members {}
-foreach line [split [read -nonewline $stream] \n] {
-    if {[string match "  *" $line]} {
-        dict lappend chain_members [expr {[llength $chain_headers] - 1}] [string trim $line]
-    } elseif {[string match "chain *" $line]} {
-        lappend chain_headers $line
-    } else {
-        utl::error FLW 208 "unparsed line in $::env(BASE_CHAINS): $line"
-    }
-}
-close $stream
+# by equivalence. Each scan input of the run is moved to keep the run's places,
+# which changes nothing for a spare that heads its run.
 
 set new_name [string map {control.enable control.limit3} [[register control.enable] getName]]
 dict for {chain members} $chain_members {
