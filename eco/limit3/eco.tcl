@@ -332,10 +332,8 @@ proc distance {a b} {
 
 # A spare at the head of its chain's run of spares already takes its scan
 # input from a working flop, so it becomes a register with no scan link
-# changed. A spare further down the run would be moved to the head, and the
-# spares on either side of its old place would then be joined by a new link:
-# one such link between two adjacent spare flops had 1.4 ps of hold at FF.
-# Heads are therefore taken first, nearest first.
+# changed. A spare further down the run must be moved to the head, which
+# changes the links of the run, so heads are taken first, nearest first.
 set stream [open $::env(BASE_CHAINS)]
 set chain_headers {}
 set chain_members {}
@@ -603,20 +601,27 @@ dict for {chain members} $chain_members {
         utl::error FLW 209 "chain $chain has a working flop after the spare $flop_name"
     }
     set order [concat [list $flop_name] [lsearch -all -inline -not -exact $run $flop_name]]
-    set link [[[$block findInst [lindex $run 0]] findITerm SI] getNet]
-    foreach member $order {
-        set inst [$block findInst $member]
-        if {[[$inst findITerm SI] getNet] ne $link} {
-            connect [$inst findITerm SI] $link
-        }
-        set link [[$inst findITerm QN] getNet]
+    if {[lindex $order end] ne [lindex $run end]} {
+        utl::error FLW 218 "chain $chain would end on another flop after stitching its spares again"
     }
 
-    # The scan output gate follows the run's new last flop.
-    set old_last [[[$block findInst [lindex $run end]] findITerm QN] getNet]
-    if {$link ne $old_last} {
-        foreach iterm [$old_last getITerms] {
-            if {[string match scan_out_gate_* [[$iterm getInst] getName]]} {
+    # Hold repair may have put buffers on the links, so each link is taken
+    # whole: a spare's new scan input is the one that followed its new
+    # predecessor before.
+    if {$order ne $run} {
+        set links {}
+        foreach member $run {
+            dict set links $member [[[$block findInst $member] findITerm SI] getNet]
+        }
+        for {set k 0} {$k < [llength $order]} {incr k} {
+            if {$k == 0} {
+                set link [dict get $links [lindex $run 0]]
+            } else {
+                set before_index [lsearch -exact $run [lindex $order [expr {$k - 1}]]]
+                set link [dict get $links [lindex $run [expr {$before_index + 1}]]]
+            }
+            set iterm [[$block findInst [lindex $order $k]] findITerm SI]
+            if {[$iterm getNet] ne $link} {
                 connect $iterm $link
             }
         }
