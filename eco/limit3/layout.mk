@@ -11,7 +11,7 @@ LIMIT3_RESULTS := $(LIMIT3_FLOW)/results
 LIMIT3_VARS    := $(LIMIT3_FLOW)/orfs/objects/asap7/sack/base/vars.tcl
 LIMIT3_TECH    := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 
-.PHONY: limit3-eco limit3 limit3-views limit3-masks limit3-checks
+.PHONY: limit3-eco limit3 limit3-views limit3-masks limit3-checks limit3-image
 
 limit3-eco: finish limit3-synth
 	@mkdir -p $(LIMIT3_RESULTS) $(LIMIT3_FLOW)/reports
@@ -45,3 +45,12 @@ limit3-checks:
 	@$(MAKE) --no-print-directory -f $(ECO_ROOT)/flow/checks.mk worst-paths CHECK_RESULTS=$(LIMIT3_RESULTS) \
 	    CHECKS_OUT=$(ECO_ROOT)/build/limit3/checks CHECK_VARS=$(LIMIT3_VARS) \
 	    PATHS_SPEF='$(ECO_ROOT)/build/signoff/sack_limit3/parasitics/{corner}.spef' > $(ECO_ROOT)/build/limit3/checks/worst-paths.log 2>&1
+
+# ------------------------------------------------------------------------------
+# Limit revision picture
+# ------------------------------------------------------------------------------
+# The revision's cells and macros, with the spares that the change uses and
+# the wires of the nets it changed marked, in $(LIMIT3_RESULTS)/final_eco.png.
+limit3-image: limit3-eco
+	@env SACK_ROOT=$(ECO_ROOT) ORFS_VARS=$(LIMIT3_VARS) $(LIMIT3_DIR)/eco_image.sh $(LIMIT3_RESULTS)/final.odb \
+	    $(LIMIT3_RESULTS)/final_eco.png
