@@ -48,6 +48,8 @@ Clock tree         Insertion delay at most 350 ps, skew at     Own script
                    most 80 ps
 Idle power         Standard-cell power with no ranges at most  Own script
                    15 % of full load
+Spare cells        A spare module within 22 um of every logic  Own spare check
+                   cell, a spare flop on every clock branch
 ================== =========================================== ==========================================
 
 3 Function
@@ -547,6 +549,229 @@ the most extracted slew, the estimate missed the extracted slew by 41.9 ps
 on average (90.1 ps at worst) with the platform's capacitance, and by 7.2 ps
 (51.0 ps) with the fitted one. Repair keeps its margin of 10 % of the slew
 limit (32 ps) for that spread.
+
+9.6 Spare cells
+---------------
+
+Spare cells for changes that no revision has named yet are spread over the
+whole block. The scan stage places them after global placement
+(``flow/scripts/spares.tcl``), beside the D-SACK spares of section 9.2, which
+keep their names and places. They are modules of small gates on a grid over
+every region that holds logic, and spare scan flops on every clock branch
+that drives flops. Every spare's name begins with ``spare_``, which the chain
+stitching and the D-SACK ECO rely on. A module's gates are named
+``spare_m<module>_<cell>_<number>`` and its ties ``spare_m<module>_tie_<number>``.
+A spare flop is named ``spare_flop_<branch>_<number>`` (``spare_flop_pipeline_rb_3``,
+for instance) and its tie carries the suffix ``_tie``.
+
+The regions follow from the macro positions. Macros with a common west edge
+form a column, and the westmost column, halos included, is the context
+column. The other four columns make up the bitmap block, with a slice channel
+between each facing pair. The band runs from the core's west edge to the
+context column, and the strips lie above and below the bitmap block, east of
+the band. Each region is the box of the row segments within those bounds, so
+that halos do not count, and the north strip reaches over the top end of the
+context column. The context column holds no cell, since its halos fill its
+width, and neither do the bank columns, which abut in pairs. The following
+table gives the regions of the placed database (``3_3_place_dp``) of the build
+of commit 9e48457, with their logic cells (spares aside) and the flops of
+each clock branch in them. A slice is named for its row register gate
+(``pipeline.slice[k].bitmap.row_gate``).
+
+=========== =================== ====== ==============================================
+Region      Box (um)            Cells  Clock branches with flops (flops)
+=========== =================== ====== ==============================================
+Band        x 2.16 to 50.27,    20,747 ``clk`` (43) and ``reg_clk`` (7) ungated;
+            y 2.16 to 178.20           pipeline fm (421), rb (294), mg (313),
+                                       wb (283), ag (147) and rd (48); output
+                                       buffer head and skid (298 each); control
+                                       read result (160), base, read data and
+                                       counters 0 to 3 (32 each); ingest entries 0
+                                       and 1 (46 each); register port payload (41)
+                                       and read data (32); slices 1 and 2 (65
+                                       each) and 3 (2)
+North strip x 50.27 to 119.56,  3,641  Slices 3 (41), 7 (65), 11 (61) and 15 (52);
+            y 156.06 to 178.20         rb (24), wb (3)
+South strip x 62.64 to 119.56,  3,247  Slices 0 (43), 4 (64), 8 (56) and 12 (59);
+            y 2.16 to 21.60            rb (24), wb (3)
+Channel 1   x 71.28 to 79.60,   4,175  Slices 5 and 6 (65 each), 0 and 3 (22 each)
+            y 21.60 to 156.06          and 4 (1); rb (33), wb (1)
+Channel 2   x 100.66 to 108.97, 4,009  Slices 9, 10, 13 and 14 (65 each), 15 (13),
+            y 21.60 to 156.06          8 (9), 12 (6) and 11 (4); rb (13)
+=========== =================== ====== ==============================================
+
+The 37 branches are the 35 clock gates that drive flops and the flops on
+each clock port. The other 42 clock gates, the read and write gates of the
+21 register files, drive only macro clock pins and need no spare flop.
+
+Each module holds the cells below, in LVT like the D-SACK spares (the flow's
+tie cells are ``TIEHIx1_ASAP7_75t_L`` and ``TIELOx1_ASAP7_75t_L``). The gates
+are at the x1 sizes that synthesis uses. Every input is tied low, with at
+most 16 inputs on a tie cell. Gates and ties are dont_touch, so that repair
+leaves them alone, and a module fills two rows, about 2.4 um wide.
+
+=========== ===== ====== ==================================================
+Cell        Count Inputs Use
+=========== ===== ====== ==================================================
+NAND2x1     2     4
+NOR2x1      2     4
+AOI22x1     1     4
+OAI22x1     1     4
+XNOR2x1     1     2
+AO22x1      1     4      2-to-1 multiplexer, with an INVx1 on the select
+                         (ASAP7 has no MUX2)
+INVx1       2     2
+BUFx2       1     1
+BUFx4       1     1
+TIELOx1     2            16 and 10 inputs
+Module      14    26     1.30 um2
+=========== ===== ====== ==================================================
+
+In every region where a branch has 8 flops or more, the branch gets one
+``SDFHx1`` for each 100 of those flops or part of them. Fewer flops are
+stragglers of a group at a region's edge. Each spare sits beside the flop
+nearest the centre of an equal share of the branch's flops in the region,
+taken along their longer side, and is connected to that flop's clock net, so
+that the tree puts it on the same leaf. Its D is tied low and its SE is on
+``scan_en``. The spare flops are not dont_touch, because the tree builder
+stops at a dont_touch sink (ODB-0370). They are stitched at the ends of their
+chains after the D-SACK spares. The D-SACK ECO stitches each run of spares at
+a chain's end again with the ones it uses first and keeps the run's last
+flop last, and that flop is then a block spare. The spare flops of the build
+of commit 9e48457 are listed below.
+
+================================================ ======== ===============================
+Branches                                         Flops    Spare flops
+================================================ ======== ===============================
+pipeline fm                                      421      5
+pipeline rb                                      388      3 in the band, 1 in each strip
+                                                          and channel
+pipeline mg                                      313      4
+Output buffer head and skid                      298 each 3 each
+pipeline wb                                      290      3
+Control read result                              160      2
+pipeline ag                                      147      2
+pipeline rd, ingest entries 0 and 1, register    41 to 48 1 each
+port payload
+Control base, read data and counters 0 to 3,     32 each  1 each
+register port read data
+``clk`` and ``reg_clk`` ungated                  43, 7    1 each
+Slices 0, 3, 8 and 15                            65 each  1 in each of their two regions
+The other 12 slices                              65 each  1 each
+All 37 branches                                  3,810    62
+================================================ ======== ===============================
+
+9.7 Spare module spacing
+------------------------
+
+A change takes its spares from a module near its logic, and their nets run
+to the module and back, about 2\ *D* of wire for logic at a distance *D*. The
+following table gives each module gate's delay at SS, input to load pin, and
+the slew at the load, driving such a wire and one INVx1 input from a 60 ps
+input slew (R16's routed base has a median of 56 ps at its NAND2x1 inputs at
+SS). The wire takes the worst of the flow's figures on M2 to M4 (section
+9.5): 46.2 ohm/um from M2 and 0.214 fF/um from M4. The figures come from
+``scripts/spare_wire.py``, which times the gates with OpenSTA on the SS
+Liberty files.
+
+=========== ============ ============ ============ ============
+Cell        8 um         40 um        44 um        48 um
+            ps / ps      ps / ps      ps / ps      ps / ps
+=========== ============ ============ ============ ============
+NAND2x1     36.7 / 47    78.9 / 130   84.3 / 141   89.8 / 153
+NOR2x1      30.3 / 44    71.2 / 124   76.4 / 136   81.8 / 147
+AOI22x1     35.2 / 50    75.9 / 129   81.2 / 140   86.5 / 152
+OAI22x1     35.5 / 52    76.3 / 131   81.5 / 142   86.9 / 154
+XNOR2x1     38.6 / 47    73.8 / 126   79.0 / 137   84.3 / 149
+AO22x1      49.6 / 35    86.0 / 123   91.4 / 135   96.9 / 147
+INVx1       30.6 / 43    73.8 / 125   79.2 / 137   84.6 / 149
+BUFx2       37.4 / 21    56.9 / 69    60.0 / 76    63.0 / 83
+BUFx4       45.5 / 18    60.3 / 48    62.2 / 53    64.2 / 58
+NAND2xp5    40.7 / 57    99.4 / 180   106.9 / 197  114.5 / 214
+NOR2xp33    54.9 / 93    159.6 / 329  173.1 / 359  186.6 / 390
+=========== ============ ============ ============ ============
+
+Up to 48 um the module's slews stay below 160 ps, half the 320 ps limit, so
+the delay sets *D*. In R16's routed base the median endpoint has 260 ps of
+setup slack at SS on its final SPEF (6,694 endpoints in ``func``, 864 of
+them below 100 ps). A change that puts up to three spare stages into such a
+path, a multiplexer with its select inverter and one gate for instance, can
+give each about 85 ps. Of the single-stage gates, the NAND2x1 reaches 85 ps
+first, at about 44.5 um of wire. *D* is therefore 22 um, Manhattan, since the
+wires are. The AO22x1 takes 91 ps at 44 um, of which 42 ps is the wire, no
+more than for the other gates, and the rest is its inner stage, which the
+same logic in a new cell would have too. The xp sizes of the D-SACK spares
+would set a shorter *D*: the NOR2xp33 passes 288 ps, the limit less repair's
+10 % margin, at about 35 um.
+
+No logic cell outside the macros (taps, fill, decap and spares aside) may lie
+farther than *D* = 22 um, Manhattan, from the centre of its nearest module.
+
+A region is cut into equal boxes, with a module at the centre of each. Any
+point of a box lies within half its width plus half its height of the centre,
+so the boxes reach 20 um at most, which leaves 2 um of *D* for legalisation
+and for the spread of the module's cells. Of the cuts with the fewest boxes,
+the one with the shortest reach is taken. Each grid point goes to the nearest
+site at the foot of a row, and detailed placement legalises the cells. A cell
+that no grid point reaches within 20 um gets a module of its own. The
+following table gives the grid of the build of commit 9e48457.
+
+=========== ============= ===== =========== ===== =======
+Region      Box (um)      Grid  Pitch (um)  Reach Modules
+=========== ============= ===== =========== ===== =======
+Band        48.1 x 176.0  3 x 8 16.0 x 22.0 19.0  24
+North strip 69.3 x 22.1   4 x 1 17.3 x 22.1 19.7  4 + 1
+South strip 56.9 x 19.4   3 x 1 19.0 x 19.4 19.2  3
+Channel 1   8.3 x 134.5   1 x 5 8.3 x 26.9  17.6  5
+Channel 2   8.3 x 134.5   1 x 5 8.3 x 26.9  17.6  5
+=========== ============= ===== =========== ===== =======
+
+The north strip's westmost grid point falls in the context column's halo and
+moves 3.7 um east to the nearest row. The cell ``_55223_``, above the context
+column, then lies 20.4 um from the grid, so a fifth module stands beside it.
+
+The build of commit 9e48457 holds 42 modules (504 gates and 84 ties, 54.5
+um2) and 62 spare flops with their 62 ties (25.3 um2), 712 cells in all. That
+is 1.76 % of the 40,409 standard cells of its final database, or 1.98 % with
+the 89 D-SACK spares.
+
+``make spare-check`` (``scripts/spare_check.tcl``, one of the own checks)
+reads a database and finds the regions again by the same rules. It reports
+the spares by kind and region, the spare flops by branch and the logic cell
+farthest from its nearest module, with its name and place. It fails when a
+region that holds logic has no module, when a branch with flops has no spare
+flop, or when that distance exceeds *D*, and also when it cannot run. ``make
+spare-check-test`` runs it on the globally placed database, from before the
+spares, where it must fail on its misses. The D-SACK spares are reported and
+not judged. The following table gives its results.
+
+======================== ======= ===== ================================ ======== ===================
+Database                 Modules Spare Farthest logic cell              Distance Verdict
+                                 flops
+======================== ======= ===== ================================ ======== ===================
+9e48457, placed          42      62    ``output10841`` at (81.67, 2.29) 19.33 um Pass
+                                       um, south strip
+9e48457, final           42      62    ``output10841`` at (81.67, 2.29) 19.16 um Pass
+                                       um, south strip
+9e48457, D-SACK final    42      62    ``output10841`` at (81.67, 2.29) 19.16 um Pass
+                                       um, south strip
+9e48457, globally placed 0       0     None                             None     Fail, 45 misses
+R16, final               0       0     None                             None     Fail, 43 misses
+======================== ======= ===== ================================ ======== ===================
+
+The globally placed database fails on all 37 branches, on the five regions
+and on the context column and bitmap block, where global placement leaves 36
+cells before legalisation, and on having no module. R16's final database,
+with only the D-SACK spares, fails on the five regions, the 37 branches and
+the missing modules.
+
+The clock tree of the build of commit 9e48457 came out larger than R16's: 122
+gate clones against 117, 653 clock buffers against 628 and 39 delay buffers
+against 22. At SS the insertion delay rose from 305.6 to 326.9 ps and the skew
+from 37.1 to 56.8 ps, and idle cell power from 7.0 % to 9.4 % of full load,
+nearly all of it in the clock buffers and delay buffers. All three stay within
+the targets of section 2. Which spare flops make the tree builder add those
+buffers has not been traced.
 
 10 Power grid
 =============
