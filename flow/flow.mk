@@ -70,6 +70,9 @@ ci-place: place
 	@echo "[check_floorplan] log in $(FLOW_OUT)/logs/check_floorplan.log"
 	@env CHECK_ODB=$(FLOW_PLACED) openroad -exit -no_init $(SACK_ROOT)/scripts/check_floorplan.tcl \
 	    > $(FLOW_OUT)/logs/check_floorplan.log 2>&1 || { grep -E "^FAIL|Error" $(FLOW_OUT)/logs/check_floorplan.log; exit 1; }
+	@echo "[spare_check] log in $(FLOW_OUT)/logs/spare_check_placed.log"
+	@env CHECK_ODB=$(FLOW_PLACED) openroad -exit -no_init $(SACK_ROOT)/scripts/spare_check.tcl \
+	    > $(FLOW_OUT)/logs/spare_check_placed.log 2>&1 || { grep -E "^spare_check: FAIL|Error" $(FLOW_OUT)/logs/spare_check_placed.log; exit 1; }
 	cd $(SACK_ROOT) && signoff run $(SIGNOFF_TOML) --early $(FLOW_PLACED) --out $(FLOW_OUT)/signoff_early -j $(THREADS)
 
 # The floorplan check must fail on a copy of the placed database with one macro
