@@ -11,14 +11,15 @@ files, the core clock ``clk`` at 850 MHz and the register port clock
 ``reg_clk`` at 100 MHz. Its ports, registers and behaviour are defined in the
 Flagfish-SACK interface specification.
 
-Both revisions are delivered, each with its own set of views (section 2):
-the base revision and the D-SACK revision (section 8), which has the same
-ports, outline and pins. Every measured figure names the run that gave it.
-Both revisions are signed off by run R16, the release run of version 1.1,
-whose sign-off passed every check on both. Version 1.0 was signed off by run
-R15 (commit 9dca812). Version 1.1 has the same RTL, outline, pins and clock
-tree cells. Its clock trunk routing rule, global route estimates and
-post-route repair changed (design plan, sections 9.4 and 9.5).
+Three revisions are delivered, each with its own set of views (section 2):
+the base revision, the D-SACK revision (section 8) and the limit revision
+(section 9), which have the same ports, outline and pins. Every measured
+figure names the run that gave it. Version 1.2 is signed off by run R17, its
+release run, in which sign-off passed every check on all three revisions.
+Version 1.1 was signed off by run R16 (commit 8117aab) and version 1.0 by run
+R15 (commit 9dca812). Version 1.2 keeps the RTL, outline and pins of version
+1.1 and adds the limit revision. Its base carries spare cells over the whole
+block for later metal-only changes (section 10).
 
 The register file has only a typical timing model. Every timing figure of a
 path that starts or ends at a register file therefore rests on that model, at
@@ -30,7 +31,8 @@ every corner.
 ``make views`` builds the base revision's final database and writes its
 hand-off views into ``build/flow/views``. ``make dsack-views`` builds the
 D-SACK revision as an ECO on that database and writes the same set of files
-into ``build/eco/flow/views``. They are listed below.
+into ``build/eco/flow/views``, and ``make limit3-views`` does the same for the
+limit revision into ``build/limit3/flow/views``. The files are listed below.
 
 ============================= ===============================================
 File                          Content
@@ -45,6 +47,7 @@ File                          Content
 ``sack_ff.spef``              Parasitics, written in the FF session
 ``sack.v``                    Netlist without tap, fill and decap cells
 ``sack_func.sdc``             Functional mode constraints
+``sack_shift.sdc``            Shift mode constraints
 ============================= ===============================================
 
 The SS views use the kit's slow libraries (0.63 V, 100 C), the TT views its
@@ -65,11 +68,9 @@ ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics. The register file has no layout, and the GDS holds an empty cell
 ``fakeregfile_128x64`` for its 21 instances.
 
-``sack_func.sdc`` is a copy of the block's functional constraints. It sources
-``/opt/signoff/sdc.tcl`` for ``at_mean_arrival`` (section 5.1), so a tool needs
-that file to read it. The shift mode constraints are
-``constraints/sack_shift.sdc`` in the block's repository. ``make views`` does
-not copy them.
+``sack_func.sdc`` and ``sack_shift.sdc`` are copies of the block's
+constraints of the two modes. Both source ``/opt/signoff/sdc.tcl`` for
+``at_mean_arrival`` (section 5.1), so a tool needs that file to read them.
 
 3 Outline and pins
 ==================
@@ -351,24 +352,30 @@ and loads against them.
 5.4 Block results
 -----------------
 
-The block's own slack, timed flat on sign-off's extraction, is given below.
+The block's own slack in each revision, timed flat on sign-off's
+extraction, is given below.
 
-====================== ========== ============== =============== =====
-Check                  Corner     Base revision  D-SACK revision Run
-====================== ========== ============== =============== =====
-Setup, ``func``        SS         +47.1 ps       +30.8 ps        R16
-Hold, ``func``         FF         +6.3 ps        +6.3 ps         R16
-Setup, ``shift``       SS         +273.1 ps      +255.4 ps       R16
-Hold, ``shift``        FF         +6.3 ps        +6.3 ps         R16
-====================== ========== ============== =============== =====
+=================== ====== ========= ========= ========= =====
+Check               Corner Base      D-SACK    Limit     Run
+=================== ====== ========= ========= ========= =====
+Setup, ``func``     SS     +49.7 ps  +29.6 ps  +49.2 ps  R17
+Hold, ``func``      FF     +10.2 ps  +10.9 ps  +10.4 ps  R17
+Setup, ``shift``    SS     +297.3 ps +278.9 ps +230.6 ps R17
+Hold, ``shift``     FF     +10.2 ps  +10.9 ps  +10.4 ps  R17
+=================== ====== ========= ========= ========= =====
 
-The base revision's ECO stage and the D-SACK revision's timing round repair
-hold whenever it is below 6 ps, because a top level loses 4 to 6 ps of hold
-against the block alone. In R16 neither had to, so the block keeps only
-0.3 ps above that floor, against +9.9 ps in version 1.0, whose ECO repaired
-hold to 10 ps while it repaired slew. The D-SACK revision's worst setup paths end at the
-new-block edge registers ``pipeline.ag_new_left`` through the revision's
-output multiplexers.
+A top level loses 4 to 6 ps of hold against the block alone, so the block
+keeps at least 6 ps. The base revision's post-route stage and the ECO stages
+of the other two revisions fail if their extraction shows less. Whenever the
+base's stage repairs, it takes hold to a margin of 10 ps. In R17 it added
+eight hold buffers and one slew buffer and sized one driver up, and the base
+keeps about 4 ps above the floor.
+
+The D-SACK revision's worst setup path runs from ``pipeline.rb_first[7]`` to
+the new-block edge register ``pipeline.ag_new_left[28]``. The limit
+revision's worst shift setup path is the register port read of ``CONTROL``,
+from ``reg_port.address[6]`` through the change's address decode into
+``control.read_data[2]``.
 
 6 Scan and test mode
 ====================
@@ -388,14 +395,17 @@ Chains     Clock       Pins
 The eight ``clk`` chains are balanced by length. The flow's scan stage writes
 the length, clock and order of every chain to
 ``build/flow/results/3_2_place_scan.chains``, which is not among the views.
-The base revision's ten spare flip-flops take the last places of their
-chains. In the D-SACK revision five of them are the revision's new registers
-under their RTL names, in the same chains and lengths. Chain 0 ends on four
-spares, whose order the ECO changes so that the used ones come first
-(``spare_SDFHx1_6``, ``4``, ``7`` and ``5``, with ``6`` and ``4`` now
-``ack_output.skid_data[7]`` and ``ack_output.ack_data[7]``). The D-SACK
-revision's chain list is ``build/eco/flow/results/5_4_dsack.chains``. In run
-R16 every chain of both revisions shifted its exact length.
+The base revision has 72 spare flip-flops at the ends of its chains, the ten
+of the D-SACK revision ahead of the 62 of the block (section 10). In the
+D-SACK revision five of the ten are the revision's new registers under their
+RTL names, in the same chains and lengths, and the ECO stitches each run of
+spares again with the used ones first. Chain 0 thus ends on
+``ack_output.skid_data[7]`` and ``ack_output.ack_data[7]``, then the D-SACK
+spares ``spare_SDFHx1_7`` and ``spare_SDFHx1_5``, then six block spares. The
+limit revision keeps the base's order (section 9). The chain lists of the two
+revisions are ``build/eco/flow/results/5_4_dsack.chains`` and
+``build/limit3/flow/results/final.chains``. In run R17 every chain of the
+three revisions shifted its exact length in the scan shift simulation.
 
 The ASAP7 scan flip-flop (``SDFH``) has only an inverted output, and each
 flip-flop's QN drives the next scan input. A bit is therefore inverted at
@@ -432,18 +442,18 @@ shared between the levels of the hierarchy. The sign-off feeds the block at
 its M9 pins, so its figure is the block's own share, and the rest is left for
 the top's grid and bumps. Both are given below.
 
-======= ======= ======== ========== =========== =========== ================
-Corner  Supply  Limit    Power      Block drop  Share       Left for the top
-======= ======= ======== ========== =========== =========== ================
-TT      0.70 V  21.0 mV  152.4 mW   11.6 mV     1.66 %      9.4 mV (1.34 %)
-SS      0.63 V  18.9 mV  149.1 mW   12.8 mV     2.04 %      6.1 mV (0.96 %)
-======= ======= ======== ========== =========== =========== ================
+======= ======= ======== ========= ========== ======= ================ =====
+Corner  Supply  Limit    Power     Block drop Share   Left for the top Run
+======= ======= ======== ========= ========== ======= ================ =====
+TT      0.70 V  21.0 mV  153.1 mW  11.6 mV    1.66 %  9.4 mV (1.34 %)  R17
+SS      0.63 V  18.9 mV  149.1 mW  12.8 mV    2.04 %  6.1 mV (0.96 %)  R11
+======= ======= ======== ========= ========== ======= ================ =====
 
-The figures are sign-off's power and IR checks on run R11's final database
-with the M8 and M9 straps rebuilt at the 10.8 um pitch. The slow corner was
-analysed through a copy of the sign-off configuration set to SS. The full run
-R12, built with that pitch, gave 1.66 % (11.6 mV) at TT, and run R16 the same
-in both revisions (152.5 mW in the base, 152.6 mW in the D-SACK revision).
+The figures are sign-off's power and IR checks. The TT row is the base
+revision of run R17, and the D-SACK and limit revisions of R17 gave the same
+drop at 153.2 mW and 153.1 mW. The SS row is run R11's final database with
+the M8 and M9 straps rebuilt at the 10.8 um pitch, analysed through a copy of
+the sign-off configuration set to SS.
 
 The power is that of the workload bench, one range per cycle. The register
 files make up 130.5 mW of it at TT in R12, counted at their Liberty power plus
@@ -454,8 +464,8 @@ the specification's 1.5 mW each. Both parts are estimates.
 
 The D-SACK revision adds D-SACK reporting (RFC 2883) under
 ``CONTROL.DSACK_ENABLE``, which the interface specification describes in
-section 4.4. Both revisions ship, with the same ports. They differ as given
-below.
+section 4.4. It has the same ports as the base revision, from which it
+differs as given below.
 
 ======================== ============================ ==========================
 Item                     Base revision                D-SACK revision
@@ -467,28 +477,103 @@ Reset value of bit 1     0                            0, by ``rst_n``
                                                       a D-SACK block
 With bit 1 at 0          Not applicable               Exactly as the base,
                                                       cycle for cycle
+``CONTROL`` bit 2        Reserved, reads 0, ignores   Reserved, reads 0, ignores
+                         writes                       writes
 Views                    ``build/flow/views``         ``build/eco/flow/views``
 ======================== ============================ ==========================
 
-The D-SACK revision is the base revision's final database changed by an ECO:
-five spare flip-flops become its new registers, 354 cells are added and the
-tie cell of ``ack_data[7]`` is removed. The ECO removes the wires of the 640
-nets that it changed and routes them again with the clock trunk's routing
-rule in place; the router also changed wires of nets that the ECO did not
-touch (sign-off counts 1,256 nets rerouted in R16). Its sign-off in run R16
-found the clock tree, ports, pin shapes, pin order, outline and the place of
-every base cell unchanged against the base, apart from the five spare
-flip-flops that the checks see renamed and the removed tie cell. The chip top can therefore
-exchange one revision for the other without a change to its floorplan or its
-clock tree.
+The D-SACK revision is the base revision's final database changed by an ECO.
+In run R17 five spare flip-flops became its new registers, 353 cells were
+added and the tie cell of ``ack_data[7]`` was removed. The ECO removed the
+wires of the 622 nets that it changed and routed them again with the clock
+trunk's routing rule in place. The router also changed wires of nets that the
+ECO did not touch, and sign-off counts 976 nets rerouted and 358 ECO
+instances of the 500 allowed. The sign-off found the clock tree, ports, pin
+shapes, pin order, outline and the place of every base cell unchanged against
+the base, apart from the five spare flip-flops that the checks see renamed
+and the removed tie cell.
 
 Software written for the D-SACK revision runs on the base, which ignores the
-bit. Reading bit 1 back after writing 1 tells the revisions apart. A write to
-``DSACK_ENABLE`` takes effect between two ranges, which the host cannot
-choose.
+bit. A write to ``DSACK_ENABLE`` takes effect between two ranges, which the
+host cannot choose.
 
-9 Checks at the chip top
-========================
+9 Three-block limit
+===================
+
+The limit revision caps every ACK at three SACK blocks under
+``CONTROL.LIMIT3``, which the interface specification describes in section
+4.5. It has the same ports as the base revision, from which it differs as
+given below.
+
+======================== ============================ ==========================
+Item                     Base revision                Limit revision
+======================== ============================ ==========================
+``CONTROL`` bit 2        Reserved, reads 0, ignores   ``LIMIT3``, read and write
+                         writes
+Reset value of bit 2     0                            0, by ``rst_n``
+ACK with bit 2 at 1      Not applicable               At most three SACK blocks,
+                                                      ``count`` = min(*n*, 3),
+                                                      ``ack_data[319:256]`` = 0
+With bit 2 at 0          Not applicable               Exactly as the base,
+                                                      cycle for cycle
+``CONTROL`` bit 1        Reserved, reads 0, ignores   Reserved, reads 0, ignores
+                         writes                       writes
+Views                    ``build/flow/views``         ``build/limit3/flow/views``
+======================== ============================ ==========================
+
+No revision has both ``DSACK_ENABLE`` and ``LIMIT3``. Software tells the
+three revisions apart by writing 1 to bits 1 and 2 of ``CONTROL`` and reading
+them back. Bit 1 reads 1 only in the D-SACK revision, and bit 2 only in the
+limit revision. A write to ``LIMIT3`` takes effect between two ranges, which
+the host cannot choose.
+
+The limit revision is the base revision's final database changed in metal
+only (section 10). In run R17 the change wired up 23 spare gates (nine
+NAND2x1, seven INVx1, four NOR2x1, two AOI22x1 and one BUFx4) and one spare
+flip-flop, ``spare_SDFHx1_8``, which became ``control.limit3$_SDFFE_PN0P_``.
+That flip-flop heads its chain's run of spares, so no scan link changed. No
+cell was added, removed, moved or resized, fill included, and only the wires
+of the 52 changed nets differ from the base. Sign-off's frozen check counts
+52 nets rerouted and found every cell in its place and the clock tree, ports,
+pin shapes, pin order and outline unchanged against the base, apart from the
+renamed flip-flop. The layers whose shapes differ from the base's are M1 to
+M5 and V1 to V4. M6, M7, V5, V6 and every supply shape are unchanged.
+
+The chip top can therefore exchange any revision for another without a
+change to its floorplan or its clock tree.
+
+10 Spare cells for metal-only changes
+=====================================
+
+The base revision carries spare cells over the whole block, so that a later
+change can be made in metal only (design plan, sections 9.6 and 9.7). They
+are given below, 712 cells in all with their tie cells.
+
+============== ===== =========================================================
+Spares         Count Content
+============== ===== =========================================================
+Modules        42    Small gates (NAND2x1, NOR2x1, AOI22x1, OAI22x1, XNOR2x1,
+                     AO22x1, INVx1, BUFx2 and BUFx4), inputs tied low
+Scan flops     62    ``SDFHx1`` on the 37 clock branches that drive flip-flops,
+                     at the ends of the chains (section 6)
+============== ===== =========================================================
+
+Every logic cell lies within 22 um, Manhattan, of a module. In the base of
+run R17 the farthest lies 19.16 um from its nearest module (own check
+``make spare-check``). Every spare's name begins with ``spare_``. The spare
+gates and their tie cells are dont_touch. The spare flip-flops are not,
+because the clock tree builder stops at a dont_touch sink.
+
+A metal-only change adds, removes, moves and resizes no cell, fill included,
+so the clock tree, the pins and the outline stay as they are. It needs new
+masks only for the metal and via layers that its wires use. The limit change
+of section 9 needed nine, M1 to M5 and V1 to V4 (run R17), whose M1 and V1
+shapes are the via stacks at the spares' pins. Since nothing can be resized
+or buffered, such a change only has the timing that its wires give, and its
+ECO stage fails if the extraction misses a floor (section 5.4).
+
+11 Checks at the chip top
+=========================
 
 The following checks fall to the chip top, since the block alone cannot make
 them.
@@ -501,9 +586,9 @@ them.
      - What the top verifies
    * - Hold, flat
      - Hold at FF in both modes with the block's netlist and SPEF in place.
-       The block keeps at least 6 ps of hold slack (+6.3 ps in both
-       revisions, R16), because
-       a top loses 4 to 6 ps against the block alone.
+       The block keeps at least 6 ps of hold slack (+10.2 ps, +10.9 ps and
+       +10.4 ps in the three revisions, R17), because a top loses 4 to 6 ps
+       against the block alone.
    * - Clock balance
      - The ``clk`` and ``reg_clk`` pins are reached earlier than the top's
        registers by the block's insertion delay (section 5.1), and the port
