@@ -573,9 +573,10 @@ the band. Each region is the box of the row segments within those bounds, so
 that halos do not count, and the north strip reaches over the top end of the
 context column. The context column holds no cell, since its halos fill its
 width, and neither do the bank columns, which abut in pairs. The following
-table gives the regions of the placed database (``3_3_place_dp``) of the build
-of commit 9e48457, with their logic cells (spares aside) and the flops of
-each clock branch in them. A slice is named for its row register gate
+table gives the regions of the placed database (``3_3_place_dp``) of run
+R17a, the development build of release 1.2, with their logic cells (spares
+aside) and the flops of each clock branch in them. The release build R17
+placed the same database. A slice is named for its row register gate
 (``pipeline.slice[k].bitmap.row_gate``).
 
 =========== =================== ====== ==============================================
@@ -638,7 +639,7 @@ stops at a dont_touch sink (ODB-0370). They are stitched at the ends of their
 chains after the D-SACK spares. The D-SACK ECO stitches each run of spares at
 a chain's end again with the ones it uses first and keeps the run's last
 flop last, and that flop is then a block spare. The spare flops of the build
-of commit 9e48457 are listed below.
+of run R17a are listed below.
 
 ================================================ ======== ===============================
 Branches                                         Flops    Spare flops
@@ -714,7 +715,7 @@ and for the spread of the module's cells. Of the cuts with the fewest boxes,
 the one with the shortest reach is taken. Each grid point goes to the nearest
 site at the foot of a row, and detailed placement legalises the cells. A cell
 that no grid point reaches within 20 um gets a module of its own. The
-following table gives the grid of the build of commit 9e48457.
+following table gives the grid of run R17a.
 
 =========== ============= ===== =========== ===== =======
 Region      Box (um)      Grid  Pitch (um)  Reach Modules
@@ -730,7 +731,7 @@ The north strip's westmost grid point falls in the context column's halo and
 moves 3.7 um east to the nearest row. The cell ``_55223_``, above the context
 column, then lies 20.4 um from the grid, so a fifth module stands beside it.
 
-The build of commit 9e48457 holds 42 modules (504 gates and 84 ties, 54.5
+Run R17a holds 42 modules (504 gates and 84 ties, 54.5
 um2) and 62 spare flops with their 62 ties (25.3 um2), 712 cells in all. That
 is 1.76 % of the 40,409 standard cells of its final database, or 1.98 % with
 the 89 D-SACK spares.
@@ -749,13 +750,13 @@ not judged. The following table gives its results.
 Database                 Modules Spare Farthest logic cell              Distance Verdict
                                  flops
 ======================== ======= ===== ================================ ======== ===================
-9e48457, placed          42      62    ``output10841`` at (81.67, 2.29) 19.33 um Pass
+R17a, placed             42      62    ``output10841`` at (81.67, 2.29) 19.33 um Pass
                                        um, south strip
-9e48457, final           42      62    ``output10841`` at (81.67, 2.29) 19.16 um Pass
+R17a, final              42      62    ``output10841`` at (81.67, 2.29) 19.16 um Pass
                                        um, south strip
-9e48457, D-SACK final    42      62    ``output10841`` at (81.67, 2.29) 19.16 um Pass
+R17a, D-SACK final       42      62    ``output10841`` at (81.67, 2.29) 19.16 um Pass
                                        um, south strip
-9e48457, globally placed 0       0     None                             None     Fail, 45 misses
+R17a, globally placed    0       0     None                             None     Fail, 45 misses
 R16, final               0       0     None                             None     Fail, 43 misses
 ======================== ======= ===== ================================ ======== ===================
 
@@ -765,7 +766,7 @@ cells before legalisation, and on having no module. R16's final database,
 with only the D-SACK spares, fails on the five regions, the 37 branches and
 the missing modules.
 
-The clock tree of the build of commit 9e48457 came out larger than R16's: 122
+The clock tree of run R17a came out larger than R16's: 122
 gate clones against 117, 653 clock buffers against 628 and 39 delay buffers
 against 22. At SS the insertion delay rose from 305.6 to 326.9 ps and the skew
 from 37.1 to 56.8 ps, and idle cell power from 7.0 % to 9.4 % of full load,
