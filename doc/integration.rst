@@ -186,17 +186,19 @@ Clock       Pin                           ``func``     ``shift``
 
 Each pipeline stage has its own clock gate near the root of its branch, and
 every register file clock pin has a buffer of its own. The targets of the
-trees and the results of run R16 are listed below. Insertion delay is the
+trees and the results of run R17 are listed below. Insertion delay is the
 latest arrival at a flip-flop or register file clock pin, counted from the
-clock pin, and skew is the spread of those arrivals. The R16 figures come
+clock pin, and skew is the spread of those arrivals. The R17 figures come
 from ``make clock-check`` with the final SPEF and are the worst of both
-clocks and both modes in the base revision.
+clocks and both modes. The three revisions share the tree and give the same
+figures. The spare flops of release 1.2 made the tree larger: R16 gave
+305.6 ps of insertion delay and 37.1 ps of skew at SS.
 
 ================ ========== ============================================ =====
 Figure           Target     Measured                                     Run
 ================ ========== ============================================ =====
-Insertion delay  <= 350 ps  305.6 ps at SS                               R16
-Skew             <= 80 ps   37.1 ps at SS, 30.7 ps at TT, 30.1 ps at FF  R16
+Insertion delay  <= 350 ps  326.9 ps at SS                               R17
+Skew             <= 80 ps   56.8 ps at SS, 54.6 ps at TT, 53.1 ps at FF  R17
 ================ ========== ============================================ =====
 
 4.2 Resets
@@ -623,4 +625,4 @@ them.
    * - Layout
      - The register file cell is empty in the block's GDS. The block's
        sign-off DRC ran on four draws of 50 of the die's 247 windows on each
-       revision in R16, so the chip DRC is the first to cover all of it.
+       revision in R17, so the chip DRC is the first to cover all of it.
