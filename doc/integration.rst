@@ -15,7 +15,8 @@ Three revisions are delivered, each with its own set of views (section 2):
 the base revision, the D-SACK revision (section 8) and the limit revision
 (section 9), which have the same ports, outline and pins. Every measured
 figure names the run that gave it. Version 1.2 is signed off by run R17, its
-release run, in which sign-off passed every check on all three revisions.
+release run, in which sign-off passed every check on all three revisions
+with the release bars.
 Version 1.1 was signed off by run R16 (commit 8117aab) and version 1.0 by run
 R15 (commit 9dca812). Version 1.2 keeps the RTL, outline and pins of version
 1.1 and adds the limit revision. Its base carries spare cells over the whole
