@@ -16,3 +16,5 @@ R14,2026-12-25,c089db7,D-SACK ECO and sign-off,10.8,0,10.3,,0,39792,5098,"route 
 R15,2026-12-25,9dca812,release (both revisions),19.0,0,9.9,0,0,39438,5059,"base as R12; D-SACK revision +10.8 ps setup, +10.3 ps hold, 355 cells added, 1 removed, 630 nets rerouted, 360 ECO instances; both SIGNOFF PASS with --record; release run in runs/R15_release.rst"
 R16a,2026-12-26,c54b97d,development build (both revisions),47.1,0,6.3,0,0,39495,5078,"flow changes of c54b97d from the working tree; CLOCK_TRUNK on 399 trunk nets, fitted layer capacitance; route 1,514 s, no slew violation after route, post-route ECO 45 s with nothing to repair; read-back 0 on both revisions; D-SACK 354 cells added, 640 nets rerouted, +30.8 ps; D3 ran the ECO's repair branch with a 10 ps hold floor"
 R16,2026-12-26,8117aab,release 1.1 (both revisions),47.1,0,6.3,0,0,39495,5078,"clean clone of c54b97d, base 48 min and D-SACK 17 min; stage figures equal R16a; both SIGNOFF PASS with --record and then --release at 8117aab; own checks pass; DRC seeds 101 to 103 pass on both; release run in runs/R16_release.rst"
+R17a,2026-12-26,9e48457,development build (base and D-SACK),49.7,0,10.4,0,0,40409,5196,"spares of 6ba1b2e and 98b15d1 in a clone started from R16a's build folder; post-route stage first failed on net10071 0.5 ps over the slew limit (FLW-0162), passed after 9e48457 sized its driver; D-SACK 353 cells added, 622 nets, +29.6 ps; own checks pass, clock 326.9/56.8 ps, idle 9.4 %"
+R17,2026-12-26,d8d7ee8,release 1.2 (three revisions),49.7,0,10.2,0,0,40409,5196,"clean clone from 22734b9, pulled to each fix; base stage figures equal R17a; D-SACK +29.6 ps, 358 ECO instances; limit revision metal-only on 24 spares, 52 nets, masks M1-M5 and V1-V4, +49.2 ps, hold +10.4 ps; three SIGNOFF PASS with --record, then --release at d8d7ee8; release run in runs/R17_release.rst"
