@@ -32,7 +32,7 @@ on 2\ *D* of wire against a third of the median endpoint's slack (plan,
 section 9.7). The D-SACK spares keep their names and places.
 
 The spares are 712 cells, 1.76 % of the final base's 40,409 cells (1.98 %
-with the 89 D-SACK spares). By kind and region in the final base:
+with the 89 D-SACK spares). By region in the final base:
 
 =========== ======= =========== ============================
 Region      Modules Spare flops Logic cells (placed database)
