@@ -129,7 +129,8 @@ The table compares each target of the specification with the measured
 figures of the three revisions and the run that gave them. Runs are listed
 in `runs/runs.csv`, and the sign-off figures of R17 in `runs/signoff.csv`.
 Timing, slew, drop and power are the recorded sign-off runs of R17 (record
-R17, section 9), and the own checks are those of its release make.
+R17, section 9), and the own checks are those of its release make at commit
+d8d7ee8. The commits after d8d7ee8 change documents and records only.
 
 | Target | Limit | Base revision | D-SACK revision | Limit revision | Run |
 |---|---|---|---|---|---|
