@@ -130,7 +130,8 @@ figures of the three revisions and the run that gave them. Runs are listed
 in `runs/runs.csv`, and the sign-off figures of R17 in `runs/signoff.csv`.
 Timing, slew, drop and power are the recorded sign-off runs of R17 (record
 R17, section 9), and the own checks are those of its release make at commit
-d8d7ee8. The commits after d8d7ee8 change documents and records only.
+d8d7ee8. The commits after d8d7ee8 change documents and records, and add the spare
+check to CI's placement checks (`flow/flow.mk`), which no build stage reads.
 
 | Target | Limit | Base revision | D-SACK revision | Limit revision | Run |
 |---|---|---|---|---|---|
