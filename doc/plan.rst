@@ -930,6 +930,17 @@ vectors     Fixed sequences with their expected ACKs from the case files,
             section 4.3
 =========== ===================================================================
 
+In every run the testbench also checks each register file write against the
+write set of section 15.2. The register file model logs the instance and
+address of each write. The bank writes of one edge must be the bank set of one
+slot and its context writes the five writes of one slot, each at the slot's
+connection and in the order of that connection's slots. A write that no slot
+in flight accounts for fails at once, and a slot whose writes differ from its
+set or are missing fails when it completes. The first edge after a core reset
+may still write for the slots that the reset discards, but only at a
+connection that had a slot in flight. The reset sweep must then write every
+address of every macro once, in connection order.
+
 Restructuring for timing must not change a single cycle. ``make trace`` runs
 the workload and burst stimuli on the pre-restructuring RTL and on the current
 RTL and compares the two traces, which must not differ. The project's own
@@ -1214,6 +1225,15 @@ write gate's enable ends a path from the context 0 read (class C2 of section
 that launches the read. No earlier superset of the clear exists, since a
 range can pass 0 to 16 words. The enable drives the write port's clock gate
 and the macro's write enable, as before.
+
+The low mask bank is the bank of the word of the slot's ``first`` field, and
+the high mask bank is always the bank after it, also for a range inside one
+word, whose high mask is empty. Every slot kind has both, so a MALFORMED
+range, a READ (whose ``first`` is ``BASE``) and a range wholly below *A* or
+beyond the window write these two banks with their words unchanged, and an
+INITIALISE writes all 16. The clear decision is set for exactly the words
+passed since the stored retire point (section 4.5). Every slot writes each
+context memory once, at its connection, in AG.
 
 The bank contents stay as they were, write for write, by induction over the
 writes to one connection. A merged word that is not written equals its source.

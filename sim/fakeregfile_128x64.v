@@ -2,6 +2,36 @@
 // fakeregfile_128x64.v : behavioural model of the 128x64 register file
 // ============================================================================
 
+// ----------------------------------------------------------------------------
+// Write log
+// ----------------------------------------------------------------------------
+// Each instance enrols its path once, and every write adds its instance and
+// address while a testbench has set recording. The package sits in this file
+// so that every build that compiles the model has it ahead of its users.
+package register_file_writes;
+
+    bit    recording;
+    string instance_path [$];
+    int    write_instance [$];
+    int    write_address [$];
+
+    function automatic int enrol(input string path);
+        instance_path.push_back(path);
+        return instance_path.size() - 1;
+    endfunction
+
+    function automatic void note(input int number, input int address);
+        if (recording) begin
+            write_instance.push_back(number);
+            write_address.push_back(address);
+        end
+    endfunction
+
+endpackage
+
+// ----------------------------------------------------------------------------
+// Register file
+// ----------------------------------------------------------------------------
 module fakeregfile_128x64 (
     input  wire        rclk,
     input  wire        wclk,
@@ -14,7 +44,12 @@ module fakeregfile_128x64 (
     output reg  [63:0] rdata_out
 );
 
+    import register_file_writes::*;
+
     reg [63:0] memory [0:127];
+    integer    instance_number;
+
+    initial instance_number = enrol($sformatf("%m"));
 
     // Read port
     always @(posedge rclk) begin
@@ -25,8 +60,10 @@ module fakeregfile_128x64 (
     // Write port
     // Nonblocking update, so a read of the same word on the same edge returns the old data.
     always @(posedge wclk) begin
-        if (wen_in)
+        if (wen_in) begin
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+            note(instance_number, waddr_in);
+        end
     end
 
 endmodule

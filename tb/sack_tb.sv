@@ -196,6 +196,10 @@ module sack_tb;
       bit          has_snap;
       bit [31:0]   snap [5];
       int          split;
+      bit [25:0]   retire;
+      int          written;
+      bit          unwritten;
+      string       write_note;
     } hyp_t;
 
     event_t      events [$];
@@ -245,10 +249,15 @@ module sack_tb;
       h.has_snap = 0;
       for (int i = 0; i < 5; i++) h.snap[i] = '0;
       h.split    = -1;
+      h.retire   = 0;
+      h.written  = 0;
+      h.unwritten  = 0;
+      h.write_note = "";
       return h;
     endfunction
 
     function void clear_model();
+      clear_writes();
       events.delete();
       for (int c = 0; c < CONNECTIONS; c++) begin
         hyps[c].delete();
@@ -277,6 +286,7 @@ module sack_tb;
     // -----------------------------------------------------------------------
 
     function hyp_t apply_command(hyp_t h, bit [1:0] command, bit [31:0] base, int split);
+      h = command_writes(h, command, base);
       if (command == CMD_INITIALISE)
         h.st = sack_reference::initialise(base);
       else begin
@@ -291,6 +301,7 @@ module sack_tb;
 
     function bit same_hyp(hyp_t x, hyp_t y);
       if (x.pending != y.pending || x.has_snap != y.has_snap) return 0;
+      if (x.retire != y.retire || x.written != y.written || x.unwritten != y.unwritten) return 0;
       if (x.has_snap)
         for (int i = 0; i < 5; i++) if (x.snap[i] != y.snap[i]) return 0;
       return same_state(x.st, y.st);
@@ -323,7 +334,9 @@ module sack_tb;
             foreach (hyps[c][i]) hyps[c][i].pending = 1;
           end
           EV_CLOSE: begin
-            hyp_t grown [$];
+            hyp_t  grown [$];
+            hyp_t  applied;
+            string note;
             foreach (hyps[c][i]) begin
               if (hyps[c][i].pending) begin
                 if (ev.optional) begin
@@ -331,11 +344,14 @@ module sack_tb;
                   h.pending = 0;
                   grown.push_back(h);
                 end
-                grown.push_back(apply_command(hyps[c][i], window_command, window_base, range_number));
+                applied = apply_command(hyps[c][i], window_command, window_base, range_number);
+                if (applied.unwritten) note = applied.write_note;
+                else grown.push_back(applied);
               end else
                 grown.push_back(hyps[c][i]);
             end
-            hyps[c]     = grown;
+            if (grown.size() == 0) fail(note);
+            else hyps[c] = grown;
             window_open = 0;
             dedupe(c);
             closed_id   = ev.id;
@@ -367,6 +383,7 @@ module sack_tb;
         if (window_open && window_conn == c && hyps[c][i].pending)
           trial.push_back(apply_command(hyps[c][i], window_command, window_base, ev.number));
       end
+      foreach (trial[i]) trial[i] = range_writes(trial[i], ev);
 
       foreach (trial[i]) begin
         hyp_t h = trial[i];
@@ -378,6 +395,15 @@ module sack_tb;
         if (want == got) kept.push_back(h);
       end
 
+      if (kept.size() > 0) begin
+        hyp_t written [$];
+        foreach (kept[i]) if (!kept[i].unwritten) written.push_back(kept[i]);
+        if (written.size() == 0) begin
+          fail(kept[0].write_note);
+          return;
+        end
+        kept = written;
+      end
       if (kept.size() == 0) begin
         string text;
         text = $sformatf("ACK mismatch for range #%0d %s taken at cycle %0d: %s; got {%s}, expected {%s}",
@@ -401,6 +427,7 @@ module sack_tb;
         return;
       end
       ev = events.pop_front();
+      if (ev.has_expect) vector_writes(ev);
       outstanding--;
       n_acks++;
       acks_total++;
@@ -636,6 +663,7 @@ module sack_tb;
     endfunction
 
     function void core_sample();
+      drain_writes();
       smp_rng_valid = rng_valid;
       smp_rng_ready = rng_ready;
       smp_rng_data  = rng_data;
@@ -983,6 +1011,269 @@ module sack_tb;
     endtask
 
     // =======================================================================
+    // Register file writes
+    // =======================================================================
+
+    // Every slot writes at least its two mask banks on one edge and all five
+    // context memories on a later one, each at its connection. The n-th bank
+    // write and the n-th context write of a connection therefore belong to
+    // its n-th slot, and a candidate's written count points at the next.
+    bit [15:0]   bank_writes [CONNECTIONS][$];
+    int          context_writes [CONNECTIONS];
+    int          macro_of [$];
+    bit          macros_checked;
+    longint      write_edges;
+
+    // reset sweep and the slots in flight at the last core reset
+    longint      reset_cycle;
+    int          sweep_banks;
+    int          sweep_contexts;
+    bit [127:0]  reset_flight_banks;
+    bit [127:0]  reset_flight_contexts;
+
+    function string bank_text(bit [15:0] banks);
+      string text = "";
+      for (int k = 0; k < 16; k++)
+        if (banks[k]) text = {text, text == "" ? "" : " ", $sformatf("%0d", k)};
+      return {"{", text, "}"};
+    endfunction
+
+    // Bank k is 0 to 15 and context j is 16 + j, anything else -1
+    function int macro_code(string path);
+      int code = -1;
+      int found = 0;
+      for (int i = 0; i < path.len(); i++) begin
+        if (i + 6 <= path.len() && path.substr(i, i + 5) == "slice[") begin
+          int  bank = 0;
+          int  j    = i + 6;
+          while (j < path.len() && path.getc(j) >= 8'h30 && path.getc(j) <= 8'h39) begin
+            bank = 10 * bank + (path.getc(j) - 8'h30);
+            j++;
+          end
+          found++;
+          if (j > i + 6 && j < path.len() && path.getc(j) == 8'h5d && bank < 16) code = bank;
+        end
+        if (i + 8 <= path.len() && path.substr(i, i + 6) == "context" && path.getc(i + 7) >= 8'h30
+            && path.getc(i + 7) <= 8'h34 && !(i + 8 < path.len() && path.getc(i + 8) >= 8'h30 && path.getc(i + 8) <= 8'h39)) begin
+          found++;
+          code = 16 + (path.getc(i + 7) - 8'h30);
+        end
+      end
+      return found == 1 ? code : -1;
+    endfunction
+
+    function void classify_macros();
+      int n = register_file_writes::instance_path.size();
+      int seen [21];
+      for (int i = macro_of.size(); i < n; i++) begin
+        int code = macro_code(register_file_writes::instance_path[i]);
+        if (code < 0)
+          fail($sformatf("register file %s is neither bitmap bank 0 to 15 nor context memory 0 to 4",
+                         register_file_writes::instance_path[i]));
+        macro_of.push_back(code);
+      end
+      if (macros_checked) return;
+      macros_checked = 1;
+      foreach (seen[k]) seen[k] = 0;
+      foreach (macro_of[i]) if (macro_of[i] >= 0) seen[macro_of[i]]++;
+      foreach (seen[k])
+        if (seen[k] != 1)
+          fail($sformatf("%0d register files found as %s %0d, expected exactly one (%0d register files in all)", seen[k],
+                         k < 16 ? "bitmap bank" : "context memory", k < 16 ? k : k - 16, n));
+    endfunction
+
+    // Writes that some candidate has placed
+    function int most_written(bit [6:0] c);
+      int n = hyps[c][0].written;
+      foreach (hyps[c][i]) if (hyps[c][i].written > n) n = hyps[c][i].written;
+      return n;
+    endfunction
+
+    // Ranges taken and not answered, and a command requested and not closed
+    function int slots_in_flight(bit [6:0] c);
+      int n = (window_open && window_conn == c) ? 1 : 0;
+      foreach (events[i])
+        if (events[i].conn == c && (events[i].kind == EV_RANGE || events[i].kind == EV_OPEN)) n++;
+      return n;
+    endfunction
+
+    // One edge's writes, taken just before the next edge
+    function void drain_writes();
+      bit [15:0] banks = 0;
+      bit [4:0]  contexts = 0;
+      int        bank_address = 0;
+      int        context_address = 0;
+      bit        first_edge;
+      int        n = register_file_writes::write_instance.size();
+
+      classify_macros();
+      for (int i = 0; i < n; i++) begin
+        int code    = macro_of[register_file_writes::write_instance[i]];
+        int address = register_file_writes::write_address[i];
+        if (code < 0) continue;
+        if (code < 16) begin
+          if (banks[code] || (banks != 0 && address != bank_address))
+            fail($sformatf("bitmap bank %0d written at connection %0d on an edge that also writes banks %s at connection %0d",
+                           code, address, bank_text(banks), bank_address));
+          banks[code]  = 1;
+          bank_address = address;
+        end else begin
+          if (contexts[code - 16] || (contexts != 0 && address != context_address))
+            fail($sformatf("context memory %0d written at connection %0d on an edge that also writes context memories at connection %0d",
+                           code - 16, address, context_address));
+          contexts[code - 16] = 1;
+          context_address     = address;
+        end
+      end
+      register_file_writes::write_instance.delete();
+      register_file_writes::write_address.delete();
+      if (banks == 0 && contexts == 0) return;
+      write_edges++;
+
+      if (contexts != 0 && contexts != 5'h1f)
+        fail($sformatf("context memories %b (4 to 0) written at connection %0d, expected all five", contexts, context_address));
+
+      // The first edge after a core reset still writes for the slots in MG
+      // and AG, which the reset discards.
+      first_edge = cycle == reset_cycle + 1;
+      if (banks != 0) begin
+        if (first_edge) begin
+          if (!reset_flight_banks[bank_address])
+            fail($sformatf("bitmap banks %s written at connection %0d on the edge after the core reset, with no slot of it in flight",
+                           bank_text(banks), bank_address));
+        end else if (sweep_banks < CONNECTIONS) begin
+          if (banks != 16'hffff || bank_address != sweep_banks)
+            fail($sformatf("reset sweep wrote bitmap banks %s at connection %0d, expected every bank at connection %0d",
+                           bank_text(banks), bank_address, sweep_banks));
+          sweep_banks++;
+        end else begin
+          bank_writes[bank_address].push_back(banks);
+          if (bank_writes[bank_address].size() - most_written(7'(bank_address)) > slots_in_flight(7'(bank_address)))
+            fail($sformatf("bitmap banks %s written at connection %0d, beyond the writes of its %0d slots in flight",
+                           bank_text(banks), bank_address, slots_in_flight(7'(bank_address))));
+        end
+      end
+      if (contexts != 0) begin
+        if (first_edge) begin
+          if (!reset_flight_contexts[context_address])
+            fail($sformatf("context memories written at connection %0d on the edge after the core reset, with no slot of it in flight",
+                           context_address));
+        end else if (sweep_contexts < CONNECTIONS) begin
+          if (context_address != sweep_contexts)
+            fail($sformatf("reset sweep wrote the context memories at connection %0d, expected connection %0d",
+                           context_address, sweep_contexts));
+          sweep_contexts++;
+        end else begin
+          context_writes[context_address]++;
+          if (context_writes[context_address] - most_written(7'(context_address)) > slots_in_flight(7'(context_address)))
+            fail($sformatf("context memories written at connection %0d, beyond the writes of its %0d slots in flight",
+                           context_address, slots_in_flight(7'(context_address))));
+        end
+      end
+    endfunction
+
+    // A core reset discards the slots in flight and starts the sweep. Where a
+    // sweep was still running, its slot may be the one in MG or AG.
+    function void clear_writes();
+      if (cycle > 0) drain_writes();
+      reset_flight_banks    = '0;
+      reset_flight_contexts = '0;
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        if (slots_in_flight(7'(c)) > 0 || sweep_banks < CONNECTIONS) reset_flight_banks[c] = 1;
+        if (slots_in_flight(7'(c)) > 0 || sweep_contexts < CONNECTIONS) reset_flight_contexts[c] = 1;
+        bank_writes[c].delete();
+        context_writes[c] = 0;
+      end
+      reset_cycle    = cycle;
+      sweep_banks    = 0;
+      sweep_contexts = 0;
+      register_file_writes::recording = 1;
+    endfunction
+
+    // Words passed since the stored retire point, from R up to the word of A
+    function bit [15:0] passed_banks(hyp_t h);
+      bit [15:0] banks    = 0;
+      bit [25:0] distance = h.st.ack[31:6] - h.retire;
+      for (int j = 0; j < 16; j++)
+        if (26'(j) < distance) banks[4'(h.retire[3:0] + 4'(j))] = 1;
+      return banks;
+    endfunction
+
+    // The word of the first field and the one after it, for every slot kind
+    function bit [15:0] mask_banks(bit [31:0] first);
+      bit [15:0] banks = 0;
+      banks[first[9:6]]         = 1;
+      banks[first[9:6] + 4'd1] = 1;
+      return banks;
+    endfunction
+
+    function hyp_t slot_writes(hyp_t h, bit [6:0] c, bit [15:0] banks, string what);
+      int k = h.written;
+      if (h.unwritten) return h;
+      h.unwritten = 1;
+      if (k >= bank_writes[c].size())
+        h.write_note = $sformatf("%s: no bitmap bank write, expected banks %s at connection %0d", what, bank_text(banks), c);
+      else if (bank_writes[c][k] != banks)
+        h.write_note = $sformatf("%s: bitmap banks %s written at connection %0d, expected %s (A %0d, retire word %0d)",
+                                 what, bank_text(bank_writes[c][k]), c, bank_text(banks), h.st.ack, h.retire);
+      else if (k >= context_writes[c])
+        h.write_note = $sformatf("%s: no context memory write at connection %0d", what, c);
+      else begin
+        h.unwritten = 0;
+        h.written++;
+      end
+      return h;
+    endfunction
+
+    function hyp_t range_writes(hyp_t h, event_t ev);
+      h = slot_writes(h, ev.conn, mask_banks(ev.data[31:0]) | passed_banks(h),
+                      $sformatf("range #%0d %s", ev.number, range_text(ev.data)));
+      h.retire = h.st.ack[31:6];
+      return h;
+    endfunction
+
+    // The command of the open window, placed at this candidate
+    function hyp_t command_writes(hyp_t h, bit [1:0] command, bit [31:0] base);
+      if (command == CMD_INITIALISE) begin
+        h = slot_writes(h, window_conn, 16'hffff, $sformatf("INITIALISE of connection %0d", window_conn));
+        h.retire = base[31:6];
+      end else begin
+        h = slot_writes(h, window_conn, mask_banks(base) | passed_banks(h),
+                        $sformatf("READ of connection %0d with BASE %0d", window_conn, base));
+        h.retire = h.st.ack[31:6];
+      end
+      return h;
+    endfunction
+
+    // Ranges checked against the files, which the model follows
+    function void vector_writes(event_t ev);
+      hyp_t kept [$];
+      hyp_t h;
+      foreach (hyps[ev.conn][i]) begin
+        h = range_writes(hyps[ev.conn][i], ev);
+        if (!h.unwritten) kept.push_back(h);
+      end
+      if (kept.size() == 0) fail(h.write_note);
+      else hyps[ev.conn] = kept;
+    endfunction
+
+    // Every write is some slot's once traffic has drained
+    function void writes_settled();
+      if (sweep_banks < CONNECTIONS || sweep_contexts < CONNECTIONS)
+        fail($sformatf("reset sweep incomplete: bitmap banks written at %0d and context memories at %0d of %0d connections",
+                       sweep_banks, sweep_contexts, CONNECTIONS));
+      for (int c = 0; c < CONNECTIONS; c++) begin
+        bit settled = 0;
+        foreach (hyps[c][i])
+          if (hyps[c][i].written == bank_writes[c].size() && hyps[c][i].written == context_writes[c]) settled = 1;
+        if (!settled)
+          fail($sformatf("connection %0d: %0d bitmap and %0d context write edges, its slots account for %0d",
+                         c, bank_writes[c].size(), context_writes[c], hyps[c][0].written));
+      end
+      $display("register file writes: %0d edges checked", write_edges);
+    endfunction
+
+    // =======================================================================
     // Stimulus helpers
     // =======================================================================
 
@@ -1071,6 +1362,7 @@ module sack_tb;
       ack_ready_pct = 100;
       drain();
       if (window_open) fail("a command window is still open at the end");
+      writes_settled();
       $display("ranges %0d, acks %0d, largest latency %0d cycles, %0d cycles", ranges_total, acks_total, max_latency, cycle);
       $display("BENCH PASS");
       $finish;

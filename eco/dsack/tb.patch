@@ -90,7 +90,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      } event_t;
  
      // One candidate state of a connection. A command that meets ranges of its
-@@ -223,15 +225,28 @@
+@@ -227,15 +229,28 @@
      bit [319:0]  ack_log [$];
      longint      take_log [$];
      int          vector_notes;
@@ -119,7 +119,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      // Whether some cycle since the last request had no range in flight, or one
      bit          gap_seen;
      bit          flight_seen;
-@@ -263,6 +278,8 @@
+@@ -272,6 +287,8 @@
        for (int k = 0; k < 4; k++)
          for (int i = 0; i < 256; i++) history[k][i] = 0;
        shadow_enable     = 0;
@@ -128,9 +128,9 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        shadow_connection = 0;
        shadow_base       = 0;
        enable_allowed    = enable_in_flight;
-@@ -368,15 +385,17 @@
-           trial.push_back(apply_command(hyps[c][i], window_command, window_base, ev.number));
+@@ -385,15 +402,17 @@
        end
+       foreach (trial[i]) trial[i] = range_writes(trial[i], ev);
  
 -      foreach (trial[i]) begin
 -        hyp_t h = trial[i];
@@ -153,9 +153,9 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +            if (want == got) kept.push_back(h);
 +          end
  
-       if (kept.size() == 0) begin
-         string text;
-@@ -385,9 +404,15 @@
+       if (kept.size() > 0) begin
+         hyp_t written [$];
+@@ -411,9 +430,15 @@
                           ack_text(got), ack_text(first_want));
          if (trial.size() > 1)
            text = {text, $sformatf(" (%0d candidate orders with a command in flight)", trial.size())};
@@ -171,7 +171,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        hyps[c] = kept;
        if (kept.size() > 1) dedupe(c);
      endfunction
-@@ -410,6 +435,7 @@
+@@ -437,6 +462,7 @@
          fail($sformatf("ACK of range #%0d %s transferred %0d cycles after the range, expected %0d with ack_ready high",
                         ev.number, range_text(ev.data), latency, LATENCY));
        ack_log.push_back(got);
@@ -179,7 +179,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (ev.has_expect && got != ev.expected)
          fail($sformatf("vector line %0d, range %s: %s; got {%s}, file gives {%s}", ev.line, range_text(ev.data),
                         ack_difference(got, ev.expected), ack_text(got), ack_text(ev.expected)));
-@@ -417,7 +443,7 @@
+@@ -444,7 +470,7 @@
          // The file is the reference here. The own model only follows along.
          int c = ev.data[45:39];
          bit [319:0] want;
@@ -188,7 +188,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (want != got) begin
            if (vector_notes < 5)
              $display("NOTE reference model differs from vector line %0d: %s; model {%s}", ev.line,
-@@ -443,11 +469,13 @@
+@@ -470,11 +496,13 @@
        ev.base       = 0;
        ev.id         = 0;
        ev.optional   = 0;
@@ -202,7 +202,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (malformed(data[38:32])) n_malformed++;
      endfunction
  
-@@ -484,9 +512,11 @@
+@@ -511,9 +539,11 @@
      int          hold_pct;
      int          max_held;
      int          odd_pct;
@@ -214,7 +214,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
      bit          sampled;
      bit          smp_rng_valid;
-@@ -520,6 +550,20 @@
+@@ -547,6 +577,20 @@
        return quiet_conn + 7'd1;
      endfunction
  
@@ -235,7 +235,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      // In-order traffic of a connection, with ranges held back to leave holes
      // and a share of odd ranges (old, far ahead, anywhere, malformed).
      function bit [63:0] stream_range(bit [6:0] c);
-@@ -527,6 +571,10 @@
+@@ -554,6 +598,10 @@
        bit [6:0]  length;
        bit [63:0] r;
  
@@ -246,7 +246,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (n > 0 && (n >= max_held || chance(25) || stream_next[c] - stream_held[c][0][31:0] > 600)) begin
          int i = (stream_next[c] - stream_held[c][0][31:0] > 400 || chance(50)) ? 0 : below(n);
          r = stream_held[c][i];
-@@ -549,6 +597,7 @@
+@@ -576,6 +624,7 @@
          length = 7'(1 + below(64));
          r = pack_range(c, stream_next[c], length, spare_bits());
          stream_next[c] += 32'(length);
@@ -254,7 +254,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (!(chance(hold_pct) && stream_held[c].size() < max_held)) return r;
          stream_held[c].push_back(r);
        end
-@@ -558,6 +607,7 @@
+@@ -585,6 +634,7 @@
      function void reset_streams();
        for (int c = 0; c < CONNECTIONS; c++) begin
          stream_next[c] = 0;
@@ -262,7 +262,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          stream_held[c].delete();
        end
      endfunction
-@@ -644,6 +694,12 @@
+@@ -672,6 +722,12 @@
        smp_ack_data  = ack_data;
        sampled       = 1;
  
@@ -275,7 +275,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -725,6 +781,11 @@
+@@ -753,6 +809,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -287,7 +287,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -769,6 +830,7 @@
+@@ -797,6 +858,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -295,7 +295,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1028,7 +1090,11 @@
+@@ -1319,7 +1381,11 @@
      endtask
  
      task enable();
@@ -308,7 +308,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1066,12 +1132,16 @@
+@@ -1357,13 +1423,17 @@
        drive_reg_rst_n = 1;
      endtask
  
@@ -318,6 +318,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        ack_ready_pct = 100;
        drain();
        if (window_open) fail("a command window is still open at the end");
+       writes_settled();
        $display("ranges %0d, acks %0d, largest latency %0d cycles, %0d cycles", ranges_total, acks_total, max_latency, cycle);
 +    endtask
 +
@@ -326,7 +327,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        $display("BENCH PASS");
        $finish;
      endtask
-@@ -1245,7 +1315,7 @@
+@@ -1537,7 +1607,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -335,7 +336,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1253,7 +1323,7 @@
+@@ -1545,7 +1615,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -344,7 +345,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1616,10 +1686,10 @@
+@@ -1908,10 +1978,10 @@
      endfunction
  
      task check_map(string what);
@@ -359,7 +360,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_registers();
-@@ -1658,14 +1728,14 @@
+@@ -1950,14 +2020,14 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -381,7 +382,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -2432,7 +2502,8 @@
+@@ -2724,7 +2794,8 @@
          0:       return "tests/cases/review.hex";
          1:       return "tests/cases/burst.hex";
          2:       return "tests/cases/random.hex";
@@ -391,7 +392,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -2466,7 +2537,7 @@
+@@ -2758,7 +2829,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -400,7 +401,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -2475,6 +2546,7 @@
+@@ -2767,6 +2838,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -408,7 +409,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -2485,6 +2557,7 @@
+@@ -2777,6 +2849,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -416,7 +417,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -2522,12 +2595,24 @@
+@@ -2814,12 +2887,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -442,7 +443,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -2546,11 +2631,137 @@
+@@ -2838,11 +2923,137 @@
        if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
      endtask
  
@@ -580,7 +581,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2575,6 +2786,7 @@
+@@ -2867,6 +3078,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -588,7 +589,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -2587,6 +2799,12 @@
+@@ -2879,6 +3091,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -601,7 +602,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2617,24 +2835,49 @@
+@@ -2909,24 +3127,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -665,7 +666,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -2742,6 +2985,7 @@
+@@ -3034,6 +3277,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

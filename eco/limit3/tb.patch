@@ -92,7 +92,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      } event_t;
  
      // One candidate state of a connection. A command that meets ranges of its
-@@ -226,12 +235,23 @@
+@@ -230,12 +239,23 @@
  
      // shadows of the core registers
      bit          shadow_enable;
@@ -116,7 +116,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      // Whether some cycle since the last request had no range in flight, or one
      bit          gap_seen;
      bit          flight_seen;
-@@ -263,6 +283,8 @@
+@@ -272,6 +292,8 @@
        for (int k = 0; k < 4; k++)
          for (int i = 0; i < 256; i++) history[k][i] = 0;
        shadow_enable     = 0;
@@ -125,9 +125,9 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        shadow_connection = 0;
        shadow_base       = 0;
        enable_allowed    = enable_in_flight;
-@@ -368,15 +390,17 @@
-           trial.push_back(apply_command(hyps[c][i], window_command, window_base, ev.number));
+@@ -385,15 +407,17 @@
        end
+       foreach (trial[i]) trial[i] = range_writes(trial[i], ev);
  
 -      foreach (trial[i]) begin
 -        hyp_t h = trial[i];
@@ -150,9 +150,9 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +            if (want == got) kept.push_back(h);
 +          end
  
-       if (kept.size() == 0) begin
-         string text;
-@@ -385,9 +409,20 @@
+       if (kept.size() > 0) begin
+         hyp_t written [$];
+@@ -411,9 +435,20 @@
                           ack_text(got), ack_text(first_want));
          if (trial.size() > 1)
            text = {text, $sformatf(" (%0d candidate orders with a command in flight)", trial.size())};
@@ -173,7 +173,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        hyps[c] = kept;
        if (kept.size() > 1) dedupe(c);
      endfunction
-@@ -410,14 +445,21 @@
+@@ -437,14 +472,21 @@
          fail($sformatf("ACK of range #%0d %s transferred %0d cycles after the range, expected %0d with ack_ready high",
                         ev.number, range_text(ev.data), latency, LATENCY));
        ack_log.push_back(got);
@@ -199,7 +199,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (want != got) begin
            if (vector_notes < 5)
              $display("NOTE reference model differs from vector line %0d: %s; model {%s}", ev.line,
-@@ -443,6 +485,7 @@
+@@ -470,6 +512,7 @@
        ev.base       = 0;
        ev.id         = 0;
        ev.optional   = 0;
@@ -207,7 +207,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        events.push_back(ev);
        outstanding++;
        n_ranges++;
-@@ -644,6 +687,12 @@
+@@ -672,6 +715,12 @@
        smp_ack_data  = ack_data;
        sampled       = 1;
  
@@ -220,7 +220,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -725,6 +774,11 @@
+@@ -753,6 +802,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -232,7 +232,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -769,6 +823,7 @@
+@@ -797,6 +851,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -240,7 +240,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1027,8 +1082,16 @@
+@@ -1318,8 +1373,16 @@
        source      = SRC_QUEUE;
      endtask
  
@@ -258,7 +258,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1066,12 +1129,16 @@
+@@ -1357,13 +1420,17 @@
        drive_reg_rst_n = 1;
      endtask
  
@@ -268,6 +268,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        ack_ready_pct = 100;
        drain();
        if (window_open) fail("a command window is still open at the end");
+       writes_settled();
        $display("ranges %0d, acks %0d, largest latency %0d cycles, %0d cycles", ranges_total, acks_total, max_latency, cycle);
 +    endtask
 +
@@ -276,7 +277,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        $display("BENCH PASS");
        $finish;
      endtask
-@@ -1245,7 +1312,7 @@
+@@ -1537,7 +1604,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -285,7 +286,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1253,7 +1320,7 @@
+@@ -1545,7 +1612,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -294,7 +295,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1616,7 +1683,7 @@
+@@ -1908,7 +1975,7 @@
      endfunction
  
      task check_map(string what);
@@ -303,7 +304,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_expect(CONNECTION, {25'd0, shadow_connection},   {what, " CONNECTION"});
        reg_expect(BASE,       shadow_base,                  {what, " BASE"});
        reg_expect(COMMAND,    0,                            {what, " COMMAND"});
-@@ -1658,12 +1725,12 @@
+@@ -1950,12 +2017,12 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -321,7 +322,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -2466,12 +2533,15 @@
+@@ -2758,12 +2825,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -339,7 +340,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -2494,6 +2564,12 @@
+@@ -2786,6 +2856,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -352,7 +353,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -2546,11 +2622,273 @@
+@@ -2838,11 +2914,273 @@
        if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
      endtask
  
@@ -626,7 +627,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2587,6 +2925,11 @@
+@@ -2879,6 +3217,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -638,7 +639,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2617,24 +2960,49 @@
+@@ -2909,24 +3252,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -702,7 +703,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -2742,6 +3110,7 @@
+@@ -3034,6 +3402,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
