@@ -14,6 +14,8 @@ package register_file_writes;
     string instance_path [$];
     int    write_instance [$];
     int    write_address [$];
+    int    idle_instance [$];
+    bit    idle_write [$];
 
     function automatic int enrol(input string path);
         instance_path.push_back(path);
@@ -24,6 +26,13 @@ package register_file_writes;
         if (recording) begin
             write_instance.push_back(number);
             write_address.push_back(address);
+        end
+    endfunction
+
+    function automatic void note_idle(input int number, input bit write);
+        if (recording) begin
+            idle_instance.push_back(number);
+            idle_write.push_back(write);
         end
     endfunction
 
@@ -64,6 +73,17 @@ module fakeregfile_128x64 (
             memory[waddr_in] <= (memory[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
             note(instance_number, waddr_in);
         end
+    end
+
+    // Port clock edges with the port disabled, which the clock gates must stop
+    always @(posedge rclk) begin
+        if (!ren_in)
+            note_idle(instance_number, 1'b0);
+    end
+
+    always @(posedge wclk) begin
+        if (!wen_in)
+            note_idle(instance_number, 1'b1);
     end
 
 endmodule

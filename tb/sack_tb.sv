@@ -1127,6 +1127,16 @@ module sack_tb;
       end
       register_file_writes::write_instance.delete();
       register_file_writes::write_address.delete();
+
+      // clock edges on an idle port
+      foreach (register_file_writes::idle_instance[i]) begin
+        int code = macro_of[register_file_writes::idle_instance[i]];
+        fail($sformatf("%s clock of %s %0d rose with its enable low",
+                       register_file_writes::idle_write[i] ? "write" : "read",
+                       code < 16 ? "bitmap bank" : "context memory", code < 16 ? code : code - 16));
+      end
+      register_file_writes::idle_instance.delete();
+      register_file_writes::idle_write.delete();
       if (banks == 0 && contexts == 0) return;
       write_edges++;
 
