@@ -41,6 +41,9 @@ proofs:
 	tests/cases/mutant_proofs/run.sh
 	tests/cases/bank_write/run.sh
 	tests/cases/ageing/run.sh
+	tests/cases/counter_wrap/run.sh
+	tests/cases/first_offset/run.sh
+	tests/cases/lost_reset/run.sh
 
 # ----------------------------------------------------------------------------
 # Verification outside CI

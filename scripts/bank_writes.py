@@ -6,11 +6,11 @@
 edges of every register file's port clocks per accepted range. The ranges are
 the pulses of the two ingest entry clocks, which open once per handshake."""
 
-import re
 import sys
 from pathlib import Path
 
-ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
+from activity import ActivityError, read_activity
+
 ENTRIES = ["ingest.entry0_gate.gate_cell.GCLK", "ingest.entry1_gate.gate_cell.GCLK"]
 MEMORIES = [("bitmap", f"pipeline.slice[{bank}].bitmap.bank") for bank in range(16)] + \
            [("context", f"pipeline.context{memory}") for memory in range(5)]
@@ -20,22 +20,6 @@ AGREEMENT = 0.01
 def fail(message):
     print(f"bank_writes: FAIL {message}")
     sys.exit(1)
-
-
-def read_activity(path):
-    if not path.is_file():
-        fail(f"missing {path}")
-    activity = {}
-    for number, line in enumerate(path.read_text().splitlines(), 1):
-        # The file ends with the loop that applies the table
-        if line.startswith("foreach "):
-            break
-        found = ACTIVITY.match(line)
-        try:
-            activity[re.sub(r"\\(.)", r"\1", found[1])] = float(found[2])
-        except (TypeError, ValueError):
-            fail(f"{path} line {number} is not an activity entry")
-    return activity
 
 
 def rising(activity, pin):
@@ -48,7 +32,10 @@ def main():
     if len(sys.argv) != 2:
         sys.exit("usage: bank_writes.py SIGNOFF_FOLDER | ACTIVITY_TCL")
     path = Path(sys.argv[1])
-    activity = read_activity(path / "activity" / "activity.tcl" if path.is_dir() else path)
+    try:
+        activity = read_activity(path / "activity" / "activity.tcl" if path.is_dir() else path)
+    except ActivityError as error:
+        fail(error)
 
     # Accepted ranges
     ranges = sum(rising(activity, pin) for pin in ENTRIES)

@@ -13,9 +13,10 @@ import sys
 import tomllib
 from pathlib import Path
 
+from activity import ActivityError, read_activity
+
 MACRO = "fakeregfile_128x64"
 HEADER = ["instance", "cell", "internal_w", "switching_w", "leakage_w", "total_w"]
-ACTIVITY = re.compile(r'^set "::so::activity\((.+)\)" \{(\S+) (\S+)\}$')
 GROUP = re.compile(r"^GROUP (\w+) (\S+)$")
 VT = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 KINDS = [("bitmap", r"\.bitmap\.bank\.register_file$"), ("context", r"\.context\d\.register_file$")]
@@ -31,25 +32,6 @@ def read(path):
     if not path.is_file():
         fail(f"missing {path}")
     return path.read_text()
-
-
-def read_activity(path):
-    activity = {}
-    lines = read(path).splitlines()
-    for number, line in enumerate(lines, 1):
-        # The file ends with the loop that applies the table
-        if line.startswith("foreach "):
-            break
-        found = ACTIVITY.match(line)
-        if not found:
-            fail(f"{path} line {number} is not an activity entry")
-        try:
-            activity[re.sub(r"\\(.)", r"\1", found[1])] = float(found[2])
-        except ValueError:
-            fail(f"{path} line {number} has no number of toggles")
-    if not activity:
-        fail(f"no activity in {path}")
-    return activity
 
 
 def pin_energies(path):
@@ -105,7 +87,10 @@ def main():
                       for key in ("power_mw", "clock_power_mw", "sequential_power_mw", "combinational_power_mw", "macro_power_mw")}
     except (ValueError, KeyError, TypeError):
         fail(f"{folder / 'report.json'} holds no power figures")
-    activity = read_activity(folder / "activity" / "activity.tcl")
+    try:
+        activity = read_activity(folder / "activity" / "activity.tcl")
+    except ActivityError as error:
+        fail(error)
     macro_pins = {}
     for name, toggles in activity.items():
         if found := re.match(r"(.*\.register_file)\.(\w+)(\[\d+\])?$", name):

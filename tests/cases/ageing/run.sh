@@ -8,6 +8,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=$root/build/ageing
 mkdir -p "$work"
+source "$here/../proof_verdict.sh"
 
 # The reference is the subtraction form of release 1.3 (commit 2525c45).
 # Seeded fault: one edge's below-acknowledgment flip left out.
@@ -30,14 +31,6 @@ for proof in design:PASS fault:FAIL; do
               proc; opt_clean; miter -equiv -flatten -make_assert sack_ageing_reference sack_ageing miter;
               hierarchy -top miter; flatten; opt -fast; techmap; opt -fast; abc -g AND;
               select -assert-count 1 t:\$assert; sat -prove-asserts -verify" > "$log" 2>&1 || true
-    if grep -q 'SAT proof finished - no model found: SUCCESS' "$log"; then
-        got=PASS
-    elif grep -q 'Called with -verify and proof did fail' "$log"; then
-        got=FAIL
-    else
-        got=ERROR
-    fi
-    echo "ageing $name: $got, expected $want"
-    [ "$got" = "$want" ] || status=1
+    proof_expect "ageing $name" "$log" "$want" || status=1
 done
 exit $status

@@ -8,6 +8,7 @@ here=$(cd "$(dirname "$0")" && pwd)
 root=$(cd "$here/../../.." && pwd)
 work=$root/build/bank_write
 mkdir -p "$work"
+source "$here/../proof_verdict.sh"
 
 # Seeded faults: the enable without the clear, and without the high mask word
 line='    assign write_word = merge_valid \& advance \& (clear_word | low_here | high_here);'
@@ -27,14 +28,6 @@ for proof in design:PASS no_clear:FAIL no_high:FAIL; do
                   $root/rtl/sack_window.sv $work/slice_$name.sv $here/bank_write_check.sv --top bank_write_check;
               hierarchy -top bank_write_check; proc; flatten; chformal -lower; opt -fast;
               expose -evert-dff; opt -fast; select -assert-count 32 t:\$assert; sat -prove-asserts -verify" > "$log" 2>&1 || true
-    if grep -q 'SAT proof finished - no model found: SUCCESS' "$log"; then
-        got=PASS
-    elif grep -q 'Called with -verify and proof did fail' "$log"; then
-        got=FAIL
-    else
-        got=ERROR
-    fi
-    echo "bank write $name: $got, expected $want"
-    [ "$got" = "$want" ] || status=1
+    proof_expect "bank write $name" "$log" "$want" || status=1
 done
 exit $status

@@ -232,11 +232,22 @@ a275075.
   class methods write (`tests/cases/verilator_class_write`). The testbench
   therefore writes every DUT pin from a module-level process, and other
   draws of mutants run (record T02).
-* Mutants left by other draws (record T02): 8 and 104 are redundant terms
-  shown by argument only, 24 needs a reset shorter than the specified
-  minimum, 10 shows only with `scan_en` high and 16 changes no output; 10
-  and 16 rest on SymbiYosys proofs in `tests/cases/mutant_proofs`, which CI
-  now runs (`make proofs`). Draws with seeds 31, 32, 41 and 42 on the limit revision
+* Mutants left by other draws (record T02; numbers as drawn by signoff
+  1.6d on this RTL): 10 shows only with `scan_en` high and 16 changes no
+  output, both shown by SymbiYosys proofs in `tests/cases/mutant_proofs`.
+  Seed 21's mutant 108 (`!acknowledge_sync` stuck at 1 in the register
+  port's `accept`) is proved to change no state or output with `reg_rst_n`
+  held low for its minimum, and seed 21's mutant 25 (the reset of
+  `wb_valid` lost) to leave every slot flag and handshake unchanged
+  (`tests/cases/lost_reset`). The ACK contents of that second proof rest on
+  an argument about the RB registers. Seed 11's mutant 9 (bit 5 of the first
+  offset stuck at 1 in the run search) is proved on the run search only,
+  under the specification's rule that the new acknowledgment is never a
+  range's first segment (`tests/cases/first_offset`). Seed 32's mutant 102
+  (the same term stuck at 1 in the clear of `acknowledge_out`) lowers
+  `reg_ack` one `reg_clk` cycle early in a plain handshake and needs a test.
+  The proof cases are described in `tests/cases/README.rst`, sections 5 and 6.
+  Draws with seeds 31, 32, 41 and 42 on the limit revision
   left 11 more survivors in base logic, which the base bench leaves with the
   same seeds (32 and 42 checked); they have no test yet. The bench allows,
   but never provokes, the two `reg_rdata` changes that follow a register
@@ -245,10 +256,6 @@ a275075.
   files (the window, the acknowledgment search, the run search and the
   pipeline's counters) rather than once in a shared function; moving it would
   change the frozen RTL, so it stays for a later release.
-* `scripts/power_breakdown.py` and `scripts/bank_writes.py` each parse the
-  activity file, and the two change proofs' `run.sh` each read Yosys's
-  verdict, in code of the same shape (`duplicates`); a shared helper would
-  serve both pairs.
 * The limit revision's bench cannot tell at which stage `LIMIT3` is sampled
   inside the window that the rule of section 4.4 leaves free.
 
@@ -264,8 +271,8 @@ signoff/sack_1ghz.toml --only lock,design,bench`, after checking that
 `design_1ghz.json` is what `scripts/grade_design.py` gives), the same checks
 as the base on the D-SACK revision (`signoff/sack_dsack.toml`) and on the
 limit revision (`signoff/sack_limit3.toml`), the proofs (`make proofs`: the
-two mutant proofs, the bank write enable miter and the list ageing miter,
-each with a seeded fault that must be found), and the flow through detailed
+mutant proofs, the bank write enable miter, the list ageing miter and the
+32-bit counter increments, each with a seeded fault that must be found), and the flow through detailed
 placement with its constraint, placement and supply checks, the floorplan
 check, the spare check and `signoff run --early` on the placed database.
 `.ci/run` calls it step by step.
@@ -324,8 +331,8 @@ The project needs the machine's `signoff` command (version 1.6d), which is its
 sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 Python 3 with pytest, rumur for `make model`, ImageMagick for the reduced
-pictures, and SymbiYosys with Yices for the two proofs in
-`tests/cases/mutant_proofs`, which CI runs.
+pictures, and SymbiYosys with Yices and ABC for the proofs in
+`tests/cases/mutant_proofs` and `tests/cases/lost_reset`, which CI runs.
 
 ## Layout of the repository
 
