@@ -681,6 +681,13 @@ module sack_tb;
     bit          open_pushed;
     bit [6:0]    open_conn;
 
+    // reg_rdata changes that a register reset allows
+    realtime     port_fell_ns;
+    realtime     port_ack_rose_ns;
+    int          rdata_next_edge;
+    int          rdata_first_ack;
+    bit          withdrawn_live;
+    bit [31:0]   withdrawn_data;
 
     function void reg_sample();
       bit a = reg_ack;
@@ -702,6 +709,26 @@ module sack_tb;
                          rs_rdata, reg_rdata));
         else if (rs_we && acked_resets == reg_resets)
           fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x as reg_ack rose for a write", rs_rdata, reg_rdata));
+      end
+
+      // Outside a read's acknowledge, reg_rdata may change only on the first
+      // edge after reg_rst_n fell or with the first acknowledge after it. The
+      // rise of reg_ack is timed apart, as a reset can drop it before the sample.
+      if (rs_sampled && reg_rdata != rs_rdata) begin
+        realtime edge_ns   = $realtime - REG_PERIOD + 0.1;
+        bit      acked     = !rs_ack && port_ack_rose_ns > edge_ns - 0.1;
+        bit      next_edge = !a && port_fell_ns > edge_ns - REG_PERIOD && port_fell_ns < edge_ns;
+        bit      first_ack = acked && rs_we && acked_resets != reg_resets;
+        if (!(acked && !rs_we)) begin
+          if (next_edge) rdata_next_edge++;
+          else if (first_ack) rdata_first_ack++;
+          else
+            fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x on a reg_clk edge that is no read's acknowledge, %0.3f ns after reg_rst_n last fell",
+                           rs_rdata, reg_rdata, edge_ns - port_fell_ns));
+          if (withdrawn_live && reg_rdata != withdrawn_data)
+            fail($sformatf("reg_rdata changed from 0x%08x to 0x%08x after a register reset withdrew a read of 0x%08x",
+                           rs_rdata, reg_rdata, withdrawn_data));
+        end
       end
       if (a && !rs_ack) acked_resets = reg_resets;
 
@@ -1792,6 +1819,15 @@ module sack_tb;
       for (int a = 0; a < 32; a++) if (listed(8'(a)) && a != STATUS) reg_expect(8'(a), 0, "value after core reset");
       enable();
       expect_read(33, 0, 0, 0, 0, 0);
+
+      // STALLS carried into bit 16
+      ack_ready_pct = 0;
+      send(43, 0, 1);
+      while (n_stalls < 32'h0001_0010) wait_cycles(64);
+      ack_ready_pct = 100;
+      drain();
+      expect_counters_exact();
+      $display("STALLS carried to %0d", n_stalls);
     endtask
 
     // -----------------------------------------------------------------------
@@ -2286,7 +2322,80 @@ module sack_tb;
 
       port_release(2.5);
       port_release(7.5);
+      withdrawn_reads(hot[3]);
       expect_counters_exact();
+    endtask
+
+    // A read of a READ result register withdrawn by reg_rst_n in each reg_clk
+    // cycle from its request to its acknowledge, early and late in the cycle,
+    // with ranges running. A write follows at once, and its acknowledge brings
+    // the data of a read that the core took but never acknowledged.
+    task withdrawn_reads(bit [6:0] c);
+      bit [31:0] base = 32'h7E57_0000;
+      bit [31:0] result [5];
+      bit [31:0] v;
+      bit        completed;
+      int        next_edge;
+      int        first_ack;
+      int        next_edge_start;
+      int        first_ack_start;
+      string     outcome;
+
+      initialise(c, base);
+      send(c, base, 40);
+      send(c, base - 100, 30);
+      send(c, base + 3000, 20);
+      send_raw(pack_range(c, 0, 0));
+      drain();
+      result = '{base + 40, 4, 30, 20, 1};
+      expect_read(c, result[0], result[1], result[2], result[3], result[4]);
+
+      random_traffic(100000, 80);
+      next_edge_start = rdata_next_edge;
+      first_ack_start = rdata_first_ack;
+      for (int k = 0; k < 7; k++)
+        for (int late = 0; late < 2; late++) begin
+          int        target    = (k + late) % 5;
+          int        earlier   = (target + 1) % 5;
+          real       phase     = late ? 6.1 : 1.3;
+          bit [31:0] next_base = 32'hBA5E_0000 + 32'(2 * k + late);
+
+          reg_expect(READ_ACK + 8'(earlier), result[earlier], "READ result before a withdrawn read");
+          next_edge      = rdata_next_edge;
+          first_ack      = rdata_first_ack;
+          withdrawn_data = result[target];
+          withdrawn_live = 1;
+          fork
+            reg_access(0, READ_ACK + 8'(target), 0, v, completed);
+            begin
+              wait (reg_req);
+              wait_reg_cycles(k);
+              #(phase);
+              reg_reset(4);
+            end
+          join
+          if (completed && v != result[target])
+            fail($sformatf("read of %s before a register reset gave 0x%08x, expected 0x%08x",
+                           read_name(target), v, result[target]));
+          if (rdata_next_edge != next_edge)     outcome = "data loaded on the next edge";
+          else if (reg_rdata == result[target]) outcome = "acknowledged before the reset";
+          else                                  outcome = "not delivered before the write";
+
+          // first reg_clk cycle after the reset
+          reg_write(BASE, next_base);
+          withdrawn_live = 0;
+          if (reg_rdata != result[earlier] && reg_rdata != result[target])
+            fail($sformatf("reg_rdata is 0x%08x after a withdrawn read of %s, expected 0x%08x or 0x%08x",
+                           reg_rdata, read_name(target), result[earlier], result[target]));
+          reg_expect(BASE, next_base, "BASE written in the first cycle after a register reset");
+          if (rdata_first_ack != first_ack) outcome = "data loaded by the write's acknowledge";
+          $display("withdrawn read of %s, reset %0.1f ns into reg_clk cycle %0d: %s", read_name(target),
+                   phase + (k == 0 ? 2.5 : 0.0), k, outcome);
+        end
+      stop_stream();
+      drain();
+      $display("withdrawn reads: reg_rdata loaded %0d times on the next edge and %0d times with the first acknowledge",
+               rdata_next_edge - next_edge_start, rdata_first_ack - first_ack_start);
     endtask
 
     // reg_clk edges from here until reg_ack is high just after one
@@ -2544,6 +2653,59 @@ module sack_tb;
         play_vectors(f);
       end
       if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
+      counter_carry(90);
+    endtask
+
+    // -----------------------------------------------------------------------
+    // counter carry
+    // -----------------------------------------------------------------------
+
+    // Ranges of one connection back to back, so its counters carry through
+    // bit 17 and beyond: 64-segment duplicate and beyond-window ranges in
+    // turn, then malformed ones. The queue is kept ahead of the input.
+    task counter_carry(bit [6:0] c);
+      localparam int SEGMENT_RANGES   = 32768;
+      localparam int MALFORMED_RANGES = 131072 + 40;
+      bit [31:0] base = 32'h4000_0000;
+      int        first_take;
+      int        sent = 0;
+      longint    start_cycle;
+
+      ack_ready_pct  = 100;
+      valid_gap_pct  = 0;
+      withdraw_pct   = 0;
+      initialise(c, base);
+      strict_latency = 1;
+      first_take     = take_log.size();
+      start_cycle    = cycle;
+
+      // a short pair first, so the low bits of counters 1 and 2 are not a multiple of 64
+      send(c, base - 27, 27);
+      send(c, base + 1024, 27);
+      while (sent < SEGMENT_RANGES + MALFORMED_RANGES) begin
+        while (range_queue.size() < 256 && sent < SEGMENT_RANGES + MALFORMED_RANGES) begin
+          if (sent >= SEGMENT_RANGES)
+            send_raw(pack_range(c, random32(), sent % 3 == 0 ? 7'd0 : 7'(65 + sent % 63)));
+          else if (sent % 2 == 0)
+            send(c, base - 32'(64 * (1 + sent % 32)), 64);
+          else
+            send(c, base + 32'(1024 + 64 * (sent % 32)), 64);
+          sent++;
+        end
+        wait_cycles(128);
+      end
+      drain();
+      strict_latency = 0;
+      expect_back_to_back(first_take, take_log.size() - 1, "counter carry");
+
+      expect_read(c, base, 2 + SEGMENT_RANGES + MALFORMED_RANGES, 27 + 32 * SEGMENT_RANGES,
+                  27 + 32 * SEGMENT_RANGES, MALFORMED_RANGES);
+      expect_counters_exact();
+      $display("counter carry: %0d ranges of connection %0d in %0d cycles, counters 0x%08x 0x%08x 0x%08x 0x%08x",
+               take_log.size() - first_take, c, cycle - start_cycle, 2 + SEGMENT_RANGES + MALFORMED_RANGES,
+               27 + 32 * SEGMENT_RANGES, 27 + 32 * SEGMENT_RANGES, MALFORMED_RANGES);
+      $display("counter carry: RANGES 0x%08x ACKS 0x%08x MALFORMED 0x%08x STALLS 0x%08x",
+               n_ranges, n_acks, n_malformed, n_stalls);
     endtask
 
     // =======================================================================
@@ -2608,6 +2770,12 @@ module sack_tb;
       drive_test_mode = 0;
       open_pushed    = 0;
       open_conn      = 0;
+      port_fell_ns   = 0;
+      port_ack_rose_ns = 0;
+      rdata_next_edge = 0;
+      rdata_first_ack = 0;
+      withdrawn_live = 0;
+      withdrawn_data = 0;
       window_conn    = 0;
       window_command = 0;
       window_base    = 0;
@@ -2712,8 +2880,13 @@ module sack_tb;
     end
   end
 
+  always @(posedge reg_ack) begin
+    if (configured) tb.port_ack_rose_ns = $realtime;
+  end
+
   always @(negedge reg_rst_n) begin
     if (configured) begin
+      tb.port_fell_ns = $realtime;
       #0.005;
       if (reg_ack) tb.fail("reg_ack still high just after reg_rst_n fell");
     end

@@ -275,7 +275,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -725,6 +781,11 @@
+@@ -752,6 +808,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -287,7 +287,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -769,6 +830,7 @@
+@@ -796,6 +857,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -295,7 +295,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1028,7 +1090,11 @@
+@@ -1055,7 +1117,11 @@
      endtask
  
      task enable();
@@ -308,7 +308,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1066,12 +1132,16 @@
+@@ -1093,12 +1159,16 @@
        drive_reg_rst_n = 1;
      endtask
  
@@ -326,7 +326,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        $display("BENCH PASS");
        $finish;
      endtask
-@@ -1245,7 +1315,7 @@
+@@ -1272,7 +1342,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -335,7 +335,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1253,7 +1323,7 @@
+@@ -1280,7 +1350,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -344,7 +344,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1616,10 +1686,10 @@
+@@ -1643,10 +1713,10 @@
      endfunction
  
      task check_map(string what);
@@ -359,7 +359,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_registers();
-@@ -1658,14 +1728,14 @@
+@@ -1685,14 +1755,14 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -381,7 +381,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -2432,7 +2502,8 @@
+@@ -2541,7 +2611,8 @@
          0:       return "tests/cases/review.hex";
          1:       return "tests/cases/burst.hex";
          2:       return "tests/cases/random.hex";
@@ -391,7 +391,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -2466,7 +2537,7 @@
+@@ -2575,7 +2646,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -400,7 +400,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -2475,6 +2546,7 @@
+@@ -2584,6 +2655,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -408,7 +408,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -2485,6 +2557,7 @@
+@@ -2594,6 +2666,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -416,7 +416,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -2522,12 +2595,24 @@
+@@ -2631,12 +2704,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -442,8 +442,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -2546,11 +2631,137 @@
-       if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
+@@ -2708,11 +2793,137 @@
+                n_ranges, n_acks, n_malformed, n_stalls);
      endtask
  
 +    // -----------------------------------------------------------------------
@@ -580,7 +580,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2575,6 +2786,7 @@
+@@ -2737,6 +2948,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -588,7 +588,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -2587,6 +2799,12 @@
+@@ -2749,6 +2961,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -601,7 +601,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2617,24 +2835,49 @@
+@@ -2785,24 +3003,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -665,7 +665,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -2742,6 +2985,7 @@
+@@ -2915,6 +3158,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -220,7 +220,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -725,6 +774,11 @@
+@@ -752,6 +801,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -232,7 +232,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -769,6 +823,7 @@
+@@ -796,6 +850,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -240,7 +240,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1027,8 +1082,16 @@
+@@ -1054,8 +1109,16 @@
        source      = SRC_QUEUE;
      endtask
  
@@ -258,7 +258,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1066,12 +1129,16 @@
+@@ -1093,12 +1156,16 @@
        drive_reg_rst_n = 1;
      endtask
  
@@ -276,7 +276,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        $display("BENCH PASS");
        $finish;
      endtask
-@@ -1245,7 +1312,7 @@
+@@ -1272,7 +1339,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -285,7 +285,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1253,7 +1320,7 @@
+@@ -1280,7 +1347,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -294,7 +294,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1616,7 +1683,7 @@
+@@ -1643,7 +1710,7 @@
      endfunction
  
      task check_map(string what);
@@ -303,7 +303,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_expect(CONNECTION, {25'd0, shadow_connection},   {what, " CONNECTION"});
        reg_expect(BASE,       shadow_base,                  {what, " BASE"});
        reg_expect(COMMAND,    0,                            {what, " COMMAND"});
-@@ -1658,12 +1725,12 @@
+@@ -1685,12 +1752,12 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -321,7 +321,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -2466,12 +2533,15 @@
+@@ -2575,12 +2642,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -339,7 +339,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -2494,6 +2564,12 @@
+@@ -2603,6 +2673,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -352,8 +352,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -2546,11 +2622,273 @@
-       if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
+@@ -2708,11 +2784,273 @@
+                n_ranges, n_acks, n_malformed, n_stalls);
      endtask
  
 +    // -----------------------------------------------------------------------
@@ -626,7 +626,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2587,6 +2925,11 @@
+@@ -2749,6 +3087,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -638,7 +638,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2617,24 +2960,49 @@
+@@ -2785,24 +3128,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -702,7 +702,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -2742,6 +3110,7 @@
+@@ -2915,6 +3283,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
