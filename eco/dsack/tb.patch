@@ -275,7 +275,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -753,6 +809,11 @@
+@@ -780,6 +836,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -287,7 +287,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -797,6 +858,7 @@
+@@ -824,6 +885,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -295,7 +295,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1329,7 +1391,11 @@
+@@ -1356,7 +1418,11 @@
      endtask
  
      task enable();
@@ -308,7 +308,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1367,13 +1433,17 @@
+@@ -1394,13 +1460,17 @@
        drive_reg_rst_n = 1;
      endtask
  
@@ -327,7 +327,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        $display("BENCH PASS");
        $finish;
      endtask
-@@ -1547,7 +1617,7 @@
+@@ -1574,7 +1644,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -336,7 +336,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1555,7 +1625,7 @@
+@@ -1582,7 +1652,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -345,7 +345,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1918,10 +1988,10 @@
+@@ -1945,10 +2015,10 @@
      endfunction
  
      task check_map(string what);
@@ -360,7 +360,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_registers();
-@@ -1960,14 +2030,14 @@
+@@ -1987,14 +2057,14 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -382,7 +382,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -2734,7 +2804,8 @@
+@@ -2843,7 +2913,8 @@
          0:       return "tests/cases/review.hex";
          1:       return "tests/cases/burst.hex";
          2:       return "tests/cases/random.hex";
@@ -392,7 +392,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -2768,7 +2839,7 @@
+@@ -2877,7 +2948,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -401,7 +401,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -2777,6 +2848,7 @@
+@@ -2886,6 +2957,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -409,7 +409,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -2787,6 +2859,7 @@
+@@ -2896,6 +2968,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -417,7 +417,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -2824,12 +2897,24 @@
+@@ -2933,12 +3006,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -443,8 +443,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -2848,11 +2933,137 @@
-       if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
+@@ -3010,11 +3095,137 @@
+                n_ranges, n_acks, n_malformed, n_stalls);
      endtask
  
 +    // -----------------------------------------------------------------------
@@ -581,7 +581,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2877,6 +3088,7 @@
+@@ -3039,6 +3250,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -589,7 +589,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -2889,6 +3101,12 @@
+@@ -3051,6 +3263,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -602,7 +602,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2919,24 +3137,49 @@
+@@ -3087,24 +3305,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -666,7 +666,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -3044,6 +3287,7 @@
+@@ -3217,6 +3460,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
