@@ -409,6 +409,7 @@ module sack_tb;
       if (strict_latency && latency != LATENCY)
         fail($sformatf("ACK of range #%0d %s transferred %0d cycles after the range, expected %0d with ack_ready high",
                        ev.number, range_text(ev.data), latency, LATENCY));
+      note_range(ev, got);
       ack_log.push_back(got);
       if (ev.has_expect && got != ev.expected)
         fail($sformatf("vector line %0d, range %s: %s; got {%s}, file gives {%s}", ev.line, range_text(ev.data),
@@ -610,6 +611,7 @@ module sack_tb;
     function void core_edge();
       bit live = sampled && rst_n;
       cycle++;
+      note_cycle();
       if (live && smp_ack_valid && smp_ack_ready) take_ack(smp_ack_data);
       if (live && smp_ack_valid && !smp_ack_ready) n_stalls++;
       if (live && smp_rng_valid && smp_rng_ready) begin
@@ -716,6 +718,7 @@ module sack_tb;
 
 
     function void request_raised(bit we, bit [7:0] addr, bit [31:0] wdata);
+      note_request(we, addr, wdata);
       last_req_cycle       = cycle;
       last_req_core_resets = core_resets;
       open_pushed          = 0;
@@ -1066,12 +1069,423 @@ module sack_tb;
       drive_reg_rst_n = 1;
     endtask
 
+    // =======================================================================
+    // Case counts
+    // =======================================================================
+
+    // Counted where the reference takes each range and command, and at every
+    // clk edge for the stream, backpressure and reset cases. The counts are
+    // printed as CASE lines at the end and never decide pass or fail.
+    longint      case_count [string];
+    string       case_section [string];
+    string       case_order [$];
+
+    longint      case_take [CONNECTIONS];
+    bit          case_taken [CONNECTIONS];
+    bit          case_moved [CONNECTIONS];
+    bit          case_cut [CONNECTIONS];
+    bit          case_fresh [CONNECTIONS];
+    bit [31:0]   case_base [CONNECTIONS];
+    longint      case_stalls_at [4096];
+    longint      case_stall_total;
+    int          case_stall_run;
+    longint      case_last_take;
+    bit          case_last_valid;
+
+    bit          case_core_low;
+    bit          case_port_low;
+    int          case_core_edges;
+    int          case_port_edges;
+    bit          case_both;
+    longint      case_core_rose_cycle;
+    realtime     case_core_rose_ns;
+    realtime     case_port_rose_ns;
+    realtime     case_request_ns;
+    bit          case_request_command;
+    bit          case_reg_req;
+    bit          case_reg_ack;
+    int          case_outstanding;
+    bit          case_ack_waiting;
+
+    function void declare_cases();
+      string list [$] = '{
+        "2.2 range_back_to_back", "2.2 range_offered_in_core_reset", "2.2 range_offered_before_enable",
+        "2.2 range_held_by_command_slot", "2.2 range_held_behind_backpressure", "2.2 range_valid_withdrawn",
+        "2.3 ack_latency_8", "2.3 ack_latency_above_8",
+        "2.3 ack_stall_1", "2.3 ack_stall_2_to_15", "2.3 ack_stall_16_or_more",
+        "3.1 length_1", "3.1 length_2_to_63", "3.1 length_64",
+        "3.1 malformed_length_0", "3.1 malformed_length_65_to_126", "3.1 malformed_length_127",
+        "3.1 reserved_bits_set", "3.1 reserved_bits_set_malformed", "3.1 connection_0", "3.1 connection_127",
+        "3.1 range_across_2_32",
+        "3.2 ack_blocks_0", "3.2 ack_blocks_1", "3.2 ack_blocks_2", "3.2 ack_blocks_3", "3.2 ack_blocks_4",
+        "3.2 ack_block_across_2_32",
+        "4.1 window_across_2_32", "4.1 ack_across_2_32",
+        "4.2 accepted_only", "4.2 duplicate_only", "4.2 beyond_only", "4.2 duplicate_and_accepted",
+        "4.2 accepted_and_beyond", "4.2 beyond_and_duplicate",
+        "4.2 duplicate_at_2_31", "4.2 beyond_at_2_31_less_1",
+        "4.2 accepted_across_bank_boundary", "4.2 accepted_across_bank_15_to_0",
+        "4.2 accepted_already_received",
+        "4.2 ack_unchanged", "4.2 ack_within_word", "4.2 ack_past_range",
+        "4.2 ack_at_window_top",
+        "4.2 words_retired_1", "4.2 words_retired_2_to_4", "4.2 words_retired_5_to_15", "4.2 words_retired_16",
+        "4.2 block_new", "4.2 block_extends_left", "4.2 block_extends_right", "4.2 block_right_at_top",
+        "4.2 block_absorbs_1", "4.2 block_absorbs_2_or_more", "4.2 block_moved_to_front",
+        "4.2 list_full_fifth_block", "4.2 list_kept_without_new_block",
+        "4.2 blocks_aged_1", "4.2 blocks_aged_2", "4.2 blocks_aged_3", "4.2 blocks_aged_4",
+        "4.2 malformed_with_list", "4.2 duplicate_below_initialise_base",
+        "4.3 worked_example",
+        "4.4 dsack_list_0", "4.4 dsack_list_1", "4.4 dsack_list_2", "4.4 dsack_list_3", "4.4 dsack_list_4",
+        "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
+        "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
+        "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
+        "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again",
+        "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
+        "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
+        "5.1 read_stalls", "5.1 read_unlisted",
+        "5.1 write_control", "5.1 write_status", "5.1 write_connection", "5.1 write_base", "5.1 write_command",
+        "5.1 write_read_ack", "5.1 write_read_count", "5.1 write_ranges", "5.1 write_acks", "5.1 write_malformed",
+        "5.1 write_stalls", "5.1 write_unlisted",
+        "5.1 write_control_reserved_bits", "5.1 write_connection_reserved_bits", "5.1 read_status_in_flight",
+        "5.2 command_code_0", "5.2 command_code_3", "5.2 command_reserved_bits",
+        "5.2 initialise_idle", "5.2 initialise_in_traffic", "5.2 initialise_connection_in_flight",
+        "5.2 initialise_base_off_word", "5.2 initialise_window_across_2_32",
+        "5.2 read_idle", "5.2 read_in_traffic", "5.2 read_connection_in_flight",
+        "5.2 command_behind_held_output",
+        "5.3 counter_read_idle", "5.3 counter_read_in_traffic",
+        "6.1 core_reset_idle", "6.1 core_reset_in_traffic", "6.1 core_reset_length_4",
+        "6.1 core_reset_length_5_to_15", "6.1 core_reset_length_16_or_more",
+        "6.1 port_reset_idle", "6.1 port_reset_in_traffic", "6.1 port_reset_length_4",
+        "6.1 port_reset_length_5_or_more", "6.1 resets_in_test_mode",
+        "6.2 core_reset_in_transfer_cycle_0", "6.2 core_reset_in_transfer_cycle_1",
+        "6.2 core_reset_in_transfer_cycle_2", "6.2 core_reset_in_transfer_cycle_3",
+        "6.2 core_reset_in_transfer_cycle_4", "6.2 core_reset_in_transfer_cycle_5",
+        "6.2 core_reset_in_transfer_cycle_6", "6.2 core_reset_in_transfer_cycle_7_or_later",
+        "6.2 core_reset_in_command",
+        "6.2 port_reset_in_transfer_cycle_0", "6.2 port_reset_in_transfer_cycle_1",
+        "6.2 port_reset_in_transfer_cycle_2", "6.2 port_reset_in_transfer_cycle_3",
+        "6.2 port_reset_in_transfer_cycle_4", "6.2 port_reset_in_transfer_cycle_5",
+        "6.2 port_reset_in_transfer_cycle_6", "6.2 port_reset_in_transfer_cycle_7_or_later",
+        "6.2 port_reset_in_command",
+        "6.2 both_resets", "6.2 both_resets_core_released_first", "6.2 both_resets_port_released_first",
+        "6.2 both_resets_in_transfer",
+        "6.2 request_in_core_reset", "6.2 request_in_sweep", "6.2 request_first_cycle_after_core_reset",
+        "6.2 request_in_port_reset", "6.2 request_first_cycle_after_port_reset",
+        "7 same_connection_distance_1", "7 same_connection_distance_2", "7 same_connection_distance_3",
+        "7 same_connection_distance_4", "7 same_connection_distance_5", "7 same_connection_distance_6",
+        "7 same_connection_distance_7_or_more", "7 same_connection_across_backpressure",
+        "7 range_meets_command_same_connection", "7 core_reset_ranges_in_flight", "7 core_reset_ack_waiting"
+      };
+      foreach (list[i]) begin
+        int space = 0;
+        while (list[i].getc(space) != 8'h20) space++;
+        note(list[i].substr(0, space - 1), list[i].substr(space + 1, list[i].len() - 1), 0);
+      end
+    endfunction
+
+    function void note(string section, string name, longint amount = 1);
+      if (case_order.size() == 0 && amount != 0) declare_cases();
+      if (!case_count.exists(name)) begin
+        case_count[name]   = 0;
+        case_section[name] = section;
+        case_order.push_back(name);
+      end
+      case_count[name] += amount;
+    endfunction
+
+    function string bucket(int n, int low, int high, string name);
+      if (n <= low) return $sformatf("%s_%0d", name, n);
+      return n < high ? $sformatf("%s_%0d_to_%0d", name, low + 1, high - 1) : $sformatf("%s_%0d_or_more", name, high);
+    endfunction
+
+    function void note_stall_end();
+      if (case_stall_run == 1)       note("2.3", "ack_stall_1");
+      else if (case_stall_run < 16)  note("2.3", "ack_stall_2_to_15");
+      else if (case_stall_run > 0)   note("2.3", "ack_stall_16_or_more");
+      case_stall_run = 0;
+    endfunction
+
+    // Called at each clk edge, with the pins as sampled before it
+    function void note_cycle();
+      bit live = sampled && rst_n;
+
+      // backpressure and the range stream
+      if (live && smp_ack_valid && !smp_ack_ready) begin
+        case_stall_run++;
+        case_stall_total++;
+      end else if (case_stall_run > 0)
+        note_stall_end();
+      case_stalls_at[cycle % 4096] = case_stall_total;
+      if (sampled && smp_rng_valid && !smp_rng_ready) begin
+        if (!rst_n)                     note("2.2", "range_offered_in_core_reset");
+        else if (!enable_allowed)       note("2.2", "range_offered_before_enable");
+        else if (cycle > 8 && case_stall_total > case_stalls_at[(cycle - 8) % 4096])
+          note("2.2", "range_held_behind_backpressure");
+        else                            note("2.2", "range_held_by_command_slot");
+      end
+      if (live && case_last_valid && !smp_rng_valid && offering && !offer_taken)
+        note("2.2", "range_valid_withdrawn");
+      case_last_valid = sampled && smp_rng_valid && !smp_rng_ready;
+
+      // core reset asserted and released
+      if (!rst_n && !case_core_low) begin
+        note("6.1", case_outstanding > 0 ? "core_reset_in_traffic" : "core_reset_idle");
+        if (case_outstanding > 0) note("7", "core_reset_ranges_in_flight");
+        if (case_ack_waiting)     note("7", "core_reset_ack_waiting");
+        if (drive_test_mode)      note("6.1", "resets_in_test_mode");
+        note_reset_transfer("core");
+        note_stall_end();
+        case_core_edges = 0;
+      end
+      if (!rst_n) case_core_edges++;
+      if (rst_n && case_core_low) begin
+        note("6.1", case_core_edges <= 4 ? "core_reset_length_4" : bucket(case_core_edges, 4, 16, "core_reset_length"));
+        case_core_rose_cycle = cycle;
+        case_core_rose_ns    = $realtime;
+      end
+
+      // register reset asserted and released, timed in clk edges
+      if (!reg_rst_n && !case_port_low) begin
+        note("6.1", outstanding > 0 ? "port_reset_in_traffic" : "port_reset_idle");
+        note_reset_transfer("port");
+        case_port_edges = 0;
+      end
+      if (!reg_rst_n) case_port_edges++;
+      if (reg_rst_n && case_port_low) begin
+        note("6.1", case_port_edges * period_ns < REG_PERIOD * 4.5 ? "port_reset_length_4" : "port_reset_length_5_or_more");
+        case_port_rose_ns = $realtime;
+      end
+
+      // both low together, and which is released first
+      if (!rst_n && !reg_rst_n && !case_both) begin
+        note("6.2", "both_resets");
+        if (case_reg_req || case_reg_ack) note("6.2", "both_resets_in_transfer");
+        case_both = 1;
+      end
+      if (case_both && rst_n != reg_rst_n)
+        note("6.2", rst_n ? "both_resets_core_released_first" : "both_resets_port_released_first");
+      if (case_both && (rst_n || reg_rst_n)) case_both = 0;
+
+      case_core_low    = !rst_n;
+      case_port_low    = !reg_rst_n;
+      case_reg_req     = reg_req;
+      case_reg_ack     = reg_ack;
+      case_outstanding = outstanding;
+      case_ack_waiting = ack_waiting;
+    endfunction
+
+    // The register transfer that a reset meets, by reg_clk cycle since the request
+    function void note_reset_transfer(string which);
+      int k;
+      if (!case_reg_req && !case_reg_ack) return;
+      k = int'($floor(($realtime - REG_PHASE) / REG_PERIOD)) - int'($floor((case_request_ns - REG_PHASE) / REG_PERIOD));
+      note("6.2", k < 7 ? $sformatf("%s_reset_in_transfer_cycle_%0d", which, k)
+                        : $sformatf("%s_reset_in_transfer_cycle_7_or_later", which));
+      if (case_request_command) note("6.2", {which, "_reset_in_command"});
+    endfunction
+
+    function string register_name(bit [7:0] addr);
+      case (addr)
+        CONTROL:    return "control";
+        STATUS:     return "status";
+        CONNECTION: return "connection";
+        BASE:       return "base";
+        COMMAND:    return "command";
+        RANGES:     return "ranges";
+        ACKS:       return "acks";
+        MALFORMED:  return "malformed";
+        STALLS:     return "stalls";
+        default:    return addr == READ_ACK ? "read_ack" : addr > READ_ACK && addr <= READ_ACK + 4 ? "read_count"
+                                            : "unlisted";
+      endcase
+    endfunction
+
+    function void note_request(bit we, bit [7:0] addr, bit [31:0] wdata);
+      bit traffic = outstanding > 0 || range_queue.size() > 0 || (source == SRC_STREAM && stream_left > 0);
+      bit flight  = 0;
+
+      case_request_ns      = $realtime;
+      case_request_command = we && addr == COMMAND;
+      note("5.1", {we ? "write_" : "read_", register_name(addr)});
+      if (!rst_n)                                        note("6.2", "request_in_core_reset");
+      else if (cycle - case_core_rose_cycle < 140)       note("6.2", "request_in_sweep");
+      if (rst_n && $realtime - case_core_rose_ns <= REG_PERIOD + period_ns)
+        note("6.2", "request_first_cycle_after_core_reset");
+      if (!reg_rst_n)                                    note("6.2", "request_in_port_reset");
+      else if ($realtime - case_port_rose_ns <= REG_PERIOD + period_ns)
+        note("6.2", "request_first_cycle_after_port_reset");
+      if (addr >= RANGES && addr <= STALLS && !we)       note("5.3", traffic ? "counter_read_in_traffic" : "counter_read_idle");
+      if (addr == STATUS && !we && outstanding > 0)      note("5.1", "read_status_in_flight");
+      if (we && addr == CONTROL && wdata[31:3] != 0)     note("5.1", "write_control_reserved_bits");
+      if (we && addr == CONNECTION && wdata[31:7] != 0)  note("5.1", "write_connection_reserved_bits");
+      if (!(we && addr == COMMAND)) return;
+
+      // commands
+      foreach (events[i]) if (events[i].kind == EV_RANGE && events[i].conn == shadow_connection) flight = 1;
+      if (wdata[31:2] != 0) note("5.2", "command_reserved_bits");
+      if (ack_waiting)      note("5.2", "command_behind_held_output");
+      case (wdata[1:0])
+        CMD_NONE:  note("5.2", "command_code_0");
+        CMD_SPARE: note("5.2", "command_code_3");
+        default: begin
+          string name = wdata[1:0] == CMD_INITIALISE ? "initialise" : "read";
+          note("5.2", {name, traffic ? "_in_traffic" : "_idle"});
+          if (flight) note("5.2", {name, "_connection_in_flight"});
+        end
+      endcase
+      if (wdata[1:0] == CMD_INITIALISE) begin
+        if (shadow_base[5:0] != 0) note("5.2", "initialise_base_off_word");
+        if (window_top(shadow_base) < {shadow_base[31:6], 6'd0}) note("5.2", "initialise_window_across_2_32");
+        case_base[shadow_connection]  = shadow_base;
+        case_fresh[shadow_connection] = 1;
+      end
+    endfunction
+
+    // Called as each ACK is taken, before the reference moves the connection on
+    function void note_range(event_t ev, bit [319:0] got);
+      bit [6:0]    c     = ev.data[45:39];
+      range_t      r     = unpack_range(ev.data);
+      conn_state_t st    = model_state(c);
+      conn_state_t next;
+      bit [319:0]  want;
+      bit [31:0]   top   = window_top(st.ack);
+      bit [31:0]   span  = top - st.ack;
+      bit [31:0]   first_accepted;
+      bit [31:0]   last_accepted;
+      int          duplicate = 0;
+      int          beyond    = 0;
+      int          accepted  = 0;
+      int          received  = 0;
+      int          retired;
+      int          aged      = 0;
+      int          absorbed  = 0;
+      int          kept      = 0;
+      longint      distance  = ev.cycle - case_take[c];
+      bit          earlier   = case_taken[c] && distance > 0;
+      bit          flagged   = got[7];
+
+      // stream and format
+      if (ev.cycle == case_last_take + 1) note("2.2", "range_back_to_back");
+      case_last_take = ev.cycle;
+      note("2.3", cycle - ev.cycle == LATENCY ? "ack_latency_8" : "ack_latency_above_8");
+      if (r.length == 0)        note("3.1", "malformed_length_0");
+      else if (r.length == 127) note("3.1", "malformed_length_127");
+      else if (r.length > 64)   note("3.1", "malformed_length_65_to_126");
+      else                      note("3.1", r.length == 1 ? "length_1" : r.length == 64 ? "length_64" : "length_2_to_63");
+      if (ev.data[63:46] != 0) note("3.1", malformed(r.length) ? "reserved_bits_set_malformed" : "reserved_bits_set");
+      if (c == 0)   note("3.1", "connection_0");
+      if (c == 127) note("3.1", "connection_127");
+      note("3.2", $sformatf("ack_blocks_%0d", got[10:8]));
+      for (int i = 0; i < 4; i++)
+        if (i < got[10:8] && got[96 + 64*i +: 32] < got[64 + 64*i +: 32]) note("3.2", "ack_block_across_2_32");
+      if (top < {st.ack[31:6], 6'd0}) note("4.1", "window_across_2_32");
+
+      // one slot apart is back to back
+      if (earlier) begin
+        if (case_stalls_at[ev.cycle % 4096] != case_stalls_at[case_take[c] % 4096] || distance > 4000)
+          note("7", "same_connection_across_backpressure");
+        else
+          note("7", distance <= 6 ? $sformatf("same_connection_distance_%0d", distance) : "same_connection_distance_7_or_more");
+      end
+      if (window_open && window_conn == c) note("7", "range_meets_command_same_connection");
+
+      // segment classes
+      if (!malformed(r.length)) begin
+        if (r.first + 32'(r.length) - 1 < r.first) note("3.1", "range_across_2_32");
+        for (int i = 0; i < r.length; i++) begin
+          bit [31:0] s = r.first + i;
+          bit [31:0] d = s - st.ack;
+          if (d == 32'h8000_0000) note("4.2", "duplicate_at_2_31");
+          if (d == 32'h7FFF_FFFF) note("4.2", "beyond_at_2_31_less_1");
+          if (d[31])
+            duplicate++;
+          else if (d >= span)
+            beyond++;
+          else begin
+            if (accepted == 0) first_accepted = s;
+            last_accepted = s;
+            accepted++;
+            if (st.received[s[9:0]]) received++;
+          end
+        end
+        if (duplicate > 0 && accepted > 0)      note("4.2", "duplicate_and_accepted");
+        else if (accepted > 0 && beyond > 0)    note("4.2", "accepted_and_beyond");
+        else if (duplicate > 0 && beyond > 0)   note("4.2", "beyond_and_duplicate");
+        else note("4.2", accepted > 0 ? "accepted_only" : duplicate > 0 ? "duplicate_only" : "beyond_only");
+        if (accepted > 0 && first_accepted[31:6] != last_accepted[31:6]) begin
+          note("4.2", "accepted_across_bank_boundary");
+          if (first_accepted[9:6] == 4'd15) note("4.2", "accepted_across_bank_15_to_0");
+        end
+        if (accepted > 0 && received == accepted) note("4.2", "accepted_already_received");
+      end else if (st.count > 0)
+        note("4.2", "malformed_with_list");
+
+      // acknowledgment and retirement
+      next    = process(st, ev.data, want);
+      retired = int'(next.ack[31:6] - st.ack[31:6]);
+      if (next.ack == st.ack)                            note("4.2", "ack_unchanged");
+      else if (retired == 0)                             note("4.2", "ack_within_word");
+      else if (retired == 1 || retired == 16)            note("4.2", $sformatf("words_retired_%0d", retired));
+      else                                               note("4.2", retired <= 4 ? "words_retired_2_to_4" : "words_retired_5_to_15");
+      if (next.ack < st.ack)                             note("4.1", "ack_across_2_32");
+      if (next.ack == top)                               note("4.2", "ack_at_window_top");
+      if (accepted > 0 && next.ack - st.ack > last_accepted + 1 - st.ack) note("4.2", "ack_past_range");
+
+      // list
+      for (int i = 0; i < st.count; i++) begin
+        if (!lies_above(st.left[i], next.ack)) aged++;
+        else if (accepted > 0 && lies_above(first_accepted, next.ack)
+                 && above(st.left[i], next.ack) >= above(next.left[0], next.ack)
+                 && above(st.right[i], next.ack) <= above(next.right[0], next.ack)) begin
+          absorbed++;
+          if (i > 0 && st.left[i] == next.left[0] && st.right[i] == next.right[0]) note("4.2", "block_moved_to_front");
+        end else kept++;
+      end
+      if (aged > 0) note("4.2", $sformatf("blocks_aged_%0d", aged));
+      if (accepted > 0 && lies_above(first_accepted, next.ack)) begin
+        note("4.2", "block_new");
+        if (next.left[0] != first_accepted)      note("4.2", "block_extends_left");
+        if (next.right[0] != last_accepted + 1)  note("4.2", "block_extends_right");
+        if (next.right[0] == top)                note("4.2", "block_right_at_top");
+        if (absorbed > 0) note("4.2", absorbed == 1 ? "block_absorbs_1" : "block_absorbs_2_or_more");
+        if (kept == 4)    note("4.2", "list_full_fifth_block");
+      end else if (st.count > 0 && aged == 0)
+        note("4.2", "list_kept_without_new_block");
+
+      // D-SACK and three-block ACKs, from the flag and the block count
+      if (!malformed(r.length) && duplicate == r.length) begin
+        if (case_fresh[c] && st.ack == case_base[c])
+          note(flagged ? "4.4" : "4.2", flagged ? "dsack_below_initialise_base" : "duplicate_below_initialise_base");
+        if (flagged) begin
+          note("4.4", $sformatf("dsack_list_%0d", st.count));
+          if (r.first + 32'(r.length) < r.first) note("4.4", "dsack_right_edge_across_2_32");
+          if (earlier && case_moved[c] && distance <= 6)
+            note("4.4", $sformatf("dsack_behind_advance_%0d", distance));
+        end
+      end
+      if (!flagged && want[10:8] == 4 && got[10:8] == 3) note("4.5", "limit3_cut");
+      if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
+      if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
+
+      case_taken[c] = 1;
+      case_take[c]  = ev.cycle;
+      case_moved[c] = next.ack != st.ack;
+      if (next.ack != st.ack) case_fresh[c] = 0;
+    endfunction
+
+    function void print_cases();
+      note_stall_end();
+      if (case_order.size() == 0) declare_cases();
+      foreach (case_order[i])
+        $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
+    endfunction
+
     task finish_pass();
       stop_stream();
       ack_ready_pct = 100;
       drain();
       if (window_open) fail("a command window is still open at the end");
       $display("ranges %0d, acks %0d, largest latency %0d cycles, %0d cycles", ranges_total, acks_total, max_latency, cycle);
+      print_cases();
       $display("BENCH PASS");
       $finish;
     endtask
@@ -1327,6 +1741,7 @@ module sack_tb;
       expect_logged(5, 5, 40, '{1000, 1024},       "example [1000,1030)");
       expect_logged(6, 5, 40, '{1000, 1024},       "example [5,15)");
       expect_read(5, 40, 7, 10, 16, 0);
+      note("4.3", "worked_example");
 
       // window top, A' reaching the top, stale segments of the old window
       clear_logs();
@@ -1498,6 +1913,18 @@ module sack_tb;
 
       window_filled(17);
       one_open_segment(16);
+
+      // three and then four blocks passed by one range
+      clear_logs();
+      for (int i = 1; i <= 3; i++) send(19, 32'(10 * i), 2);
+      send(19, 100, 2);
+      send(19, 0, 64);
+      for (int i = 0; i < 4; i++) send(19, 32'(74 + 10 * i), 2);
+      send(19, 64, 64);
+      drain();
+      expect_logged(4, 19, 64, '{100, 102}, "three blocks passed");
+      expect_logged(8, 19, 64, '{104, 106, 94, 96, 84, 86, 74, 76}, "four blocks above A");
+      expect_logged(9, 19, 128, '{}, "four blocks passed");
       expect_counters_exact();
     endtask
 
@@ -2074,6 +2501,17 @@ module sack_tb;
       send(hot[3], 0, 5);
       drain();
       expect_read(hot[3], 5, 1, 0, 0, 0);
+
+      // a request raised while rst_n is low, held until the sweep has ended
+      fork
+        core_reset(20, 0.5);
+        begin
+          wait (!rst_n);
+          reg_expect(STATUS, 32'h1, "request raised during the core reset");
+        end
+      join
+      enable();
+      expect_read(hot[3], 0, 0, 0, 0, 0);
       expect_counters_exact();
     endtask
 

@@ -171,15 +171,15 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        hyps[c] = kept;
        if (kept.size() > 1) dedupe(c);
      endfunction
-@@ -410,6 +435,7 @@
-         fail($sformatf("ACK of range #%0d %s transferred %0d cycles after the range, expected %0d with ack_ready high",
+@@ -411,6 +436,7 @@
                         ev.number, range_text(ev.data), latency, LATENCY));
+       note_range(ev, got);
        ack_log.push_back(got);
 +      if (got[7]) dsack_acks++;
        if (ev.has_expect && got != ev.expected)
          fail($sformatf("vector line %0d, range %s: %s; got {%s}, file gives {%s}", ev.line, range_text(ev.data),
                         ack_difference(got, ev.expected), ack_text(got), ack_text(ev.expected)));
-@@ -417,7 +443,7 @@
+@@ -418,7 +444,7 @@
          // The file is the reference here. The own model only follows along.
          int c = ev.data[45:39];
          bit [319:0] want;
@@ -188,7 +188,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (want != got) begin
            if (vector_notes < 5)
              $display("NOTE reference model differs from vector line %0d: %s; model {%s}", ev.line,
-@@ -443,11 +469,13 @@
+@@ -444,11 +470,13 @@
        ev.base       = 0;
        ev.id         = 0;
        ev.optional   = 0;
@@ -202,7 +202,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (malformed(data[38:32])) n_malformed++;
      endfunction
  
-@@ -484,9 +512,11 @@
+@@ -485,9 +513,11 @@
      int          hold_pct;
      int          max_held;
      int          odd_pct;
@@ -214,7 +214,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
      bit          sampled;
      bit          smp_rng_valid;
-@@ -520,6 +550,20 @@
+@@ -521,6 +551,20 @@
        return quiet_conn + 7'd1;
      endfunction
  
@@ -235,7 +235,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      // In-order traffic of a connection, with ranges held back to leave holes
      // and a share of odd ranges (old, far ahead, anywhere, malformed).
      function bit [63:0] stream_range(bit [6:0] c);
-@@ -527,6 +571,10 @@
+@@ -528,6 +572,10 @@
        bit [6:0]  length;
        bit [63:0] r;
  
@@ -246,7 +246,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (n > 0 && (n >= max_held || chance(25) || stream_next[c] - stream_held[c][0][31:0] > 600)) begin
          int i = (stream_next[c] - stream_held[c][0][31:0] > 400 || chance(50)) ? 0 : below(n);
          r = stream_held[c][i];
-@@ -549,6 +597,7 @@
+@@ -550,6 +598,7 @@
          length = 7'(1 + below(64));
          r = pack_range(c, stream_next[c], length, spare_bits());
          stream_next[c] += 32'(length);
@@ -254,7 +254,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (!(chance(hold_pct) && stream_held[c].size() < max_held)) return r;
          stream_held[c].push_back(r);
        end
-@@ -558,6 +607,7 @@
+@@ -559,6 +608,7 @@
      function void reset_streams();
        for (int c = 0; c < CONNECTIONS; c++) begin
          stream_next[c] = 0;
@@ -262,7 +262,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          stream_held[c].delete();
        end
      endfunction
-@@ -644,6 +694,12 @@
+@@ -646,6 +696,12 @@
        smp_ack_data  = ack_data;
        sampled       = 1;
  
@@ -275,7 +275,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -725,6 +781,11 @@
+@@ -728,6 +784,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -287,7 +287,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -769,6 +830,7 @@
+@@ -772,6 +833,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -295,7 +295,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1028,7 +1090,11 @@
+@@ -1031,7 +1093,11 @@
      endtask
  
      task enable();
@@ -308,9 +308,45 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1066,12 +1132,16 @@
-       drive_reg_rst_n = 1;
-     endtask
+@@ -1138,6 +1204,8 @@
+         "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
+         "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
+         "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
++        "4.4 dsack_straddle_enabled", "4.4 dsack_malformed_enabled", "4.4 dsack_beyond_enabled",
++        "4.4 dsack_duplicate_disabled", "7 dsack_enable_either_flagged", "7 dsack_enable_either_unflagged",
+         "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again",
+         "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
+         "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
+@@ -1466,12 +1534,26 @@
+       if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
+       if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
+ 
++      note_dsack(ev, r, duplicate, beyond, accepted, flagged);
+       case_taken[c] = 1;
+       case_take[c]  = ev.cycle;
+       case_moved[c] = next.ack != st.ack;
+       if (next.ack != st.ack) case_fresh[c] = 0;
+     endfunction
+ 
++    // Ranges that are not D-SACK ranges with the enable set, and D-SACK
++    // ranges by the value of the enable that they saw
++    function void note_dsack(event_t ev, range_t r, int duplicate, int beyond, int accepted, bit flagged);
++      bit whole = !malformed(r.length) && duplicate == r.length;
++      if (ev.dsack == 2'b10) begin
++        if (malformed(r.length))                 note("4.4", "dsack_malformed_enabled");
++        else if (duplicate > 0 && accepted > 0)  note("4.4", "dsack_straddle_enabled");
++        else if (beyond > 0)                     note("4.4", "dsack_beyond_enabled");
++      end
++      if (ev.dsack == 2'b01 && whole) note("4.4", "dsack_duplicate_disabled");
++      if (ev.dsack == 2'b11 && whole) note("7", flagged ? "dsack_enable_either_flagged" : "dsack_enable_either_unflagged");
++    endfunction
++
+     function void print_cases();
+       note_stall_end();
+       if (case_order.size() == 0) declare_cases();
+@@ -1479,12 +1561,16 @@
+         $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
+     endfunction
  
 -    task finish_pass();
 +    task finish_test();
@@ -323,10 +359,10 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +
 +    task finish_pass();
 +      finish_test();
+       print_cases();
        $display("BENCH PASS");
        $finish;
-     endtask
-@@ -1245,7 +1315,7 @@
+@@ -1659,7 +1745,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -335,7 +371,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1253,7 +1323,7 @@
+@@ -1667,7 +1753,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -344,7 +380,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1616,10 +1686,10 @@
+@@ -2043,10 +2129,10 @@
      endfunction
  
      task check_map(string what);
@@ -359,7 +395,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_registers();
-@@ -1658,14 +1728,14 @@
+@@ -2085,14 +2171,14 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -381,7 +417,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -2432,7 +2502,8 @@
+@@ -2870,7 +2956,8 @@
          0:       return "tests/cases/review.hex";
          1:       return "tests/cases/burst.hex";
          2:       return "tests/cases/random.hex";
@@ -391,7 +427,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -2466,7 +2537,7 @@
+@@ -2904,7 +2991,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -400,7 +436,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -2475,6 +2546,7 @@
+@@ -2913,6 +3000,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -408,7 +444,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -2485,6 +2557,7 @@
+@@ -2923,6 +3011,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -416,7 +452,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -2522,12 +2595,24 @@
+@@ -2960,12 +3049,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -442,7 +478,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -2546,11 +2631,137 @@
+@@ -2984,11 +3085,137 @@
        if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
      endtask
  
@@ -580,7 +616,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2575,6 +2786,7 @@
+@@ -3013,6 +3240,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -588,7 +624,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -2587,6 +2799,12 @@
+@@ -3025,6 +3253,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -601,7 +637,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2617,24 +2835,49 @@
+@@ -3055,24 +3289,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -665,7 +701,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -2742,6 +2985,7 @@
+@@ -3180,6 +3439,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

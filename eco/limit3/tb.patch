@@ -173,9 +173,9 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        hyps[c] = kept;
        if (kept.size() > 1) dedupe(c);
      endfunction
-@@ -410,14 +445,21 @@
-         fail($sformatf("ACK of range #%0d %s transferred %0d cycles after the range, expected %0d with ack_ready high",
+@@ -411,14 +446,21 @@
                         ev.number, range_text(ev.data), latency, LATENCY));
+       note_range(ev, got);
        ack_log.push_back(got);
 -      if (ev.has_expect && got != ev.expected)
 -        fail($sformatf("vector line %0d, range %s: %s; got {%s}, file gives {%s}", ev.line, range_text(ev.data),
@@ -199,7 +199,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (want != got) begin
            if (vector_notes < 5)
              $display("NOTE reference model differs from vector line %0d: %s; model {%s}", ev.line,
-@@ -443,6 +485,7 @@
+@@ -444,6 +486,7 @@
        ev.base       = 0;
        ev.id         = 0;
        ev.optional   = 0;
@@ -207,7 +207,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        events.push_back(ev);
        outstanding++;
        n_ranges++;
-@@ -644,6 +687,12 @@
+@@ -646,6 +689,12 @@
        smp_ack_data  = ack_data;
        sampled       = 1;
  
@@ -220,7 +220,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -725,6 +774,11 @@
+@@ -728,6 +777,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -232,7 +232,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -769,6 +823,7 @@
+@@ -772,6 +826,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -240,7 +240,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1027,8 +1082,16 @@
+@@ -1030,8 +1085,16 @@
        source      = SRC_QUEUE;
      endtask
  
@@ -258,9 +258,40 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1066,12 +1129,16 @@
-       drive_reg_rst_n = 1;
-     endtask
+@@ -1138,7 +1201,8 @@
+         "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
+         "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
+         "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
+-        "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again",
++        "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again", "4.5 limit3_set_three_or_fewer",
++        "7 limit3_either_cut", "7 limit3_either_kept",
+         "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
+         "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
+         "5.1 read_stalls", "5.1 read_unlisted",
+@@ -1466,12 +1530,20 @@
+       if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
+       if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
+ 
++      note_limit3(ev, want, got);
+       case_taken[c] = 1;
+       case_take[c]  = ev.cycle;
+       case_moved[c] = next.ack != st.ack;
+       if (next.ack != st.ack) case_fresh[c] = 0;
+     endfunction
+ 
++    // ACKs under LIMIT3 that keep every block, and ACKs of four blocks by
++    // the value of the bit that they saw
++    function void note_limit3(event_t ev, bit [319:0] want, bit [319:0] got);
++      if (ev.limit3 == 2'b10 && want[10:8] <= 3) note("4.5", "limit3_set_three_or_fewer");
++      if (ev.limit3 == 2'b11 && want[10:8] == 4) note("7", got[10:8] == 3 ? "limit3_either_cut" : "limit3_either_kept");
++    endfunction
++
+     function void print_cases();
+       note_stall_end();
+       if (case_order.size() == 0) declare_cases();
+@@ -1479,12 +1551,16 @@
+         $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
+     endfunction
  
 -    task finish_pass();
 +    task finish_test();
@@ -273,10 +304,10 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +
 +    task finish_pass();
 +      finish_test();
+       print_cases();
        $display("BENCH PASS");
        $finish;
-     endtask
-@@ -1245,7 +1312,7 @@
+@@ -1659,7 +1735,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -285,7 +316,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1253,7 +1320,7 @@
+@@ -1667,7 +1743,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -294,7 +325,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1616,7 +1683,7 @@
+@@ -2043,7 +2119,7 @@
      endfunction
  
      task check_map(string what);
@@ -303,7 +334,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_expect(CONNECTION, {25'd0, shadow_connection},   {what, " CONNECTION"});
        reg_expect(BASE,       shadow_base,                  {what, " BASE"});
        reg_expect(COMMAND,    0,                            {what, " COMMAND"});
-@@ -1658,12 +1725,12 @@
+@@ -2085,12 +2161,12 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -321,7 +352,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -2466,12 +2533,15 @@
+@@ -2904,12 +2980,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -339,7 +370,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -2494,6 +2564,12 @@
+@@ -2932,6 +3011,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -352,7 +383,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -2546,11 +2622,273 @@
+@@ -2984,11 +3069,273 @@
        if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
      endtask
  
@@ -626,7 +657,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2587,6 +2925,11 @@
+@@ -3025,6 +3372,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -638,7 +669,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2617,24 +2960,49 @@
+@@ -3055,24 +3407,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -702,7 +733,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -2742,6 +3110,7 @@
+@@ -3180,6 +3557,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
