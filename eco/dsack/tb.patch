@@ -171,15 +171,15 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        hyps[c] = kept;
        if (kept.size() > 1) dedupe(c);
      endfunction
-@@ -437,6 +462,7 @@
-         fail($sformatf("ACK of range #%0d %s transferred %0d cycles after the range, expected %0d with ack_ready high",
+@@ -438,6 +463,7 @@
                         ev.number, range_text(ev.data), latency, LATENCY));
+       note_range(ev, got);
        ack_log.push_back(got);
 +      if (got[7]) dsack_acks++;
        if (ev.has_expect && got != ev.expected)
          fail($sformatf("vector line %0d, range %s: %s; got {%s}, file gives {%s}", ev.line, range_text(ev.data),
                         ack_difference(got, ev.expected), ack_text(got), ack_text(ev.expected)));
-@@ -444,7 +470,7 @@
+@@ -445,7 +471,7 @@
          // The file is the reference here. The own model only follows along.
          int c = ev.data[45:39];
          bit [319:0] want;
@@ -188,7 +188,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (want != got) begin
            if (vector_notes < 5)
              $display("NOTE reference model differs from vector line %0d: %s; model {%s}", ev.line,
-@@ -470,11 +496,13 @@
+@@ -471,11 +497,13 @@
        ev.base       = 0;
        ev.id         = 0;
        ev.optional   = 0;
@@ -202,7 +202,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (malformed(data[38:32])) n_malformed++;
      endfunction
  
-@@ -511,9 +539,11 @@
+@@ -512,9 +540,11 @@
      int          hold_pct;
      int          max_held;
      int          odd_pct;
@@ -214,7 +214,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
      bit          sampled;
      bit          smp_rng_valid;
-@@ -547,6 +577,20 @@
+@@ -548,6 +578,20 @@
        return quiet_conn + 7'd1;
      endfunction
  
@@ -235,7 +235,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      // In-order traffic of a connection, with ranges held back to leave holes
      // and a share of odd ranges (old, far ahead, anywhere, malformed).
      function bit [63:0] stream_range(bit [6:0] c);
-@@ -554,6 +598,10 @@
+@@ -555,6 +599,10 @@
        bit [6:0]  length;
        bit [63:0] r;
  
@@ -246,7 +246,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (n > 0 && (n >= max_held || chance(25) || stream_next[c] - stream_held[c][0][31:0] > 600)) begin
          int i = (stream_next[c] - stream_held[c][0][31:0] > 400 || chance(50)) ? 0 : below(n);
          r = stream_held[c][i];
-@@ -576,6 +624,7 @@
+@@ -577,6 +625,7 @@
          length = 7'(1 + below(64));
          r = pack_range(c, stream_next[c], length, spare_bits());
          stream_next[c] += 32'(length);
@@ -254,7 +254,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (!(chance(hold_pct) && stream_held[c].size() < max_held)) return r;
          stream_held[c].push_back(r);
        end
-@@ -585,6 +634,7 @@
+@@ -586,6 +635,7 @@
      function void reset_streams();
        for (int c = 0; c < CONNECTIONS; c++) begin
          stream_next[c] = 0;
@@ -262,7 +262,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          stream_held[c].delete();
        end
      endfunction
-@@ -672,6 +722,12 @@
+@@ -674,6 +724,12 @@
        smp_ack_data  = ack_data;
        sampled       = 1;
  
@@ -275,7 +275,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -780,6 +836,11 @@
+@@ -783,6 +839,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -287,7 +287,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -824,6 +885,7 @@
+@@ -827,6 +888,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -295,7 +295,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1356,7 +1418,11 @@
+@@ -1359,7 +1421,11 @@
      endtask
  
      task enable();
@@ -308,9 +308,45 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1394,13 +1460,17 @@
-       drive_reg_rst_n = 1;
-     endtask
+@@ -1466,6 +1532,8 @@
+         "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
+         "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
+         "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
++        "4.4 dsack_straddle_enabled", "4.4 dsack_malformed_enabled", "4.4 dsack_beyond_enabled",
++        "4.4 dsack_duplicate_disabled", "7 dsack_enable_either_flagged", "7 dsack_enable_either_unflagged",
+         "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again",
+         "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
+         "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
+@@ -1794,12 +1862,26 @@
+       if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
+       if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
+ 
++      note_dsack(ev, r, duplicate, beyond, accepted, flagged);
+       case_taken[c] = 1;
+       case_take[c]  = ev.cycle;
+       case_moved[c] = next.ack != st.ack;
+       if (next.ack != st.ack) case_fresh[c] = 0;
+     endfunction
+ 
++    // Ranges that are not D-SACK ranges with the enable set, and D-SACK
++    // ranges by the value of the enable that they saw
++    function void note_dsack(event_t ev, range_t r, int duplicate, int beyond, int accepted, bit flagged);
++      bit whole = !malformed(r.length) && duplicate == r.length;
++      if (ev.dsack == 2'b10) begin
++        if (malformed(r.length))                 note("4.4", "dsack_malformed_enabled");
++        else if (duplicate > 0 && accepted > 0)  note("4.4", "dsack_straddle_enabled");
++        else if (beyond > 0)                     note("4.4", "dsack_beyond_enabled");
++      end
++      if (ev.dsack == 2'b01 && whole) note("4.4", "dsack_duplicate_disabled");
++      if (ev.dsack == 2'b11 && whole) note("7", flagged ? "dsack_enable_either_flagged" : "dsack_enable_either_unflagged");
++    endfunction
++
+     function void print_cases();
+       note_stall_end();
+       if (case_order.size() == 0) declare_cases();
+@@ -1807,13 +1889,17 @@
+         $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
+     endfunction
  
 -    task finish_pass();
 +    task finish_test();
@@ -324,10 +360,10 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +
 +    task finish_pass();
 +      finish_test();
+       print_cases();
        $display("BENCH PASS");
        $finish;
-     endtask
-@@ -1574,7 +1644,7 @@
+@@ -1988,7 +2074,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -336,7 +372,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1582,7 +1652,7 @@
+@@ -1996,7 +2082,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -345,7 +381,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1945,10 +2015,10 @@
+@@ -2372,10 +2458,10 @@
      endfunction
  
      task check_map(string what);
@@ -360,7 +396,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_registers();
-@@ -1987,14 +2057,14 @@
+@@ -2414,14 +2500,14 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -382,7 +418,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -2843,7 +2913,8 @@
+@@ -3281,7 +3367,8 @@
          0:       return "tests/cases/review.hex";
          1:       return "tests/cases/burst.hex";
          2:       return "tests/cases/random.hex";
@@ -392,7 +428,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -2877,7 +2948,7 @@
+@@ -3315,7 +3402,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -401,7 +437,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -2886,6 +2957,7 @@
+@@ -3324,6 +3411,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -409,7 +445,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -2896,6 +2968,7 @@
+@@ -3334,6 +3422,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -417,7 +453,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -2933,12 +3006,24 @@
+@@ -3371,12 +3460,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -443,7 +479,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -3010,11 +3095,137 @@
+@@ -3448,11 +3549,137 @@
                 n_ranges, n_acks, n_malformed, n_stalls);
      endtask
  
@@ -581,7 +617,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -3039,6 +3250,7 @@
+@@ -3477,6 +3704,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -589,7 +625,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -3051,6 +3263,12 @@
+@@ -3489,6 +3717,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -602,7 +638,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -3087,24 +3305,49 @@
+@@ -3525,24 +3759,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -666,7 +702,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -3217,6 +3460,7 @@
+@@ -3655,6 +3914,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

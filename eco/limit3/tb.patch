@@ -173,9 +173,9 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        hyps[c] = kept;
        if (kept.size() > 1) dedupe(c);
      endfunction
-@@ -437,14 +472,21 @@
-         fail($sformatf("ACK of range #%0d %s transferred %0d cycles after the range, expected %0d with ack_ready high",
+@@ -438,14 +473,21 @@
                         ev.number, range_text(ev.data), latency, LATENCY));
+       note_range(ev, got);
        ack_log.push_back(got);
 -      if (ev.has_expect && got != ev.expected)
 -        fail($sformatf("vector line %0d, range %s: %s; got {%s}, file gives {%s}", ev.line, range_text(ev.data),
@@ -199,7 +199,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (want != got) begin
            if (vector_notes < 5)
              $display("NOTE reference model differs from vector line %0d: %s; model {%s}", ev.line,
-@@ -470,6 +512,7 @@
+@@ -471,6 +513,7 @@
        ev.base       = 0;
        ev.id         = 0;
        ev.optional   = 0;
@@ -207,7 +207,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        events.push_back(ev);
        outstanding++;
        n_ranges++;
-@@ -672,6 +715,12 @@
+@@ -674,6 +717,12 @@
        smp_ack_data  = ack_data;
        sampled       = 1;
  
@@ -220,7 +220,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -780,6 +829,11 @@
+@@ -783,6 +832,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -232,7 +232,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -824,6 +878,7 @@
+@@ -827,6 +881,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -240,7 +240,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1355,8 +1410,16 @@
+@@ -1358,8 +1413,16 @@
        source      = SRC_QUEUE;
      endtask
  
@@ -258,9 +258,40 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1394,13 +1457,17 @@
-       drive_reg_rst_n = 1;
-     endtask
+@@ -1466,7 +1529,8 @@
+         "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
+         "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
+         "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
+-        "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again",
++        "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again", "4.5 limit3_set_three_or_fewer",
++        "7 limit3_either_cut", "7 limit3_either_kept",
+         "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
+         "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
+         "5.1 read_stalls", "5.1 read_unlisted",
+@@ -1794,12 +1858,20 @@
+       if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
+       if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
+ 
++      note_limit3(ev, want, got);
+       case_taken[c] = 1;
+       case_take[c]  = ev.cycle;
+       case_moved[c] = next.ack != st.ack;
+       if (next.ack != st.ack) case_fresh[c] = 0;
+     endfunction
+ 
++    // ACKs under LIMIT3 that keep every block, and ACKs of four blocks by
++    // the value of the bit that they saw
++    function void note_limit3(event_t ev, bit [319:0] want, bit [319:0] got);
++      if (ev.limit3 == 2'b10 && want[10:8] <= 3) note("4.5", "limit3_set_three_or_fewer");
++      if (ev.limit3 == 2'b11 && want[10:8] == 4) note("7", got[10:8] == 3 ? "limit3_either_cut" : "limit3_either_kept");
++    endfunction
++
+     function void print_cases();
+       note_stall_end();
+       if (case_order.size() == 0) declare_cases();
+@@ -1807,13 +1879,17 @@
+         $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
+     endfunction
  
 -    task finish_pass();
 +    task finish_test();
@@ -274,10 +305,10 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +
 +    task finish_pass();
 +      finish_test();
+       print_cases();
        $display("BENCH PASS");
        $finish;
-     endtask
-@@ -1574,7 +1641,7 @@
+@@ -1988,7 +2064,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -286,7 +317,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1582,7 +1649,7 @@
+@@ -1996,7 +2072,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -295,7 +326,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1945,7 +2012,7 @@
+@@ -2372,7 +2448,7 @@
      endfunction
  
      task check_map(string what);
@@ -304,7 +335,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_expect(CONNECTION, {25'd0, shadow_connection},   {what, " CONNECTION"});
        reg_expect(BASE,       shadow_base,                  {what, " BASE"});
        reg_expect(COMMAND,    0,                            {what, " COMMAND"});
-@@ -1987,12 +2054,12 @@
+@@ -2414,12 +2490,12 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -322,7 +353,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -2877,12 +2944,15 @@
+@@ -3315,12 +3391,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -340,7 +371,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -2905,6 +2975,12 @@
+@@ -3343,6 +3422,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -353,7 +384,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -3010,11 +3086,273 @@
+@@ -3448,11 +3533,273 @@
                 n_ranges, n_acks, n_malformed, n_stalls);
      endtask
  
@@ -627,7 +658,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -3051,6 +3389,11 @@
+@@ -3489,6 +3836,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -639,7 +670,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -3087,24 +3430,49 @@
+@@ -3525,24 +3877,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -703,7 +734,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -3217,6 +3585,7 @@
+@@ -3655,6 +4032,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
