@@ -108,7 +108,7 @@ module reg_port_check #(
         .clk              (reg_clk),
         .rst_n            (register_rst_n),
         .scan_en          (1'b0),
-        .reg_req          (reg_req),
+        .reg_req          (port_req),
         .reg_we           (reg_we),
         .reg_addr         (reg_addr),
         .reg_wdata        (reg_wdata),
@@ -159,6 +159,30 @@ module reg_port_check #(
         .count_ack          (count_event[0]),
         .count_stall        (count_event[1])
     );
+
+    // Host
+    // A host clocked by reg_clk samples reg_ack at an edge and changes its
+    // request only there (interface specification, section 2.4): it raises
+    // the request while reg_ack is low, and lowers it while reg_ack is high or
+    // while reg_rst_n withdraws it. Without REGISTERED_HOST the request is free.
+    logic port_req;
+`ifdef REGISTERED_HOST
+    logic host_req;
+    logic host_ack;
+    always_ff @(posedge reg_clk) begin
+        host_req <= reg_req;
+    end
+    assign host_ack = acknowledge_out && register_rst_n;
+    always_comb begin
+        if (reg_req && !host_req)
+            assume (!host_ack);
+        if (!reg_req && host_req)
+            assume (host_ack || !reg_rst_n);
+    end
+    assign port_req = host_req;
+`else
+    assign port_req = reg_req;
+`endif
 
     // The input side gives the reset sweep its real length
     sack_ingest ingest (

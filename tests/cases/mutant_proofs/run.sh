@@ -29,7 +29,7 @@ status=0
 for proof in write_gate:scan_low:PASS write_gate:scan_free:FAIL \
              hazard_ahead:take_ahead:PASS hazard_ahead:any_slot:FAIL hazard_ahead:other_mutant:FAIL \
              reg_port:mutant:PASS reg_port:short_reset:FAIL reg_port:other_mutant:FAIL \
-             reg_port:acknowledge_hold:FAIL; do
+             reg_port:acknowledge_hold:FAIL reg_port:registered_host:PASS; do
     IFS=: read -r name task want <<< "$proof"
     (cd "$here" && sby -f -d "$work/${name}_$task" "$name.sby" "$task") > "$work/${name}_$task.log" 2>&1 || true
     sby_expect "$name $task" "$work/${name}_$task.log" "$want" || status=1
