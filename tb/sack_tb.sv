@@ -1305,6 +1305,95 @@ module sack_tb;
     // edges
     // -----------------------------------------------------------------------
 
+    // Blocks from the base word of a window at bank 15 up to an open segment
+    // in each bank of the next group, so that the right edge lies in a bank
+    // below the base bank. Each case moves A on to bank 15 of the next group.
+    task run_to_wrapped_bank(bit [6:0] c);
+      bit [31:0] group = 32'hFFFF_E000;
+      bit [31:0] base  = group + 965;
+      bit [31:0] acks [15];
+      bit [31:0] lefts [15];
+      bit [31:0] rights [15];
+      int        index [15];
+
+      // No time passes while the queue fills, so its size numbers each ACK.
+      initialise(c, base);
+      clear_logs();
+      for (int bank = 0; bank < 15; bank++) begin
+        bit [31:0] finish = group + 1000 + 32'(bank % 20);
+        bit [31:0] open   = group + 1024 + 32'(64 * bank + (9 * bank + 1) % 64);
+        bit [31:0] next   = group + 1024 + 960 + 32'((3 * bank) % 30);
+        send_span(c, finish, open);
+        send(c, finish - 1, 1);
+        index[bank]  = range_queue.size() - 1;
+        acks[bank]   = base;
+        lefts[bank]  = finish - 1;
+        rights[bank] = open;
+        send_span(c, base, finish - 1);
+        send_span(c, open, next);
+        base  = next;
+        group += 1024;
+      end
+      drain();
+
+      for (int bank = 0; bank < 15; bank++)
+        expect_logged(index[bank], c, acks[bank], '{lefts[bank], rights[bank]},
+                      $sformatf("run to an open segment in bank %0d above a window at bank 15", bank));
+    endtask
+
+    // A' reaching the window top, then the word just above the old top filled
+    // by one range, for a window at every bank. That range follows 0, 3 or 6
+    // cycles later.
+    task top_word_filled(bit [6:0] c);
+      bit [31:0] start = model_state(c).ack;
+      bit [31:0] a     = start;
+
+      if (start[5:0] != 0) fail($sformatf("connection %0d starts the top-word cases off a word, A is %0d", c, start));
+      clear_logs();
+      for (int bank = 0; bank < 16; bank++) begin
+        send_span(c, a + 64, a + 1024);
+        send(c, a, 64);
+        send(c, a + 1024, 64, 3 * (bank % 3));
+        a += 1088;
+      end
+      drain();
+
+      a = start;
+      for (int bank = 0; bank < 16; bank++) begin
+        expect_logged(17 * bank + 15, c, a + 1024, '{}, $sformatf("window at bank %0d filled", bank));
+        expect_logged(17 * bank + 16, c, a + 1088, '{}, $sformatf("word above the top at bank %0d", bank));
+        a += 1088;
+      end
+    endtask
+
+    // A range beyond the top right behind another range of its connection, in
+    // each bank of the next group. The range above its offset in the window
+    // then shows that none of its segments was taken.
+    task beyond_right_behind(bit [6:0] c);
+      bit [31:0] base = model_state(c).ack;
+      bit [31:0] edges [$];
+
+      if (base[9:0] != 0) fail($sformatf("connection %0d starts the beyond-top cases off bank 0, A is %0d", c, base));
+      clear_logs();
+      send(c, base - 64, 10);
+      for (int bank = 0; bank < 16; bank++) begin
+        bit [31:0] low = base + 32'(64 * bank + 5 + (7 * bank) % 40);
+        send(c, low + 1024, 10);
+        send(c, low + 10, 10);
+      end
+      drain();
+      expect_back_to_back(0, 32, "ranges beyond the top");
+
+      for (int bank = 0; bank < 16; bank++) begin
+        bit [31:0] low = base + 32'(64 * bank + 5 + (7 * bank) % 40);
+        expect_logged(2 * bank + 1, c, base, edges, $sformatf("beyond the top in bank %0d", bank));
+        edges.push_front(low + 20);
+        edges.push_front(low + 10);
+        if (edges.size() > 8) edges = edges[0:7];
+        expect_logged(2 * bank + 2, c, base, edges, $sformatf("above the beyond offset in bank %0d", bank));
+      end
+    endtask
+
     task test_edges();
       start_up();
       enable();
@@ -1498,6 +1587,9 @@ module sack_tb;
 
       window_filled(17);
       one_open_segment(16);
+      run_to_wrapped_bank(18);
+      top_word_filled(19);
+      beyond_right_behind(20);
       expect_counters_exact();
     endtask
 

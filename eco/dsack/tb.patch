@@ -344,7 +344,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1616,10 +1686,10 @@
+@@ -1708,10 +1778,10 @@
      endfunction
  
      task check_map(string what);
@@ -359,7 +359,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_registers();
-@@ -1658,14 +1728,14 @@
+@@ -1750,14 +1820,14 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -381,7 +381,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -2432,7 +2502,8 @@
+@@ -2524,7 +2594,8 @@
          0:       return "tests/cases/review.hex";
          1:       return "tests/cases/burst.hex";
          2:       return "tests/cases/random.hex";
@@ -391,7 +391,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -2466,7 +2537,7 @@
+@@ -2558,7 +2629,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -400,7 +400,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -2475,6 +2546,7 @@
+@@ -2567,6 +2638,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -408,7 +408,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -2485,6 +2557,7 @@
+@@ -2577,6 +2649,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -416,7 +416,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -2522,12 +2595,24 @@
+@@ -2614,12 +2687,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -442,7 +442,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -2546,11 +2631,137 @@
+@@ -2638,11 +2723,137 @@
        if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
      endtask
  
@@ -580,7 +580,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2575,6 +2786,7 @@
+@@ -2667,6 +2878,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -588,7 +588,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -2587,6 +2799,12 @@
+@@ -2679,6 +2891,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -601,7 +601,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2617,24 +2835,49 @@
+@@ -2709,24 +2927,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -665,7 +665,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -2742,6 +2985,7 @@
+@@ -2834,6 +3077,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -294,7 +294,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -1616,7 +1683,7 @@
+@@ -1708,7 +1775,7 @@
      endfunction
  
      task check_map(string what);
@@ -303,7 +303,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_expect(CONNECTION, {25'd0, shadow_connection},   {what, " CONNECTION"});
        reg_expect(BASE,       shadow_base,                  {what, " BASE"});
        reg_expect(COMMAND,    0,                            {what, " COMMAND"});
-@@ -1658,12 +1725,12 @@
+@@ -1750,12 +1817,12 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -321,7 +321,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -2466,12 +2533,15 @@
+@@ -2558,12 +2625,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -339,7 +339,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -2494,6 +2564,12 @@
+@@ -2586,6 +2656,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -352,7 +352,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -2546,11 +2622,273 @@
+@@ -2638,11 +2714,273 @@
        if (vector_notes > 0) $display("NOTE reference model differed from the files on %0d ACKs", vector_notes);
      endtask
  
@@ -626,7 +626,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -2587,6 +2925,11 @@
+@@ -2679,6 +3017,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -638,7 +638,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -2617,24 +2960,49 @@
+@@ -2709,24 +3052,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -702,7 +702,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -2742,6 +3110,7 @@
+@@ -2834,6 +3202,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
