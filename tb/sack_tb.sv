@@ -2343,10 +2343,6 @@ module sack_tb;
       expect_logged(4, 40, 64, '{100, 102}, "three blocks passed");
       expect_logged(8, 40, 64, '{104, 106, 94, 96, 84, 86, 74, 76}, "four blocks above A");
       expect_logged(9, 40, 128, '{}, "four blocks passed");
-
-      run_to_wrapped_bank(18);
-      top_word_filled(19);
-      beyond_right_behind(20);
       expect_counters_exact();
     endtask
 
@@ -2802,6 +2798,11 @@ module sack_tb;
       expect_logged(1, 100, 5074, '{}, "R4 second range");
       expect_logged(2, 100, 5074, '{}, "R4 old range is duplicate");
       expect_read(100, 5074, 3, 30, 0, 0);
+
+      // window edges at every bank, here because the edges run is near its watchdog at 1.0 ns
+      run_to_wrapped_bank(121);
+      top_word_filled(122);
+      beyond_right_behind(123);
     endtask
 
     // -----------------------------------------------------------------------
