@@ -37,13 +37,15 @@ function-limit3: limit3-tree
 	signoff run signoff/sack_limit3.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_limit3 -j $(THREADS)
 
 # Proofs of the mutants that no test can catch and of the cycle-exact changes
-proofs:
+proofs: eco-tree
 	tests/cases/mutant_proofs/run.sh
 	tests/cases/bank_write/run.sh
 	tests/cases/ageing/run.sh
 	tests/cases/counter_wrap/run.sh
 	tests/cases/first_offset/run.sh
 	tests/cases/lost_reset/run.sh
+	tests/cases/segment_count/run.sh
+	tests/cases/bubble_forward/run.sh
 
 # ----------------------------------------------------------------------------
 # Verification outside CI

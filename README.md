@@ -332,7 +332,8 @@ sign-off, OpenROAD-flow-scripts with the ASAP7 platform in `$FLOW_HOME`,
 OpenROAD, Yosys with `read_slang`, Verilator, Icarus Verilog, KLayout,
 Python 3 with pytest, rumur for `make model`, ImageMagick for the reduced
 pictures, and SymbiYosys with Yices and ABC for the proofs in
-`tests/cases/mutant_proofs` and `tests/cases/lost_reset`, which CI runs.
+`tests/cases/mutant_proofs`, `tests/cases/lost_reset` and
+`tests/cases/bubble_forward`, which CI runs.
 
 ## Layout of the repository
 
