@@ -477,11 +477,22 @@ Reset          Minimum low time            Effect
 ============== =========================== ==============================================
 
 After ``rst_n`` rises, the reset sweep writes the state of section 4.1 to all
-128 connections. It takes about 140 ``clk`` cycles and counts as part of the
-core reset. ``rng_ready`` and ``ack_valid`` go low as soon as ``rst_n``
+128 connections and counts as part of the core reset. ``rng_ready`` and
+``ack_valid`` go low as soon as ``rst_n``
 falls and stay low until the sweep has ended, and ``rng_ready`` rises only once
 ``CONTROL.ENABLE`` has been written to 1. ``reg_ack`` goes low as soon as
 ``reg_rst_n`` falls.
+
+Counted in ``clk`` rising edges after ``rst_n`` rises, the sweep has ended
+after edge 137, a register request raised while ``rst_n`` is low or at least
+3 ``reg_clk`` cycles before edge 138 is taken on edge 138, and ``rng_ready``
+can first be high after edge 139 when that request writes 1 to
+``CONTROL.ENABLE``. For a plain read or write, ``reg_ack`` then rises on the
+third ``reg_clk`` rising edge after edge 138 (the fourth where the two edges
+nearly coincide), and its place counted from the rise of ``rst_n`` depends on
+the phase between the clocks and is not fixed. These counts hold when
+``rst_n`` rises away from a ``clk`` edge. Close to an edge they may all be one
+higher or one lower.
 
 6.2 Effect of each reset on the other domain
 --------------------------------------------

@@ -2820,6 +2820,82 @@ module sack_tb;
       source        = SRC_STREAM;
     endtask
 
+    // Raises rst_n at a fraction of a clk cycle after an edge, with a write of
+    // CONTROL.ENABLE raised at once and one range on offer. Counted in clk
+    // rising edges from the rise, the write is taken on edge 138, rng_ready is
+    // first high after edge 139 and the range is taken on edge 140.
+    task release_edges(real phase, bit [6:0] c);
+      int      take_edge = 138;
+      int      count;
+      int      ready_edge;
+      int      ack_edge;
+      int      reg_edges;
+      bit      near;
+      bit      done;
+      realtime edge_ns [$];
+      realtime reg_edge_ns [$];
+      realtime ack_rose_ns;
+      realtime take_ns;
+
+      stop_stream();
+      drain();
+      ack_ready_pct  = 100;
+      strict_latency = 1;
+      core_reset(4, phase);
+      withdraw_offer();
+      reset_streams();
+      send(c, 0, 1);
+
+      // edges from the rise of rst_n
+      ready_edge = 0;
+      ack_edge   = 0;
+      done       = 0;
+      fork
+        begin
+          reg_write(CONTROL, 32'd1);
+          done = 1;
+        end
+        for (count = 1; count <= take_edge + LATENCY + 20 && ack_edge == 0; count++) begin
+          @(posedge clk);
+          edge_ns.push_back($realtime);
+          #(period_ns * 0.5);
+          if (rng_ready && ready_edge == 0) ready_edge = count;
+          if (ack_valid) ack_edge = count;
+        end
+        begin
+          wait (reg_ack);
+          ack_rose_ns = $realtime;
+        end
+        while (!done) begin
+          @(posedge reg_clk);
+          reg_edge_ns.push_back($realtime);
+        end
+      join
+      strict_latency = 0;
+
+      // clk side
+      if (ready_edge != take_edge + 1)
+        fail($sformatf("rng_ready first high after clk edge %0d from the rise of rst_n at phase %0.2f, expected %0d",
+                       ready_edge, phase, take_edge + 1));
+      if (ack_edge != take_edge + 1 + LATENCY)
+        fail($sformatf("ack_valid first high after clk edge %0d from the rise of rst_n at phase %0.2f, expected %0d",
+                       ack_edge, phase, take_edge + 1 + LATENCY));
+
+      // register port side
+      // A reg_clk edge within 50 ps of the take edge may still miss the
+      // acknowledge, so reg_ack may then rise one reg_clk edge later.
+      take_ns   = edge_ns[take_edge - 1];
+      reg_edges = 0;
+      near      = 0;
+      foreach (reg_edge_ns[i]) begin
+        if (reg_edge_ns[i] > take_ns - 0.05 && reg_edge_ns[i] < take_ns + 0.05) near = 1;
+        if (reg_edge_ns[i] > take_ns - 0.05 && reg_edge_ns[i] <= ack_rose_ns) reg_edges++;
+      end
+      if (reg_edges != 3 && !(near && reg_edges == 4))
+        fail($sformatf("reg_ack rose on reg_clk edge %0d after clk edge %0d from the rise of rst_n at phase %0.2f, expected 3",
+                       reg_edges, take_edge, phase));
+    endtask
+
     task test_resets_core();
       bit [31:0] v;
 
@@ -2944,6 +3020,7 @@ module sack_tb;
       join
       enable();
       expect_read(hot[3], 0, 0, 0, 0, 0);
+      for (int k = 0; k < 4; k++) release_edges(0.1 + 0.25 * k, hot[k]);
       expect_counters_exact();
     endtask
 
