@@ -20,32 +20,50 @@ sed -e "s/^$line\$/                prefix[index] = (span == 16 \&\& index == 30)
 ! cmp -s "$work/pipeline_design.sv" "$work/pipeline_fault.sv"
 
 # The census mutants that no run can reach, each in one counter's increment
-# only: default draw 0 inverts the AND of span 2 at bit 17 in counter 3 (wrong
-# from a count of 0x3C3FFF), seed 32's mutant 2 the AND of span 1 at bit 27 in
-# counter 0 (wrong from 0x3FFFFFF).
+# only, as (counter, span, index, change) of the AND it alters: default draw
+# 0 (counter 3, wrong from a count of 0x3C3FFF), seed 32's mutant 2 (counter
+# 0, from 0x3FFFFFF), seed 51's mutant 6 (counter 0, from 0xFFFFF) and seed
+# 51's mutant 27 (counter 1, from 0x7FFFFFF segments).
 one_counter_mutant() {
-    local name=$1 counter=$2 span=$3 index=$4
-    python3 - "$root/rtl/sack_pipeline.sv" "$work/pipeline_$name.sv" "$counter" "$span" "$index" <<'PYTHON'
-import re, sys
-source, target, counter, span, index = sys.argv[1:]
+    local name=$1 counter=$2 span=$3 index=$4 change=$5
+    python3 - "$root/rtl/sack_pipeline.sv" "$work/pipeline_$name.sv" "$counter" "$span" "$index" "$change" <<'PYTHON'
+import sys
+source, target, counter, span, index, change = sys.argv[1:]
 text = open(source).read()
-start = text.index('    function automatic logic [31:0] increment_carry(')
-end = text.index('    endfunction', start) + len('    endfunction')
-original = text[start:end]
+
+def function(name):
+    start = text.index(f'    function automatic logic [31:0] {name}(')
+    return start, text.index('    endfunction', start) + len('    endfunction')
+
 line = '                prefix[index] = prefix[index] & prefix[index - span];'
+altered = {'invert': '~(prefix[index] & prefix[index - span])', 'zero': "1'b0"}[change]
+start, end = function('increment_carry')
+original = text[start:end]
 assert original.count(line) == 1
 mutated = original.replace('increment_carry', 'increment_mutant').replace(
-    line, f'                prefix[index] = (span == {span} && index == {index}) ? '
-          '~(prefix[index] & prefix[index - span]) : prefix[index] & prefix[index - span];')
-call = f'    assign ag_count{counter} = ag_old_count{counter} ^ (increment_carry(ag_old_count{counter})'
-assert text.count(call) == 1
-text = text[:end] + '\n\n' + mutated + text[end:]
-text = text.replace(call, call.replace('increment_carry', 'increment_mutant'))
+    line, f'                prefix[index] = (span == {span} && index == {index}) ? {altered} : '
+          'prefix[index] & prefix[index - span];')
+if counter in ('1', '2'):
+    start, end = function('add_segments')
+    adder = text[start:end]
+    assert adder.count('increment_carry(') == 1
+    mutated += '\n\n' + adder.replace('add_segments', 'add_mutant').replace('increment_carry(', 'increment_mutant(')
+    call = f'    assign ag_count{counter} = add_segments('
+    text = text[:end] + '\n\n' + mutated + text[end:]
+    assert text.count(call) == 1
+    text = text.replace(call, call.replace('add_segments', 'add_mutant'))
+else:
+    call = f'    assign ag_count{counter} = ag_old_count{counter} ^ (increment_carry(ag_old_count{counter})'
+    text = text[:end] + '\n\n' + mutated + text[end:]
+    assert text.count(call) == 1
+    text = text.replace(call, call.replace('increment_carry', 'increment_mutant'))
 open(target, 'w').write(text)
 PYTHON
 }
-one_counter_mutant mutant_0 3 2 17
-one_counter_mutant mutant_2 0 1 27
+one_counter_mutant mutant_0 3 2 17 invert
+one_counter_mutant mutant_2 0 1 27 invert
+one_counter_mutant mutant_6 0 2 19 zero
+one_counter_mutant mutant_27 1 2 30 invert
 
 # Each proof must end as listed. ABC's AND mapping merges the prefix with the
 # adder before the proof, as in the ageing miter.
@@ -55,7 +73,7 @@ for unit in clock_gate hazard window bank_slice ack_search run_search segment_co
 done
 rtl="$rtl $root/rtl/sram_1r1w_128x64.sv"
 status=0
-for proof in design:PASS fault:FAIL mutant_0:FAIL mutant_2:FAIL; do
+for proof in design:PASS fault:FAIL mutant_0:FAIL mutant_2:FAIL mutant_6:FAIL mutant_27:FAIL; do
     IFS=: read -r name want <<< "$proof"
     log=$work/$name.log
     yosys -p "read_slang $root/tests/cases/bank_write/blackboxes.sv $rtl $work/pipeline_$name.sv \
