@@ -920,7 +920,8 @@ burst       Back-to-back ranges on one connection, and one connection recurring
 random      Random ranges, commands and backpressure on many connections
 edges       Window top, beyond-window and duplicate segments, malformed
             lengths, wrap at 2^32, holes next to a range
-registers   Every register, both commands during traffic, global counters
+registers   Every register, both commands during traffic, global counters,
+            requests at the minimum spacing
 resets      Each reset alone and both together, at the minimum length, in
             mid-traffic, from a random state, in each cycle of a register
             transfer, and an access in the first cycle after each reset
@@ -969,9 +970,24 @@ The counts follow these rules.
 * The words retired by a range are floor(*A'* / 64) - floor(*A* / 64), and
   a block is aged when the range's *A'* passes its left edge.
 * A stall is a run of cycles with ``ack_valid`` high and ``ack_ready`` low.
-* A reset length is counted in ``clk`` edges with the pin low, and the
-  register transfer that a reset meets by the ``reg_clk`` edges since its
-  request was raised.
+* A range held off (``rng_valid`` high, ``rng_ready`` low) is counted in the
+  first class that applies: the core reset, the sweep (the 140 ``clk`` cycles
+  after ``rst_n`` rises), ``ENABLE`` not yet written to 1, a write of 1 to
+  ``ENABLE`` not yet acknowledged, a stall in the last 8 cycles, an
+  ``INITIALISE`` or ``READ`` not yet acknowledged, a write of 0 to ``ENABLE``
+  not yet completed, and any other cause. A command or ``ENABLE`` write
+  withdrawn by ``reg_rst_n`` is counted as open until the next acknowledge,
+  because the core may still complete it.
+* A reset length is counted in ``clk`` edges with the pin low.
+* The register transfer that a reset meets is placed by what the port shows.
+  It is before the request is taken until the first ``reg_clk`` edge that
+  samples ``reg_req`` high, in transfer cycle 1 from that edge on, and after
+  the acknowledge once ``reg_ack`` has risen. A core reset is placed by the
+  same ``reg_clk`` edges, so in cycle 1 the request may not yet have reached
+  the core.
+* A request is at the minimum spacing when it rises less than one ``reg_clk``
+  cycle after the edge at which the end of the previous transfer shows
+  ``reg_ack`` low.
 * The D-SACK cases that the flag and the block count show are counted by the
   base testbench (``dsack_list_0`` to ``dsack_list_4``, the right edge across
   2^32, the range below an initialised base, the distance behind the range
@@ -986,77 +1002,81 @@ The cases, the runs that reach them and their counts are listed below, from
 the bench logs of ``signoff run signoff/sack.toml --only bench,coverage -j 4``
 for the base runs and of the same command with ``signoff/sack_dsack.toml``
 and ``signoff/sack_limit3.toml`` for the revisions' own runs (``dsack_*`` and
-``limit3_*``), on commit 86d1946 with the case counts of this section added
-to the testbench. Where a case has more than three runs, the three with the
-most are named.
+``limit3_*``), on the commit that adds this table's last counters. Where a
+case has more than three runs, the three with the most are named.
 
-======= =========================================== ====================================================== ======
+======= =========================================== ====================================================== =======
 Section Case                                        Runs                                                   Count
-======= =========================================== ====================================================== ======
-2.2     ``range_back_to_back``                      edges, limit3_*, dsack_* and 10 more                   84,771
+======= =========================================== ====================================================== =======
+2.2     ``range_back_to_back``                      vectors, edges, limit3_* and 10 more                   251,742
 2.2     ``range_offered_in_core_reset``             resets_core, resets_both                               66
-2.2     ``range_offered_before_enable``             resets_core, dsack_*, random (seed 1) and 3 more       4,500
-2.2     ``range_held_by_command_slot``              resets_core, resets_both, dsack_* and 6 more           1,133
-2.2     ``range_held_behind_backpressure``          dsack_*, limit3_*, random (seed 1) and 7 more          16,972
+2.2     ``range_offered_in_sweep``                  resets_core, resets_both                               1,538
+2.2     ``range_offered_before_enable``             resets_core, dsack_*, random (seed 1) and 3 more       3,195
+2.2     ``range_offered_while_enable_written``      resets_core, resets_both, dsack_* and 3 more           529
+2.2     ``range_held_by_command_slot``              review, resets_port, dsack_* and 3 more                19
+2.2     ``range_held_behind_backpressure``          dsack_*, limit3_*, random (seed 1) and 7 more          17,671
+2.2     ``range_offered_while_enable_cleared``      dsack_*, random (seed 1), limit3_* and 1 more          377
+2.2     ``range_held_otherwise``                    none                                                   0
 2.2     ``range_valid_withdrawn``                   random (seed 1), dsack_*, limit3_* and 3 more          327
-2.3     ``ack_latency_8``                           edges, limit3_*, dsack_* and 10 more                   71,262
-2.3     ``ack_latency_above_8``                     limit3_*, dsack_*, vectors and 8 more                  29,230
-2.3     ``ack_stall_1``                             limit3_*, dsack_*, vectors and 6 more                  6,407
-2.3     ``ack_stall_2_to_15``                       dsack_*, limit3_*, random (seed 1) and 10 more         3,476
-2.3     ``ack_stall_16_or_more``                    dsack_*, random (seed 1), limit3_* and 3 more          49
-3.1     ``length_1``                                edges, review, limit3_* and 10 more                    6,499
-3.1     ``length_2_to_63``                          limit3_*, dsack_*, edges and 10 more                   74,304
-3.1     ``length_64``                               edges, review, limit3_* and 10 more                    18,734
-3.1     ``malformed_length_0``                      dsack_*, limit3_*, random (seed 2) and 9 more          374
-3.1     ``malformed_length_65_to_126``              limit3_*, dsack_*, vectors and 9 more                  458
-3.1     ``malformed_length_127``                    dsack_*, vectors, limit3_* and 6 more                  123
-3.1     ``reserved_bits_set``                       limit3_*, dsack_*, random (seed 1) and 8 more          10,737
-3.1     ``reserved_bits_set_malformed``             limit3_*, vectors, random (seed 2) and 8 more          423
-3.1     ``connection_0``                            dsack_*, limit3_*, vectors and 6 more                  2,113
-3.1     ``connection_127``                          limit3_*, vectors, dsack_* and 5 more                  1,160
-3.1     ``range_across_2_32``                       dsack_*, vectors, limit3_* and 7 more                  261
-3.2     ``ack_blocks_0``                            edges, dsack_*, workload and 10 more                   35,239
-3.2     ``ack_blocks_1``                            edges, dsack_*, limit3_* and 10 more                   28,828
-3.2     ``ack_blocks_2``                            limit3_*, edges, dsack_* and 9 more                    15,206
-3.2     ``ack_blocks_3``                            limit3_*, dsack_*, vectors and 7 more                  13,715
-3.2     ``ack_blocks_4``                            dsack_*, vectors, limit3_* and 6 more                  7,504
-3.2     ``ack_block_across_2_32``                   dsack_*, limit3_*, vectors and 3 more                  214
-4.1     ``window_across_2_32``                      dsack_*, limit3_*, vectors and 4 more                  2,197
-4.1     ``ack_across_2_32``                         dsack_*, vectors, limit3_* and 4 more                  74
-4.2     ``accepted_only``                           edges, limit3_*, dsack_* and 10 more                   82,217
-4.2     ``duplicate_only``                          dsack_*, review, edges and 10 more                     11,730
-4.2     ``beyond_only``                             limit3_*, dsack_*, vectors and 10 more                 2,011
-4.2     ``duplicate_and_accepted``                  dsack_*, limit3_*, vectors and 8 more                  2,968
+2.3     ``ack_latency_8``                           vectors, edges, limit3_* and 10 more                   236,184
+2.3     ``ack_latency_above_8``                     limit3_*, dsack_*, resets_port and 8 more              32,194
+2.3     ``ack_stall_1``                             limit3_*, dsack_*, vectors and 6 more                  6,959
+2.3     ``ack_stall_2_to_15``                       dsack_*, limit3_*, random (seed 1) and 10 more         3,637
+2.3     ``ack_stall_16_or_more``                    dsack_*, random (seed 1), limit3_* and 3 more          50
+2.4     ``request_at_minimum_spacing``              registers                                              13
+3.1     ``length_1``                                edges, review, limit3_* and 10 more                    6,572
+3.1     ``length_2_to_63``                          limit3_*, dsack_*, edges and 10 more                   77,639
+3.1     ``length_64``                               vectors, edges, review and 10 more                     52,040
+3.1     ``malformed_length_0``                      vectors, dsack_*, limit3_* and 9 more                  44,104
+3.1     ``malformed_length_65_to_126``              vectors, limit3_*, dsack_* and 9 more                  85,818
+3.1     ``malformed_length_127``                    vectors, dsack_*, limit3_* and 6 more                  2,205
+3.1     ``reserved_bits_set``                       limit3_*, dsack_*, resets_port and 8 more              11,404
+3.1     ``reserved_bits_set_malformed``             limit3_*, vectors, random (seed 2) and 8 more          434
+3.1     ``connection_0``                            dsack_*, limit3_*, vectors and 6 more                  2,119
+3.1     ``connection_127``                          limit3_*, vectors, dsack_* and 5 more                  1,171
+3.1     ``range_across_2_32``                       dsack_*, vectors, limit3_* and 8 more                  262
+3.2     ``ack_blocks_0``                            vectors, edges, dsack_* and 10 more                    200,908
+3.2     ``ack_blocks_1``                            edges, dsack_*, limit3_* and 10 more                   30,099
+3.2     ``ack_blocks_2``                            limit3_*, edges, dsack_* and 9 more                    15,686
+3.2     ``ack_blocks_3``                            limit3_*, dsack_*, vectors and 8 more                  13,977
+3.2     ``ack_blocks_4``                            dsack_*, vectors, limit3_* and 7 more                  7,708
+3.2     ``ack_block_across_2_32``                   dsack_*, limit3_*, vectors and 4 more                  223
+4.1     ``window_across_2_32``                      dsack_*, limit3_*, vectors and 5 more                  2,216
+4.1     ``ack_across_2_32``                         dsack_*, vectors, limit3_* and 5 more                  75
+4.2     ``accepted_only``                           edges, limit3_*, dsack_* and 10 more                   85,349
+4.2     ``duplicate_only``                          vectors, dsack_*, review and 10 more                   28,844
+4.2     ``beyond_only``                             vectors, limit3_*, dsack_* and 10 more                 18,466
+4.2     ``duplicate_and_accepted``                  dsack_*, limit3_*, vectors and 8 more                  2,981
 4.2     ``accepted_and_beyond``                     vectors, limit3_*, dsack_* and 5 more                  608
 4.2     ``beyond_and_duplicate``                    dsack_*, edges                                         3
 4.2     ``duplicate_at_2_31``                       dsack_*, edges                                         6
 4.2     ``beyond_at_2_31_less_1``                   dsack_*, edges                                         6
-4.2     ``accepted_across_bank_boundary``           limit3_*, dsack_*, edges and 10 more                   30,290
-4.2     ``accepted_across_bank_15_to_0``            limit3_*, dsack_*, edges and 9 more                    1,709
-4.2     ``accepted_already_received``               dsack_*, review, limit3_* and 7 more                   2,811
-4.2     ``ack_unchanged``                           limit3_*, dsack_*, edges and 10 more                   57,761
-4.2     ``ack_within_word``                         edges, dsack_*, limit3_* and 10 more                   14,395
-4.2     ``ack_past_range``                          edges, limit3_*, dsack_* and 9 more                    10,127
-4.2     ``ack_at_window_top``                       edges, vectors, limit3_*                               45
-4.2     ``words_retired_1``                         edges, limit3_*, dsack_* and 10 more                   24,453
-4.2     ``words_retired_2_to_4``                    limit3_*, dsack_*, random (seed 1) and 9 more          3,232
-4.2     ``words_retired_5_to_15``                   limit3_*, dsack_*, random (seed 2) and 7 more          607
-4.2     ``words_retired_16``                        edges, vectors, limit3_*                               44
-4.2     ``block_new``                               limit3_*, edges, dsack_* and 10 more                   43,062
-4.2     ``block_extends_left``                      limit3_*, dsack_*, edges and 9 more                    20,572
-4.2     ``block_extends_right``                     limit3_*, dsack_*, vectors and 9 more                  3,159
-4.2     ``block_right_at_top``                      edges, vectors, limit3_* and 5 more                    1,263
-4.2     ``block_absorbs_1``                         limit3_*, dsack_*, edges and 9 more                    22,371
-4.2     ``block_absorbs_2_or_more``                 limit3_*, dsack_*, random (seed 1) and 9 more          796
+4.2     ``accepted_across_bank_boundary``           limit3_*, dsack_*, edges and 10 more                   31,781
+4.2     ``accepted_across_bank_15_to_0``            limit3_*, dsack_*, edges and 10 more                   1,782
+4.2     ``accepted_already_received``               dsack_*, review, limit3_* and 7 more                   2,819
+4.2     ``ack_unchanged``                           vectors, limit3_*, dsack_* and 10 more                 224,341
+4.2     ``ack_within_word``                         edges, dsack_*, limit3_* and 10 more                   14,797
+4.2     ``ack_past_range``                          edges, limit3_*, dsack_* and 9 more                    10,518
+4.2     ``ack_at_window_top``                       edges, review, vectors and 1 more                      61
+4.2     ``words_retired_1``                         edges, limit3_*, dsack_* and 10 more                   25,114
+4.2     ``words_retired_2_to_4``                    limit3_*, dsack_*, resets_port and 9 more              3,411
+4.2     ``words_retired_5_to_15``                   limit3_*, dsack_*, random (seed 2) and 8 more          655
+4.2     ``words_retired_16``                        edges, review, vectors and 1 more                      60
+4.2     ``block_new``                               limit3_*, edges, dsack_* and 10 more                   44,901
+4.2     ``block_extends_left``                      limit3_*, dsack_*, edges and 9 more                    21,872
+4.2     ``block_extends_right``                     limit3_*, dsack_*, vectors and 9 more                  3,236
+4.2     ``block_right_at_top``                      edges, vectors, limit3_* and 6 more                    1,279
+4.2     ``block_absorbs_1``                         limit3_*, dsack_*, edges and 9 more                    23,664
+4.2     ``block_absorbs_2_or_more``                 limit3_*, dsack_*, random (seed 1) and 9 more          836
 4.2     ``block_moved_to_front``                    limit3_*, vectors, dsack_* and 4 more                  591
-4.2     ``list_full_fifth_block``                   limit3_*, vectors, dsack_* and 5 more                  2,338
-4.2     ``list_kept_without_new_block``             dsack_*, limit3_*, edges and 10 more                   16,142
-4.2     ``blocks_aged_1``                           edges, limit3_*, dsack_* and 10 more                   9,779
-4.2     ``blocks_aged_2``                           edges, dsack_*, limit3_* and 4 more                    1,939
+4.2     ``list_full_fifth_block``                   limit3_*, vectors, dsack_* and 6 more                  2,372
+4.2     ``list_kept_without_new_block``             dsack_*, limit3_*, edges and 10 more                   16,362
+4.2     ``blocks_aged_1``                           edges, limit3_*, dsack_* and 10 more                   10,152
+4.2     ``blocks_aged_2``                           edges, dsack_*, limit3_* and 5 more                    1,941
 4.2     ``blocks_aged_3``                           edges                                                  1
 4.2     ``blocks_aged_4``                           edges                                                  1
-4.2     ``malformed_with_list``                     limit3_*, dsack_*, vectors and 7 more                  689
-4.2     ``duplicate_below_initialise_base``         vectors, limit3_*, dsack_* and 2 more                  457
+4.2     ``malformed_with_list``                     limit3_*, dsack_*, vectors and 7 more                  716
+4.2     ``duplicate_below_initialise_base``         vectors, resets_port, limit3_* and 4 more              17,498
 4.3     ``worked_example``                          edges                                                  1
 4.4     ``dsack_list_0``                            dsack_*                                                1,958
 4.4     ``dsack_list_1``                            dsack_*                                                779
@@ -1079,22 +1099,22 @@ Section Case                                        Runs                        
 4.5     ``limit3_fourth_block_shown_again``         limit3_*                                               69
 4.5     ``limit3_set_three_or_fewer``               limit3_*                                               9,593
 5.1     ``read_control``                            limit3_*, dsack_*, resets_both and 6 more              107
-5.1     ``read_status``                             registers, dsack_*, limit3_* and 6 more                73
-5.1     ``read_connection``                         resets_port, dsack_*, random (seed 1) and 6 more       44
-5.1     ``read_base``                               resets_port, resets_core, resets_both and 5 more       61
+5.1     ``read_status``                             registers, dsack_*, limit3_* and 6 more                74
+5.1     ``read_connection``                         resets_port, registers, dsack_* and 6 more             45
+5.1     ``read_base``                               resets_port, resets_core, resets_both and 5 more       76
 5.1     ``read_command``                            registers, resets_core, dsack_* and 1 more             9
-5.1     ``read_read_ack``                           limit3_*, dsack_*, vectors and 10 more                 576
-5.1     ``read_read_count``                         limit3_*, dsack_*, vectors and 10 more                 2,304
-5.1     ``read_ranges``                             registers, limit3_*, dsack_* and 9 more                43
-5.1     ``read_acks``                               registers, random (seed 2), dsack_* and 9 more         40
-5.1     ``read_malformed``                          registers, limit3_*, random (seed 2) and 9 more        40
-5.1     ``read_stalls``                             registers, dsack_*, limit3_* and 9 more                41
+5.1     ``read_read_ack``                           limit3_*, dsack_*, vectors and 10 more                 590
+5.1     ``read_read_count``                         limit3_*, dsack_*, vectors and 10 more                 2,367
+5.1     ``read_ranges``                             registers, limit3_*, vectors and 9 more                46
+5.1     ``read_acks``                               registers, random (seed 2), vectors and 9 more         43
+5.1     ``read_malformed``                          registers, limit3_*, random (seed 2) and 9 more        43
+5.1     ``read_stalls``                             registers, dsack_*, limit3_* and 9 more                44
 5.1     ``read_unlisted``                           registers, limit3_*                                    64
 5.1     ``write_control``                           dsack_*, limit3_*, resets_core and 10 more             315
 5.1     ``write_status``                            registers                                              1
-5.1     ``write_connection``                        dsack_*, vectors, limit3_* and 10 more                 1,553
-5.1     ``write_base``                              edges, dsack_*, vectors and 9 more                     1,075
-5.1     ``write_command``                           dsack_*, vectors, limit3_* and 10 more                 1,562
+5.1     ``write_connection``                        dsack_*, vectors, limit3_* and 10 more                 1,563
+5.1     ``write_base``                              edges, dsack_*, vectors and 9 more                     1,095
+5.1     ``write_command``                           dsack_*, vectors, limit3_* and 10 more                 1,572
 5.1     ``write_read_ack``                          registers                                              1
 5.1     ``write_read_count``                        registers                                              4
 5.1     ``write_ranges``                            registers                                              1
@@ -1108,16 +1128,16 @@ Section Case                                        Runs                        
 5.2     ``command_code_0``                          random (seed 2), registers, random (seed 1) and 2 more 7
 5.2     ``command_code_3``                          dsack_*, random (seed 1), random (seed 2) and 1 more   7
 5.2     ``command_reserved_bits``                   registers                                              2
-5.2     ``initialise_idle``                         edges, dsack_*, vectors and 7 more                     984
+5.2     ``initialise_idle``                         edges, dsack_*, vectors and 7 more                     989
 5.2     ``initialise_in_traffic``                   review, dsack_*, random (seed 2) and 3 more            37
 5.2     ``initialise_connection_in_flight``         review, dsack_*, random (seed 1) and 1 more            24
-5.2     ``initialise_base_off_word``                dsack_*, vectors, limit3_* and 9 more                  470
+5.2     ``initialise_base_off_word``                dsack_*, vectors, limit3_* and 9 more                  471
 5.2     ``initialise_window_across_2_32``           limit3_*, vectors, dsack_* and 4 more                  136
-5.2     ``read_idle``                               dsack_*, limit3_*, vectors and 10 more                 501
+5.2     ``read_idle``                               dsack_*, limit3_*, vectors and 10 more                 506
 5.2     ``read_in_traffic``                         limit3_*, random (seed 1), random (seed 2) and 3 more  26
 5.2     ``read_connection_in_flight``               limit3_*, dsack_*, random (seed 1) and 1 more          7
 5.2     ``command_behind_held_output``              dsack_*, random (seed 1), registers and 3 more         22
-5.3     ``counter_read_idle``                       registers, limit3_*, vectors and 9 more                113
+5.3     ``counter_read_idle``                       registers, vectors, limit3_* and 9 more                125
 5.3     ``counter_read_in_traffic``                 random (seed 2), random (seed 1), dsack_* and 2 more   51
 6.1     ``core_reset_idle``                         limit3_*, resets_core, vectors and 10 more             33
 6.1     ``core_reset_in_traffic``                   resets_core, resets_both                               18
@@ -1125,27 +1145,25 @@ Section Case                                        Runs                        
 6.1     ``core_reset_length_5_to_15``               resets_core, dsack_*, limit3_* and 9 more              22
 6.1     ``core_reset_length_16_or_more``            resets_both, resets_core                               5
 6.1     ``port_reset_idle``                         resets_both, resets_port, dsack_* and 10 more          34
-6.1     ``port_reset_in_traffic``                   resets_port                                            12
-6.1     ``port_reset_length_4``                     resets_both, resets_port, registers and 3 more         24
+6.1     ``port_reset_in_traffic``                   resets_port                                            26
+6.1     ``port_reset_length_4``                     resets_port, resets_both, registers and 3 more         38
 6.1     ``port_reset_length_5_or_more``             resets_port, dsack_*, limit3_* and 9 more              22
 6.1     ``resets_in_test_mode``                     resets_both                                            1
-6.2     ``core_reset_in_transfer_cycle_0``          resets_core, resets_both                               4
+6.2     ``core_reset_before_request_taken``         resets_core, resets_both                               4
 6.2     ``core_reset_in_transfer_cycle_1``          resets_both, resets_core                               2
 6.2     ``core_reset_in_transfer_cycle_2``          resets_both, resets_core                               2
 6.2     ``core_reset_in_transfer_cycle_3``          resets_both, resets_core                               2
 6.2     ``core_reset_in_transfer_cycle_4``          resets_both, resets_core                               2
-6.2     ``core_reset_in_transfer_cycle_5``          resets_both, resets_core                               2
-6.2     ``core_reset_in_transfer_cycle_6``          resets_both, resets_core                               2
-6.2     ``core_reset_in_transfer_cycle_7_or_later`` resets_both                                            1
+6.2     ``core_reset_in_transfer_cycle_5_or_later`` none                                                   0
+6.2     ``core_reset_after_acknowledge``            resets_both, resets_core                               5
 6.2     ``core_reset_in_command``                   resets_core                                            1
-6.2     ``port_reset_in_transfer_cycle_0``          resets_both, resets_port                               2
-6.2     ``port_reset_in_transfer_cycle_1``          resets_both, resets_port                               2
-6.2     ``port_reset_in_transfer_cycle_2``          resets_both, resets_port, vectors                      3
+6.2     ``port_reset_before_request_taken``         resets_port, resets_both                               4
+6.2     ``port_reset_in_transfer_cycle_1``          resets_port, resets_both                               4
+6.2     ``port_reset_in_transfer_cycle_2``          resets_port, resets_both, vectors                      7
 6.2     ``port_reset_in_transfer_cycle_3``          resets_port, resets_both                               4
-6.2     ``port_reset_in_transfer_cycle_4``          resets_both, resets_port                               2
-6.2     ``port_reset_in_transfer_cycle_5``          resets_port, resets_both                               3
-6.2     ``port_reset_in_transfer_cycle_6``          resets_both, resets_port                               2
-6.2     ``port_reset_in_transfer_cycle_7_or_later`` resets_port, resets_both                               4
+6.2     ``port_reset_in_transfer_cycle_4``          resets_port, resets_both                               4
+6.2     ``port_reset_in_transfer_cycle_5_or_later`` resets_port                                            2
+6.2     ``port_reset_after_acknowledge``            resets_port, resets_both                               11
 6.2     ``port_reset_in_command``                   resets_port                                            4
 6.2     ``both_resets``                             resets_both, dsack_*, limit3_* and 10 more             26
 6.2     ``both_resets_core_released_first``         resets_both, dsack_*, limit3_* and 10 more             22
@@ -1155,15 +1173,15 @@ Section Case                                        Runs                        
 6.2     ``request_in_sweep``                        resets_both, resets_core, limit3_* and 10 more         44
 6.2     ``request_first_cycle_after_core_reset``    vectors, resets_both, resets_core and 3 more           16
 6.2     ``request_in_port_reset``                   resets_port                                            2
-6.2     ``request_first_cycle_after_port_reset``    resets_port, resets_both, dsack_* and 10 more          39
-7       ``same_connection_distance_1``              edges, limit3_*, burst and 10 more                     42,209
-7       ``same_connection_distance_2``              dsack_*, limit3_*, review and 9 more                   6,187
-7       ``same_connection_distance_3``              dsack_*, limit3_*, review and 8 more                   4,143
-7       ``same_connection_distance_4``              dsack_*, limit3_*, random (seed 2) and 9 more          2,750
-7       ``same_connection_distance_5``              dsack_*, limit3_*, random (seed 2) and 8 more          2,250
-7       ``same_connection_distance_6``              dsack_*, limit3_*, random (seed 2) and 7 more          1,689
-7       ``same_connection_distance_7_or_more``      dsack_*, limit3_*, workload and 10 more                15,359
-7       ``same_connection_across_backpressure``     limit3_*, dsack_*, random (seed 1) and 8 more          24,436
+6.2     ``request_first_cycle_after_port_reset``    resets_port, resets_both, dsack_* and 10 more          53
+7       ``same_connection_distance_1``              vectors, edges, limit3_* and 10 more                   206,952
+7       ``same_connection_distance_2``              dsack_*, limit3_*, review and 9 more                   6,386
+7       ``same_connection_distance_3``              dsack_*, limit3_*, review and 8 more                   4,335
+7       ``same_connection_distance_4``              dsack_*, limit3_*, random (seed 2) and 9 more          2,862
+7       ``same_connection_distance_5``              dsack_*, limit3_*, random (seed 2) and 8 more          2,319
+7       ``same_connection_distance_6``              dsack_*, limit3_*, random (seed 2) and 7 more          1,752
+7       ``same_connection_distance_7_or_more``      dsack_*, limit3_*, workload and 10 more                15,462
+7       ``same_connection_across_backpressure``     limit3_*, dsack_*, resets_port and 8 more              26,835
 7       ``range_meets_command_same_connection``     review, dsack_*, random (seed 2) and 1 more            545
 7       ``core_reset_ranges_in_flight``             resets_core, resets_both                               18
 7       ``core_reset_ack_waiting``                  resets_both, resets_core                               3
@@ -1171,11 +1189,17 @@ Section Case                                        Runs                        
 7       ``dsack_enable_either_unflagged``           dsack_*                                                434
 7       ``limit3_either_cut``                       limit3_*                                               194
 7       ``limit3_either_kept``                      limit3_*                                               203
-======= =========================================== ====================================================== ======
+======= =========================================== ====================================================== =======
+
+The table has 181 cases from 13 runs. Two of them are not reached.
+``range_held_otherwise`` counts held ranges that no cause of the
+specification accounts for, and is 0 in these runs. No run places a core reset
+in the fifth or a later cycle of a register transfer.
 
 Two cases of the specification are not in the table. A counter wrap at 2^32
 needs at least 2^26 ranges of 64 segments (counter 1 or 2), about 79 ms of
-the core at 850 MHz, where the longest run simulates 0.24 ms. The speed grades of section 8 run the same testbench
+the core at 850 MHz, where the longest run (vectors, 318,168 ``clk`` cycles
+at 1.176 ns) simulates 0.374 ms. The speed grades of section 8 run the same testbench
 at 1.0 ns with ``signoff/sack_1ghz.toml``, which reaches the same cases.
 
 13 Window depth

@@ -719,6 +719,10 @@ module sack_tb;
     bit          withdrawn_live;
     bit [31:0]   withdrawn_data;
 
+    // requests at the minimum spacing
+    bit          request_at_once;
+    realtime     port_idle_ns;
+
     function void reg_sample();
       bit a = reg_ack;
       bit r = reg_req;
@@ -761,6 +765,7 @@ module sack_tb;
         end
       end
       if (a && !rs_ack) acked_resets = reg_resets;
+      if (!a && rs_ack && !r && reg_rst_n) case_ack_low_ns = $realtime + 0.1;
 
       rs_sampled       = 1;
       rs_ack           = a;
@@ -850,7 +855,7 @@ module sack_tb;
         if (++n > limit) fail("reg_ack stayed high before a new request");
       end
 
-      @(posedge reg_clk);
+      if (!(request_at_once && $realtime == port_idle_ns)) @(posedge reg_clk);
       #2.5;
       resets_at_start = reg_resets;
       drive_reg_req   = 1;
@@ -888,6 +893,7 @@ module sack_tb;
         if (reg_resets != resets_at_start) break;
         if (++n > limit) fail($sformatf("reg_ack stayed high after reg_req fell (address 0x%02x)", addr));
       end while (rs_ack);
+      port_idle_ns     = $realtime;
       completed        = 1;
       enable_in_flight = 0;
       if (we) write_done(addr, wdata);
@@ -1434,13 +1440,22 @@ module sack_tb;
     bit          case_reg_ack;
     int          case_outstanding;
     bit          case_ack_waiting;
+    realtime     case_core_fell_ns;
+    realtime     case_ack_low_ns;
+    bit          case_command_open;
+    bit          case_enable_open;
+    bit          case_disable_open;
 
     function void declare_cases();
       string list [$] = '{
-        "2.2 range_back_to_back", "2.2 range_offered_in_core_reset", "2.2 range_offered_before_enable",
-        "2.2 range_held_by_command_slot", "2.2 range_held_behind_backpressure", "2.2 range_valid_withdrawn",
+        "2.2 range_back_to_back", "2.2 range_offered_in_core_reset", "2.2 range_offered_in_sweep",
+        "2.2 range_offered_before_enable", "2.2 range_offered_while_enable_written",
+        "2.2 range_held_by_command_slot", "2.2 range_held_behind_backpressure",
+        "2.2 range_offered_while_enable_cleared", "2.2 range_held_otherwise",
+        "2.2 range_valid_withdrawn",
         "2.3 ack_latency_8", "2.3 ack_latency_above_8",
         "2.3 ack_stall_1", "2.3 ack_stall_2_to_15", "2.3 ack_stall_16_or_more",
+        "2.4 request_at_minimum_spacing",
         "3.1 length_1", "3.1 length_2_to_63", "3.1 length_64",
         "3.1 malformed_length_0", "3.1 malformed_length_65_to_126", "3.1 malformed_length_127",
         "3.1 reserved_bits_set", "3.1 reserved_bits_set_malformed", "3.1 connection_0", "3.1 connection_127",
@@ -1484,15 +1499,15 @@ module sack_tb;
         "6.1 core_reset_length_5_to_15", "6.1 core_reset_length_16_or_more",
         "6.1 port_reset_idle", "6.1 port_reset_in_traffic", "6.1 port_reset_length_4",
         "6.1 port_reset_length_5_or_more", "6.1 resets_in_test_mode",
-        "6.2 core_reset_in_transfer_cycle_0", "6.2 core_reset_in_transfer_cycle_1",
+        "6.2 core_reset_before_request_taken", "6.2 core_reset_in_transfer_cycle_1",
         "6.2 core_reset_in_transfer_cycle_2", "6.2 core_reset_in_transfer_cycle_3",
-        "6.2 core_reset_in_transfer_cycle_4", "6.2 core_reset_in_transfer_cycle_5",
-        "6.2 core_reset_in_transfer_cycle_6", "6.2 core_reset_in_transfer_cycle_7_or_later",
+        "6.2 core_reset_in_transfer_cycle_4", "6.2 core_reset_in_transfer_cycle_5_or_later",
+        "6.2 core_reset_after_acknowledge",
         "6.2 core_reset_in_command",
-        "6.2 port_reset_in_transfer_cycle_0", "6.2 port_reset_in_transfer_cycle_1",
+        "6.2 port_reset_before_request_taken", "6.2 port_reset_in_transfer_cycle_1",
         "6.2 port_reset_in_transfer_cycle_2", "6.2 port_reset_in_transfer_cycle_3",
-        "6.2 port_reset_in_transfer_cycle_4", "6.2 port_reset_in_transfer_cycle_5",
-        "6.2 port_reset_in_transfer_cycle_6", "6.2 port_reset_in_transfer_cycle_7_or_later",
+        "6.2 port_reset_in_transfer_cycle_4", "6.2 port_reset_in_transfer_cycle_5_or_later",
+        "6.2 port_reset_after_acknowledge",
         "6.2 port_reset_in_command",
         "6.2 both_resets", "6.2 both_resets_core_released_first", "6.2 both_resets_port_released_first",
         "6.2 both_resets_in_transfer",
@@ -1545,11 +1560,26 @@ module sack_tb;
       case_stalls_at[cycle % 4096] = case_stall_total;
       if (sampled && smp_rng_valid && !smp_rng_ready) begin
         if (!rst_n)                     note("2.2", "range_offered_in_core_reset");
+        else if (case_core_low || cycle - case_core_rose_cycle < 140)
+          note("2.2", "range_offered_in_sweep");
         else if (!enable_allowed)       note("2.2", "range_offered_before_enable");
+        else if (case_enable_open && !shadow_enable)
+          note("2.2", "range_offered_while_enable_written");
         else if (cycle > 8 && case_stall_total > case_stalls_at[(cycle - 8) % 4096])
           note("2.2", "range_held_behind_backpressure");
-        else                            note("2.2", "range_held_by_command_slot");
+        else if (case_command_open)     note("2.2", "range_held_by_command_slot");
+        else if (case_disable_open)     note("2.2", "range_offered_while_enable_cleared");
+        else                            note("2.2", "range_held_otherwise");
       end
+
+      // A withdrawn command or ENABLE write may still take effect in the core,
+      // which takes no new request before it has, so each stays open until the
+      // next acknowledge.
+      if (reg_ack) begin
+        case_command_open = 0;
+        case_enable_open  = 0;
+      end
+
       if (live && case_last_valid && !smp_rng_valid && offering && !offer_taken)
         note("2.2", "range_valid_withdrawn");
       case_last_valid = sampled && smp_rng_valid && !smp_rng_ready;
@@ -1601,14 +1631,22 @@ module sack_tb;
       case_ack_waiting = ack_waiting;
     endfunction
 
-    // The register transfer that a reset meets, by reg_clk cycle since the request
+    // The register transfer that a reset meets
     function void note_reset_transfer(string which);
-      int k;
       if (!case_reg_req && !case_reg_ack) return;
-      k = int'($floor(($realtime - REG_PHASE) / REG_PERIOD)) - int'($floor((case_request_ns - REG_PHASE) / REG_PERIOD));
-      note("6.2", k < 7 ? $sformatf("%s_reset_in_transfer_cycle_%0d", which, k)
-                        : $sformatf("%s_reset_in_transfer_cycle_7_or_later", which));
+      note("6.2", {which, "_reset_", transfer_stage(which == "core" ? case_core_fell_ns : port_fell_ns)});
       if (case_request_command) note("6.2", {which, "_reset_in_command"});
+    endfunction
+
+    // Stage of the last request at a given time, as the port shows it. Cycle 1
+    // starts at the first reg_clk edge that samples reg_req high, and the
+    // transfer ends once reg_ack has risen.
+    function string transfer_stage(realtime at);
+      int edges = int'($floor((at - REG_PHASE + 0.001) / REG_PERIOD))
+                - int'($floor((case_request_ns - REG_PHASE + 0.001) / REG_PERIOD));
+      if (port_ack_rose_ns > case_request_ns && port_ack_rose_ns <= at) return "after_acknowledge";
+      if (edges <= 0) return "before_request_taken";
+      return edges < 5 ? $sformatf("in_transfer_cycle_%0d", edges) : "in_transfer_cycle_5_or_later";
     endfunction
 
     function string register_name(bit [7:0] addr);
@@ -1633,6 +1671,12 @@ module sack_tb;
 
       case_request_ns      = $realtime;
       case_request_command = we && addr == COMMAND;
+      if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ)) case_command_open = 1;
+      if (we && addr == CONTROL) begin
+        case_enable_open  = wdata[0];
+        case_disable_open = !wdata[0];
+      end
+      if (reg_rst_n && $realtime - case_ack_low_ns < REG_PERIOD) note("2.4", "request_at_minimum_spacing");
       note("5.1", {we ? "write_" : "read_", register_name(addr)});
       if (!rst_n)                                        note("6.2", "request_in_core_reset");
       else if (cycle - case_core_rose_cycle < 140)       note("6.2", "request_in_sweep");
@@ -2467,6 +2511,35 @@ module sack_tb;
       reg_expect(COMMAND,    0,                            {what, " COMMAND"});
     endtask
 
+    // Requests at the minimum spacing, each raised at the first input change
+    // after reg_ack is seen low: a write and a read of one register, reads of
+    // two registers, and INITIALISE and READ right after their operands.
+    task minimum_spacing();
+      bit [31:0] base  = 32'h0DD5_0400;
+      bit [31:0] fresh = 32'h0DD6_0000;
+      longint    counted;
+
+      initialise(46, base);
+      send(46, base + 5, 9);
+      send(46, base - 3, 3);
+      drain();
+      reg_expect(STATUS, 32'h1, "STATUS before requests at the minimum spacing");
+      counted = case_count["request_at_minimum_spacing"];
+
+      request_at_once = 1;
+      reg_write(BASE, 32'h3C3C_C3C3);
+      reg_expect(BASE, 32'h3C3C_C3C3, "BASE read right after its write");
+      reg_expect(CONNECTION, 32'd46, "CONNECTION read right after a read of BASE");
+      initialise(47, fresh, 1);
+      read_connection(46, 1);
+      request_at_once = 0;
+
+      expect_read(46, base, 2, 3, 0, 0);
+      expect_read(47, fresh, 0, 0, 0, 0);
+      $display("minimum spacing: %0d requests raised at the first input change after reg_ack fell",
+               case_count["request_at_minimum_spacing"] - counted);
+    endtask
+
     task test_registers();
       bit [7:0]  unlisted [$];
       bit [31:0] v;
@@ -2622,6 +2695,7 @@ module sack_tb;
       drain();
       reg_expect(STATUS, 32'h1, "STATUS when idle");
       expect_counters_exact();
+      minimum_spacing();
 
       // register reset alone keeps the core registers
       reg_write(CONNECTION, 32'h21);
@@ -3160,10 +3234,11 @@ module sack_tb;
       expect_counters_exact();
     endtask
 
-    // A read of a READ result register withdrawn by reg_rst_n in each reg_clk
-    // cycle from its request to its acknowledge, early and late in the cycle,
-    // with ranges running. A write follows at once, and its acknowledge brings
-    // the data of a read that the core took but never acknowledged.
+    // A read of a READ result register met by reg_rst_n early and late in each
+    // of the seven reg_clk cycles from its request, which covers the request
+    // before the port takes it, the transfer and the acknowledge, with ranges
+    // running. A write follows at once, and its acknowledge brings the data of
+    // a read that the core took but never acknowledged.
     task withdrawn_reads(bit [6:0] c);
       bit [31:0] base = 32'h7E57_0000;
       bit [31:0] result [5];
@@ -3174,6 +3249,7 @@ module sack_tb;
       int        next_edge_start;
       int        first_ack_start;
       string     outcome;
+      string     stage;
 
       initialise(c, base);
       send(c, base, 40);
@@ -3208,6 +3284,7 @@ module sack_tb;
               reg_reset(4);
             end
           join
+          stage = transfer_stage(port_fell_ns);
           if (completed && v != result[target])
             fail($sformatf("read of %s before a register reset gave 0x%08x, expected 0x%08x",
                            read_name(target), v, result[target]));
@@ -3223,8 +3300,8 @@ module sack_tb;
                            reg_rdata, read_name(target), result[earlier], result[target]));
           reg_expect(BASE, next_base, "BASE written in the first cycle after a register reset");
           if (rdata_first_ack != first_ack) outcome = "data loaded by the write's acknowledge";
-          $display("withdrawn read of %s, reset %0.1f ns into reg_clk cycle %0d: %s", read_name(target),
-                   phase + (k == 0 ? 2.5 : 0.0), k, outcome);
+          $display("withdrawn read of %s, reset %0.1f ns after reg_clk edge %0d of the request (%s): %s",
+                   read_name(target), phase + (k == 0 ? 2.5 : 0.0), k, stage, outcome);
         end
       stop_stream();
       drain();
@@ -3504,6 +3581,8 @@ module sack_tb;
       int        first_take;
       int        sent = 0;
       longint    start_cycle;
+      bit [31:0] counts [4];
+      bit [31:0] globals [4];
 
       ack_ready_pct  = 100;
       valid_gap_pct  = 0;
@@ -3535,11 +3614,12 @@ module sack_tb;
       expect_read(c, base, 2 + SEGMENT_RANGES + MALFORMED_RANGES, 27 + 32 * SEGMENT_RANGES,
                   27 + 32 * SEGMENT_RANGES, MALFORMED_RANGES);
       expect_counters_exact();
-      $display("counter carry: %0d ranges of connection %0d in %0d cycles, counters 0x%08x 0x%08x 0x%08x 0x%08x",
-               take_log.size() - first_take, c, cycle - start_cycle, 2 + SEGMENT_RANGES + MALFORMED_RANGES,
-               27 + 32 * SEGMENT_RANGES, 27 + 32 * SEGMENT_RANGES, MALFORMED_RANGES);
-      $display("counter carry: RANGES 0x%08x ACKS 0x%08x MALFORMED 0x%08x STALLS 0x%08x",
-               n_ranges, n_acks, n_malformed, n_stalls);
+      for (int k = 0; k < 4; k++) reg_read(READ_COUNT0 + 8'(k), counts[k]);
+      for (int k = 0; k < 4; k++) reg_read(RANGES + 8'(k), globals[k]);
+      $display("counter carry: %0d ranges of connection %0d in %0d cycles, READ_COUNT0 to 3 read back 0x%08x 0x%08x 0x%08x 0x%08x",
+               take_log.size() - first_take, c, cycle - start_cycle, counts[0], counts[1], counts[2], counts[3]);
+      $display("counter carry: read back RANGES 0x%08x ACKS 0x%08x MALFORMED 0x%08x STALLS 0x%08x",
+               globals[0], globals[1], globals[2], globals[3]);
     endtask
 
     // =======================================================================
@@ -3645,6 +3725,7 @@ module sack_tb;
     function void core_reset_fell();
       core_resets++;
       core_fell_cycle = cycle;
+      case_core_fell_ns = $realtime;
       clear_model();
       ack_waiting = 0;
       sampled     = 0;

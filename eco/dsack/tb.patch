@@ -275,7 +275,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -783,6 +839,11 @@
+@@ -788,6 +844,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -287,7 +287,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -827,6 +888,7 @@
+@@ -832,6 +893,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -295,7 +295,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1359,7 +1421,11 @@
+@@ -1365,7 +1427,11 @@
      endtask
  
      task enable();
@@ -308,7 +308,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1466,6 +1532,8 @@
+@@ -1481,6 +1547,8 @@
          "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
          "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
          "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
@@ -317,7 +317,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again",
          "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
          "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
-@@ -1794,12 +1862,26 @@
+@@ -1838,12 +1906,26 @@
        if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
        if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
  
@@ -344,7 +344,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      function void print_cases();
        note_stall_end();
        if (case_order.size() == 0) declare_cases();
-@@ -1807,13 +1889,17 @@
+@@ -1851,13 +1933,17 @@
          $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
      endfunction
  
@@ -363,7 +363,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        print_cases();
        $display("BENCH PASS");
        $finish;
-@@ -1988,7 +2074,7 @@
+@@ -2032,7 +2118,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -372,7 +372,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1996,7 +2082,7 @@
+@@ -2040,7 +2126,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -381,7 +381,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -2461,10 +2547,10 @@
+@@ -2505,10 +2591,10 @@
      endfunction
  
      task check_map(string what);
@@ -395,8 +395,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +      reg_expect(COMMAND,    0,                                    {what, " COMMAND"});
      endtask
  
-     task test_registers();
-@@ -2503,14 +2589,14 @@
+     // Requests at the minimum spacing, each raised at the first input change
+@@ -2576,14 +2662,14 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -418,7 +418,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -3375,7 +3461,8 @@
+@@ -3452,7 +3538,8 @@
          0:       return "tests/cases/review.hex";
          1:       return "tests/cases/burst.hex";
          2:       return "tests/cases/random.hex";
@@ -428,7 +428,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -3409,7 +3496,7 @@
+@@ -3486,7 +3573,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -437,7 +437,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -3418,6 +3505,7 @@
+@@ -3495,6 +3582,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -445,7 +445,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -3428,6 +3516,7 @@
+@@ -3505,6 +3593,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -453,7 +453,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -3465,12 +3554,24 @@
+@@ -3542,12 +3631,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -479,8 +479,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -3542,11 +3643,137 @@
-                n_ranges, n_acks, n_malformed, n_stalls);
+@@ -3622,11 +3723,137 @@
+                globals[0], globals[1], globals[2], globals[3]);
      endtask
  
 +    // -----------------------------------------------------------------------
@@ -617,7 +617,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -3571,6 +3798,7 @@
+@@ -3651,6 +3878,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -625,7 +625,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -3583,6 +3811,12 @@
+@@ -3663,6 +3891,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -638,7 +638,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -3619,24 +3853,49 @@
+@@ -3699,24 +3933,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -702,7 +702,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -3749,6 +4008,7 @@
+@@ -3830,6 +4089,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -220,7 +220,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -783,6 +832,11 @@
+@@ -788,6 +837,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -232,7 +232,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -827,6 +881,7 @@
+@@ -832,6 +886,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -240,7 +240,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1358,8 +1413,16 @@
+@@ -1364,8 +1419,16 @@
        source      = SRC_QUEUE;
      endtask
  
@@ -258,7 +258,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1466,7 +1529,8 @@
+@@ -1481,7 +1544,8 @@
          "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
          "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
          "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
@@ -268,7 +268,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
          "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
          "5.1 read_stalls", "5.1 read_unlisted",
-@@ -1794,12 +1858,20 @@
+@@ -1838,12 +1902,20 @@
        if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
        if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
  
@@ -289,7 +289,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      function void print_cases();
        note_stall_end();
        if (case_order.size() == 0) declare_cases();
-@@ -1807,13 +1879,17 @@
+@@ -1851,13 +1923,17 @@
          $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
      endfunction
  
@@ -308,7 +308,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        print_cases();
        $display("BENCH PASS");
        $finish;
-@@ -1988,7 +2064,7 @@
+@@ -2032,7 +2108,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -317,7 +317,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -1996,7 +2072,7 @@
+@@ -2040,7 +2116,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -326,7 +326,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -2461,7 +2537,7 @@
+@@ -2505,7 +2581,7 @@
      endfunction
  
      task check_map(string what);
@@ -335,7 +335,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_expect(CONNECTION, {25'd0, shadow_connection},   {what, " CONNECTION"});
        reg_expect(BASE,       shadow_base,                  {what, " BASE"});
        reg_expect(COMMAND,    0,                            {what, " COMMAND"});
-@@ -2503,12 +2579,12 @@
+@@ -2576,12 +2652,12 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -353,7 +353,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -3409,12 +3485,15 @@
+@@ -3486,12 +3562,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -371,7 +371,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -3437,6 +3516,12 @@
+@@ -3514,6 +3593,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -384,8 +384,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -3542,11 +3627,273 @@
-                n_ranges, n_acks, n_malformed, n_stalls);
+@@ -3622,11 +3707,273 @@
+                globals[0], globals[1], globals[2], globals[3]);
      endtask
  
 +    // -----------------------------------------------------------------------
@@ -658,7 +658,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -3583,6 +3930,11 @@
+@@ -3663,6 +4010,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -670,7 +670,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -3619,24 +3971,49 @@
+@@ -3699,24 +4051,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -734,7 +734,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -3749,6 +4126,7 @@
+@@ -3830,6 +4207,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
