@@ -333,3 +333,101 @@ FF). The reviewer noted that ``high_here`` is set for single-word ranges
 too, which costs about one write on every second range (about 1 mW); it is
 left as it is. No routed timing, sign-off run, bench run
 or scan simulation was part of the review.
+
+4 Tests of release 1.5
+======================
+
+The tests, assertions and proofs added for release 1.5 (record T04) were
+reviewed by a reviewer with no part in them, who hunted two kinds of fault:
+checks that cannot fail, and stimulus that does not reach its case. The
+reviewer read the changes to the testbench, the register file model, the
+proofs and the case table, ran the base bench and the proofs, and showed each
+suspicion with a scratch copy: seeded faults in the RTL, the DUT's internal
+state printed at each counted case, and proofs with their property or
+assumption changed. The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The case counter for a range held by a command slot counted what the
+       bench offered. It was the last branch of the hold classifier, so the
+       reset sweep and the cycles before the DUT's enable rose landed in it:
+       of 797 counts in the base runs, 16 had a command in the slot, 231 were
+       the sweep and 550 were the enable write still in flight.
+     - Medium
+     - Held ranges are classified from what the ports show, in order: core
+       reset, the sweep (140 ``clk`` cycles from the rise of ``rst_n``), the
+       enable still 0, an enable write raised and not acknowledged, an enable
+       clear in flight, backpressure, and a command slot only while an
+       ``INITIALISE`` or ``READ`` write is raised and not acknowledged. A
+       residue bucket must stay at 0.
+     - Case table of the design plan, section 12.1: 16 command slot counts
+       in the base runs, residue 0
+   * - V2
+     - The register resets placed 0 to 6 ``reg_clk`` cycles after a read's
+       request were all counted as resets within the transfer. At 0 the port
+       had not yet sampled ``reg_req``, and at 5 and 6 ``reg_ack`` had
+       already risen, so 6 of the 14 resets lay outside the transfer. The
+       stimulus still covered cycles 1 to 4.
+     - Low
+     - All 14 resets stay. Each reset is labelled from its time against the
+       port's sampling edges and the rise of ``reg_ack``: before the request
+       is taken, in transfer cycles 1 to 4, in cycle 5 or later, or after
+       the acknowledge. Core resets during a register transfer are labelled
+       the same way.
+     - ``resets_port`` printout and the case table
+   * - V3
+     - The counter carry test printed the bench's expected counter values in
+       a line that read as the DUT's. The DUT's values were checked by the
+       read-back, so no check was missing.
+     - Low
+     - The printout gives the values read back through the register port.
+     - ``vectors`` run log
+   * - V4
+     - The design plan's section 12.1 gave 0.24 ms for the longest run; the
+       vectors run now simulates 373 us at 1.176 ns.
+     - Low
+     - The figure is taken from the run: the vectors run, 318,168 ``clk``
+       cycles and 0.374 ms at 1.176 ns.
+     - Design plan, section 12.1
+
+While the register port mutant of seed 32 was studied (record T04), it was
+found that no run raised a request at the minimum spacing that section 2.4 of
+the specification allows, since the host waited two ``reg_clk`` edges after
+``reg_ack`` fell. The registers run now raises 13 requests each at the first
+input change after ``reg_ack`` is seen low, and a seeded fault that ignores a
+request arriving within two edges of the fall fails that run.
+
+The following were worked through and showed no fault. The ``reg_rdata``
+rule after a register reset was evaluated 13 to 615 times a run, and a
+seeded fault that clears ``reg_rdata`` on the reset failed the
+``resets_port`` run. A seeded fault that leaves the high mask bank unwritten
+when its mask is empty failed the write check in the workload and edges runs.
+The macro classification, the idle clock report and the first-edge allowance
+after a core reset (used 4 times in ``resets_core`` and 10 times in
+``resets_both``) were read and exercised. Every request counted as raised
+during the sweep reached the core while the sweep ran. In the register port
+proof with a host clocked by ``reg_clk``, the property replaced by "the
+clear's other terms never hold" or by "``acknowledge_out`` never rises"
+fails, so the host assumption leaves the decision reachable. In the lost
+reset proof, "``ack_push`` never rises after reset" fails after 23 steps. The
+first offset proof rests entirely on its assumption that the new
+acknowledgment is never a range's first segment, which held for all 106,434
+range slots of the base runs. The counter wrap proof's substitutions are
+guarded and its property is the plain sum. The counter carry figures reach
+bit 17 (0x2802A ranges, 0x20028 malformed), bit 20 (0x10001B segments) and
+bit 16 (``STALLS``). The proof verdict reader and the case table script fail
+on a missing verdict, a bad log and an empty folder. The window edge stimulus
+reaches the banks it names.
+
+The review did not cover the D-SACK and limit revisions' runs and their own
+case counters, the mutant draws (record T04 gives them), the 1 GHz grade,
+the other case classifiers beyond a reading, and the bank write and ageing
+proofs beyond their verdicts.
