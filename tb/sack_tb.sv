@@ -3084,6 +3084,29 @@ module sack_tb;
       drain();
       expect_read(hot[3], 5, 1, 0, 0, 0);
 
+      // a second core reset late in a request that waits for the sweep
+      fork
+        core_reset(4, 0.6);
+        begin
+          wait (!rst_n);
+          wait (rst_n);
+          wait_cycles(3);
+          fork
+            reg_expect(RANGES, 0, "request held through a second core reset");
+            begin
+              wait (reg_req);
+              wait_reg_cycles(6);
+              #1.3;
+              core_reset(4, 0.35);
+            end
+          join
+        end
+      join
+      enable();
+      send(hot[3], 0, 5);
+      drain();
+      expect_read(hot[3], 5, 1, 0, 0, 0);
+
       // a request raised while rst_n is low, held until the sweep has ended
       fork
         core_reset(20, 0.5);

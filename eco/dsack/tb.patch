@@ -418,7 +418,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -3529,7 +3615,8 @@
+@@ -3552,7 +3638,8 @@
          0:       return "tests/cases/review.hex";
          1:       return "tests/cases/burst.hex";
          2:       return "tests/cases/random.hex";
@@ -428,7 +428,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -3563,7 +3650,7 @@
+@@ -3586,7 +3673,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -437,7 +437,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -3572,6 +3659,7 @@
+@@ -3595,6 +3682,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -445,7 +445,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -3582,6 +3670,7 @@
+@@ -3605,6 +3693,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -453,7 +453,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -3619,12 +3708,24 @@
+@@ -3642,12 +3731,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -479,7 +479,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -3699,11 +3800,137 @@
+@@ -3722,11 +3823,137 @@
                 globals[0], globals[1], globals[2], globals[3]);
      endtask
  
@@ -617,7 +617,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -3728,6 +3955,7 @@
+@@ -3751,6 +3978,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -625,7 +625,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -3740,6 +3968,12 @@
+@@ -3763,6 +3991,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -638,7 +638,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -3776,24 +4010,49 @@
+@@ -3799,24 +4033,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -702,7 +702,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -3907,6 +4166,7 @@
+@@ -3930,6 +4189,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

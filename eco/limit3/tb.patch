@@ -353,7 +353,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -3563,12 +3639,15 @@
+@@ -3586,12 +3662,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -371,7 +371,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -3591,6 +3670,12 @@
+@@ -3614,6 +3693,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -384,7 +384,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -3699,11 +3784,273 @@
+@@ -3722,11 +3807,273 @@
                 globals[0], globals[1], globals[2], globals[3]);
      endtask
  
@@ -658,7 +658,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -3740,6 +4087,11 @@
+@@ -3763,6 +4110,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -670,7 +670,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -3776,24 +4128,49 @@
+@@ -3799,24 +4151,49 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -734,7 +734,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -3907,6 +4284,7 @@
+@@ -3930,6 +4307,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
