@@ -37,7 +37,7 @@ function-limit3: limit3-tree
 	signoff run signoff/sack_limit3.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_limit3 -j $(THREADS)
 
 # Proofs of the mutants that no test can catch and of the cycle-exact changes
-proofs: eco-tree
+proofs: eco-tree limit3-tree
 	tests/cases/mutant_proofs/run.sh
 	tests/cases/bank_write/run.sh
 	tests/cases/ageing/run.sh

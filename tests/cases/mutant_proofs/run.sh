@@ -19,6 +19,46 @@ sed -e 's/^module sack_hazard (/module sack_hazard_mutant (/' \
 sed -e 's/^module sack_hazard (/module sack_hazard_mutant (/' \
     -e "s/^$line\$/    assign ahead[3] = match[3] \& ~match[1];/" "$root/rtl/sack_hazard.sv" > "$work/sack_hazard_other.sv"
 
+# Hazard compare with '~match[1]' stuck at 1 in bit 2, and a fault that sets
+# bit 2 without match[2]
+line='    assign ahead\[2\] = match\[2\] & ~match\[1\];'
+[ "$(grep -c "^$line\$" "$root/rtl/sack_hazard.sv")" = 1 ]
+sed -e 's/^module sack_hazard (/module sack_hazard_mutant (/' \
+    -e "s/^$line\$/    assign ahead[2] = match[2];/" "$root/rtl/sack_hazard.sv" > "$work/sack_hazard_second.sv"
+sed -e 's/^module sack_hazard (/module sack_hazard_mutant (/' \
+    -e "s/^$line\$/    assign ahead[2] = ~match[1];/" "$root/rtl/sack_hazard.sv" > "$work/sack_hazard_forced.sv"
+grep -q '^    assign ahead\[2\] = match\[2\];$' "$work/sack_hazard_second.sv"
+grep -q '^    assign ahead\[2\] = ~match\[1\];$' "$work/sack_hazard_forced.sv"
+
+# Bits 2 and 3 reach only the window, which the proof covers, and the memory
+# acknowledgment. WB reads that acknowledgment only when the slot had bit 1
+# set in MG, so the pipeline must read as below in every revision.
+for pipeline in "$root/rtl" "$root/build/eco/dsack/rtl" "$root/build/eco/limit3/rtl"; do
+    [ -f "$pipeline/sack_pipeline.sv" ] || { echo "hazard_ahead: $pipeline is missing (make eco-tree limit3-tree)"; exit 1; }
+    cmp -s "$root/rtl/sack_hazard.sv" "$pipeline/sack_hazard.sv"
+    cmp -s "$root/rtl/sack_window.sv" "$pipeline/sack_window.sv"
+    python3 - "$pipeline/sack_pipeline.sv" <<'PYTHON'
+import re, sys
+lines = [
+    "    assign mg_forwarded = mg_ahead[2] | mg_ahead[3] | mg_ahead[4];",
+    "    assign mg_memory_ack = mg_forwarded ? mg_forward_ack : context0_read[31:0];",
+    "        .take_ahead     (mg_ahead[1]),",
+    "        .forwarded      (mg_forwarded),",
+    "        .forward_ack    (mg_forward_ack),",
+    "        .forward_base   (mg_forward_base),",
+    "        wb_ack_memory <= mg_memory_ack;\n        wb_after_ahead <= mg_ahead[1];",
+    "    assign wb_ack_before = wb_after_ahead ? rb_ack : wb_ack_memory;",
+]
+uses = {"mg_ahead": 9, "mg_forwarded": 4, "mg_forward_ack": 6, "mg_forward_base": 5,
+        "mg_memory_ack": 3, "wb_ack_memory": 3, "wb_after_ahead": 3}
+text = open(sys.argv[1]).read()
+bad = [line for line in lines if text.count(line + "\n") != 1]
+bad += [name for name, count in uses.items() if len(re.findall(rf"\b{name}\b", text)) != count]
+if bad:
+    sys.exit(f"{sys.argv[1]}: the hazard select readers differ from the proof: {bad}")
+PYTHON
+done
+
 # Register port accept and acknowledge hold. The proof reads the port as
 # written and checks where each term decides, so the lines must read as proved.
 grep -q '^    assign accept   = rst_n && request_in && !request && !acknowledge_out && !acknowledge_sync;$' "$root/rtl/sack_reg_port.sv"
@@ -28,6 +68,7 @@ grep -q '^            else if (!request_in && !acknowledge_sync)$' "$root/rtl/sa
 status=0
 for proof in write_gate:scan_low:PASS write_gate:scan_free:FAIL \
              hazard_ahead:take_ahead:PASS hazard_ahead:any_slot:FAIL hazard_ahead:other_mutant:FAIL \
+             hazard_ahead:second_slot:PASS hazard_ahead:second_forced:FAIL \
              reg_port:mutant:PASS reg_port:short_reset:FAIL reg_port:other_mutant:FAIL \
              reg_port:acknowledge_hold:FAIL reg_port:registered_host:PASS; do
     IFS=: read -r name task want <<< "$proof"
