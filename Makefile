@@ -37,15 +37,20 @@ function-limit3: limit3-tree
 	signoff run signoff/sack_limit3.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_limit3 -j $(THREADS)
 
 # Proofs of the mutants that no test can catch and of the cycle-exact changes
+# The proofs run side by side, each into its own log, which is printed once
+# all have ended.
+PROOFS := mutant_proofs bank_write ageing counter_wrap first_offset lost_reset segment_count bubble_forward
+
 proofs: eco-tree limit3-tree
-	tests/cases/mutant_proofs/run.sh
-	tests/cases/bank_write/run.sh
-	tests/cases/ageing/run.sh
-	tests/cases/counter_wrap/run.sh
-	tests/cases/first_offset/run.sh
-	tests/cases/lost_reset/run.sh
-	tests/cases/segment_count/run.sh
-	tests/cases/bubble_forward/run.sh
+	@mkdir -p build/logs
+	@status=0; pids=""; \
+	for proof in $(PROOFS); do \
+	    tests/cases/$$proof/run.sh > build/logs/proof_$$proof.log 2>&1 & \
+	    pids="$$pids $$!"; \
+	done; \
+	for pid in $$pids; do wait $$pid || status=1; done; \
+	for proof in $(PROOFS); do echo "== $$proof"; cat build/logs/proof_$$proof.log; done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Verification outside CI
