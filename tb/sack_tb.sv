@@ -2672,6 +2672,85 @@ module sack_tb;
                last_split - start);
     endtask
 
+    // A moved into a group whose low bits are all ones, for every length of
+    // the carry of the group increment and across the sequence wrap. Each
+    // case starts with a block across the group boundary. The range right
+    // behind the move meets the new top, and the last range takes a block
+    // across the next group boundary.
+    task group_carry(bit [6:0] c);
+      bit [21:0] above [3] = '{22'h00_0000, 22'h3F_FFFF, 22'h2B_5A69};
+
+      for (int k = 1; k <= 22; k++)
+        for (int variant = 0; variant < (k < 22 ? 3 : 1); variant++) begin
+          bit [21:0] group = 22'((64'(above[variant]) << (k + 1)) | ((64'd1 << k) - 1));
+          bit [31:0] start = {group, 10'd0};
+          bit [31:0] top   = start + 1024;
+          string     what  = $sformatf("group 0x%06x", group);
+
+          initialise(c, start - 40);
+          clear_logs();
+          send(c, start - 10, 30);
+          send(c, start - 40, 30);
+          send(c, top - 20, 30);
+          send(c, start + 20, 64);
+          send(c, top - 5, 35);
+          drain();
+          expect_back_to_back(0, 4, what);
+          expect_logged(0, c, start - 40, '{start - 10, start + 20}, {what, ", block across the boundary"});
+          expect_logged(1, c, start + 20, '{},                       {what, ", A moved into the group"});
+          expect_logged(2, c, start + 20, '{top - 20, top},          {what, ", range across the new top"});
+          expect_logged(3, c, start + 84, '{top - 20, top},          {what, ", top in the next group"});
+          expect_logged(4, c, start + 84, '{top - 20, top + 30},     {what, ", block across the next boundary"});
+        end
+    endtask
+
+    // The word just above the old top, reached by a range right behind the
+    // one that passes the word below it, for a window at every bank. In
+    // alternate cases the range runs on past the new top. The range behind
+    // it extends its run, so its segments must have been set.
+    task word_above_top(bit [6:0] c);
+      for (int round = 0; round < 2; round++) begin
+        bit [31:0] base = 32'h5A5A_5C00 + 32'(round * 32'h0100_0000);
+        bit [31:0] edges [$];
+
+        initialise(c, base);
+        clear_logs();
+        for (int bank = 0; bank < 16; bank++) begin
+          bit [31:0] word   = base + 32'(64 * bank);
+          bit [31:0] above  = word + 1024;
+          bit [31:0] offset = 32'(1 + (7 * bank) % 34);
+          send(c, word, 64);
+          if ((bank + round) % 2 == 0) begin
+            send(c, above + offset, 20);
+            send(c, above + offset + 20, 10);
+          end else begin
+            send(c, above + 44, 26);
+            send(c, above + 34, 10);
+          end
+        end
+        drain();
+        expect_back_to_back(0, 47, "word above the top");
+
+        for (int bank = 0; bank < 16; bank++) begin
+          bit [31:0] word   = base + 32'(64 * bank);
+          bit [31:0] above  = word + 1024;
+          bit [31:0] offset = 32'(1 + (7 * bank) % 34);
+          bit        past   = (bank + round) % 2 == 1;
+          string     what   = $sformatf("word above the top at bank %0d", bank);
+
+          if (past) what = {what, ", past the new top"};
+          expect_logged(3 * bank, c, word + 64, edges, {what, ", word passed"});
+          edges.push_front(past ? above + 64 : above + offset + 20);
+          edges.push_front(past ? above + 44 : above + offset);
+          if (edges.size() > 8) edges = edges[0:7];
+          expect_logged(3 * bank + 1, c, word + 64, edges, {what, ", range right behind"});
+          edges[0] = past ? above + 34 : above + offset;
+          edges[1] = past ? above + 64 : above + offset + 30;
+          expect_logged(3 * bank + 2, c, word + 64, edges, {what, ", run extended"});
+        end
+      end
+    endtask
+
     task test_review();
       start_up();
       enable();
@@ -2803,6 +2882,8 @@ module sack_tb;
       run_to_wrapped_bank(121);
       top_word_filled(122);
       beyond_right_behind(123);
+      group_carry(124);
+      word_above_top(125);
     endtask
 
     // -----------------------------------------------------------------------
@@ -3571,6 +3652,22 @@ module sack_tb;
     // counter carry
     // -----------------------------------------------------------------------
 
+    // Reads the carry connection and the global counters after a stretch of
+    // back-to-back ranges. A read at the end alone misses a carry node stuck
+    // at 1 whose extra flips come to an even number. The stops are placed so
+    // that every carry node up to bit 17 that these counts reach shows at one
+    // stop at least, stuck at 0 or at 1.
+    task carry_stop(bit [6:0] c, bit [31:0] base, int sent, int segment_ranges, inout int stretch);
+      int segment = sent < segment_ranges ? sent : segment_ranges;
+
+      drain();
+      expect_back_to_back(stretch, take_log.size() - 1, $sformatf("counter carry up to range %0d", sent));
+      expect_read(c, base, 32'(2 + sent), 32'(27 + 64 * ((segment + 1) / 2)), 32'(27 + 64 * (segment / 2)),
+                  32'(sent - segment));
+      expect_counters_exact();
+      stretch = take_log.size();
+    endtask
+
     // Ranges of one connection back to back, so its counters carry through
     // bit 17 and beyond: 64-segment duplicate and beyond-window ranges in
     // turn, then malformed ones. The queue is kept ahead of the input.
@@ -3581,6 +3678,10 @@ module sack_tb;
       int        first_take;
       int        sent = 0;
       longint    start_cycle;
+      int        stops [7] = '{2047, 6149, 20481, SEGMENT_RANGES + 1023, SEGMENT_RANGES + 1025,
+                               SEGMENT_RANGES + 65535, SEGMENT_RANGES + 131071};
+      int        stop = 0;
+      int        stretch;
 
       ack_ready_pct  = 100;
       valid_gap_pct  = 0;
@@ -3589,12 +3690,17 @@ module sack_tb;
       strict_latency = 1;
       first_take     = take_log.size();
       start_cycle    = cycle;
+      stretch        = first_take;
 
       // a short pair first, so the low bits of counters 1 and 2 are not a multiple of 64
       send(c, base - 27, 27);
       send(c, base + 1024, 27);
       while (sent < SEGMENT_RANGES + MALFORMED_RANGES) begin
         while (range_queue.size() < 256 && sent < SEGMENT_RANGES + MALFORMED_RANGES) begin
+          if (stop < 7 && sent == stops[stop]) begin
+            carry_stop(c, base, sent, SEGMENT_RANGES, stretch);
+            stop++;
+          end
           if (sent >= SEGMENT_RANGES)
             send_raw(pack_range(c, random32(), sent % 3 == 0 ? 7'd0 : 7'(65 + sent % 63)));
           else if (sent % 2 == 0)
@@ -3607,7 +3713,7 @@ module sack_tb;
       end
       drain();
       strict_latency = 0;
-      expect_back_to_back(first_take, take_log.size() - 1, "counter carry");
+      expect_back_to_back(stretch, take_log.size() - 1, "counter carry");
 
       expect_read(c, base, 2 + SEGMENT_RANGES + MALFORMED_RANGES, 27 + 32 * SEGMENT_RANGES,
                   27 + 32 * SEGMENT_RANGES, MALFORMED_RANGES);
