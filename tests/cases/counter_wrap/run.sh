@@ -66,7 +66,8 @@ one_counter_mutant mutant_6 0 2 19 zero
 one_counter_mutant mutant_27 1 2 30 invert
 
 # Each proof must end as listed. ABC's AND mapping merges the prefix with the
-# adder before the proof, as in the ageing miter.
+# adder before the proof, as in the ageing miter. The register files' read
+# data become free inputs, since SAT would take undriven read data as 0.
 rtl=""
 for unit in clock_gate hazard window bank_slice ack_search run_search segment_count ageing format; do
     rtl="$rtl $root/rtl/sack_$unit.sv"
@@ -78,7 +79,7 @@ for proof in design:PASS fault:FAIL mutant_0:FAIL mutant_2:FAIL mutant_6:FAIL mu
     log=$work/$name.log
     yosys -p "read_slang $root/tests/cases/bank_write/blackboxes.sv $rtl $work/pipeline_$name.sv \
                   $here/counter_wrap_check.sv --top counter_wrap_check;
-              hierarchy -top counter_wrap_check; proc; flatten; chformal -lower; opt -fast;
+              hierarchy -top counter_wrap_check; proc; flatten; setundef -undriven -expose; chformal -lower; opt -fast;
               dffunmap; setattr -unset keep t:\$dff; expose -evert-dff; opt -fast; select -assert-count 4 t:\$assert;
               techmap; opt -fast; abc -g AND; sat -prove-asserts -verify" > "$log" 2>&1 || true
     proof_expect "counter wrap $name" "$log" "$want" || status=1
