@@ -134,18 +134,18 @@ Release 1.2 is commit d8d7ee8 with the build of run R17
 ## Building the earlier releases
 
 Releases 1.0 (commit 9dca812, run R15), 1.1 (8117aab, R16), 1.2 (d8d7ee8,
-R17) and 1.3 (2525c45, R18) stay buildable from their commits: in a clean
-clone, `git checkout` the commit, make `build/` an empty folder (or a link to
-one), and run `make signoff THREADS=8 SIGNOFF_ARGS=--release`, which builds
-that release's revisions and applies the release bars against the figures
-recorded in that commit. Their lock item compares the project with today's
-lock, which holds `tb/` and the 1 GHz grade's limits
-(`signoff/sack_1ghz.limits.toml`). Releases 1.0 to 1.2 have no such limits
-file, so the lock item fails at each of them, and at 9dca812 the bench also
-differs from the locked one. Release 1.3 has both, as the lock holds them
-today. At 2525c45 the D-SACK revision's own utilisation check fails as it did
-in R18 (55.44 %), so that make ends with exit status 1. The other checks judge
-each release as before. None of the four was rebuilt for release 1.4.
+R17), 1.3 (2525c45, R18) and 1.4 (3b05ba9, R19) stay buildable from their
+commits: in a clean clone, `git checkout` the commit, make `build/` an empty
+folder (or a link to one), and run `make signoff THREADS=8
+SIGNOFF_ARGS=--release`, which builds that release's revisions and applies
+the release bars against the figures recorded in that commit. Their lock item
+compares the project with today's lock, which holds the specification's
+limits (`signoff/sack.limits.toml` and `signoff/sack_1ghz.limits.toml`) and
+no longer the testbench. Releases 1.0 to 1.2 have no 1 GHz limits file, so
+the lock item fails at each of them. At 2525c45 the D-SACK revision's own
+utilisation check fails as it did in R18 (55.44 %), so that make ends with
+exit status 1. The other checks judge each release as before. None of the
+five was rebuilt for release 1.5.
 
 ## Targets and results
 
@@ -188,12 +188,11 @@ a275075.
   own 5 ps floor at 1.0 ns and passed under the 1.176 ns rule (FLW-0163).
 * The D-SACK revision meets 1.0 ns by 2.5 ps and the limit revision by
   3.2 ps, as figures only; both are 850 MHz parts.
-* Three mutants of CI's draw survive (`signoff/pending`). Mutants 0 and 22
-  are in the counter prefix: the bench never counts enough malformed ranges
-  on one connection to carry into the upper bits. Mutant 101 holds the new
-  bank write enable at 1, which writes every range as before and shows at no
-  port, only in the write clocks' activity. The bench is locked for this
-  release, and their tests come after it.
+* Mutant 0 of CI's draw (an AND of the counter 3 increment's prefix
+  inverted) still survives in sign-off's count, since it shows only after
+  3.9 million malformed ranges on one connection. The counter wrap proof
+  (`tests/cases/counter_wrap`) fails with it, as with three more counter
+  mutants of other draws (record T04, section 6).
 * The context memories still write on every range, though context 0 stores
   an unchanged word on 99.8 % of the trace workload's ranges (design plan,
   section 15.2), and the high mask word's bank is written on single-word
@@ -232,26 +231,28 @@ a275075.
   class methods write (`tests/cases/verilator_class_write`). The testbench
   therefore writes every DUT pin from a module-level process, and other
   draws of mutants run (record T02).
-* Mutants left by other draws (record T02; numbers as drawn by signoff
-  1.6d on this RTL): 10 shows only with `scan_en` high and 16 changes no
-  output, both shown by SymbiYosys proofs in `tests/cases/mutant_proofs`.
-  Seed 21's mutant 108 (`!acknowledge_sync` stuck at 1 in the register
-  port's `accept`) is proved to change no state or output with `reg_rst_n`
-  held low for its minimum, and seed 21's mutant 25 (the reset of
-  `wb_valid` lost) to leave every slot flag and handshake unchanged
-  (`tests/cases/lost_reset`). The ACK contents of that second proof rest on
-  an argument about the RB registers. Seed 11's mutant 9 (bit 5 of the first
-  offset stuck at 1 in the run search) is proved on the run search only,
-  under the specification's rule that the new acknowledgment is never a
-  range's first segment (`tests/cases/first_offset`). Seed 32's mutant 102
-  (the same term stuck at 1 in the clear of `acknowledge_out`) lowers
-  `reg_ack` one `reg_clk` cycle early in a plain handshake and needs a test.
-  The proof cases are described in `tests/cases/README.rst`, sections 5 and 6.
-  Draws with seeds 31, 32, 41 and 42 on the limit revision
-  left 11 more survivors in base logic, which the base bench leaves with the
-  same seeds (32 and 42 checked); they have no test yet. The bench allows,
-  but never provokes, the two `reg_rdata` changes that follow a register
-  reset (interface specification, section 2.4).
+* Every survivor of the draws of record T04 has a proof, and some proofs
+  rest on assumptions or arguments that are not proved (record T04, sections
+  2 and 6): the first offset proof assumes that the new acknowledgment is
+  never a range's first segment; the bubble forward proof assumes that every
+  slot before the first one reaches AG after a core reset is an
+  initialisation; the lost reset proof compares the slot flags and handshakes
+  but not the ACK contents; the start word proof and the hazard proofs rest
+  partly on a check of the source text. The register port proof of seed 32's
+  mutant 102 assumes a host clocked by `reg_clk`; a host that lowers `reg_req`
+  within the cycle in which `reg_ack` rose would see `reg_ack` fall one
+  cycle early. Seed 32's mutant 94 is set aside by sign-off's rule and has no
+  test or proof of the project's.
+* Sign-off replaces a mutant that its own equivalence proof decides within
+  its time, so a draw's score can move by one with the load of the machine
+  (seed 31 in record T04, section 4).
+* The edges run uses 127,996 of its 130,000 watchdog cycles at 1.0 ns, so
+  new stimulus goes into other runs. The proof `start_word` takes about
+  eight minutes, so CI runs the proofs beside the simulation steps.
+* The proof checkers in `tests/cases` repeat the port lists and instance
+  wiring of the RTL units that they check, their `run.sh` scripts share
+  their opening lines, and `bubble_forward/run.sh` holds the RTL lines whose
+  text it guards (`duplicates`).
 * The log-depth AND prefix of the new increments is written out in four RTL
   files (the window, the acknowledgment search, the run search and the
   pipeline's counters) rather than once in a shared function; moving it would
