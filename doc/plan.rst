@@ -1190,188 +1190,6 @@ Section Case                                        Runs                        
 7       ``limit3_either_cut``                       limit3_*                                               194
 7       ``limit3_either_kept``                      limit3_*                                               203
 ======= =========================================== ====================================================== =======
-2.2     ``range_back_to_back``                      vectors, edges, limit3_* and 10 more                   251,742
-2.2     ``range_offered_in_core_reset``             resets_core, resets_both                               66
-2.2     ``range_offered_in_sweep``                  resets_core, resets_both                               1,538
-2.2     ``range_offered_before_enable``             resets_core, dsack_*, random (seed 1) and 3 more       3,195
-2.2     ``range_offered_while_enable_written``      resets_core, resets_both, dsack_* and 3 more           529
-2.2     ``range_held_by_command_slot``              review, resets_port, dsack_* and 3 more                19
-2.2     ``range_held_behind_backpressure``          dsack_*, limit3_*, random (seed 1) and 7 more          17,671
-2.2     ``range_offered_while_enable_cleared``      dsack_*, random (seed 1), limit3_* and 1 more          377
-2.2     ``range_held_otherwise``                    none                                                   0
-2.2     ``range_valid_withdrawn``                   random (seed 1), dsack_*, limit3_* and 3 more          327
-2.3     ``ack_latency_8``                           vectors, edges, limit3_* and 10 more                   236,184
-2.3     ``ack_latency_above_8``                     limit3_*, dsack_*, resets_port and 8 more              32,194
-2.3     ``ack_stall_1``                             limit3_*, dsack_*, vectors and 6 more                  6,959
-2.3     ``ack_stall_2_to_15``                       dsack_*, limit3_*, random (seed 1) and 10 more         3,637
-2.3     ``ack_stall_16_or_more``                    dsack_*, random (seed 1), limit3_* and 3 more          50
-2.4     ``request_at_minimum_spacing``              registers                                              13
-3.1     ``length_1``                                edges, review, limit3_* and 10 more                    6,572
-3.1     ``length_2_to_63``                          limit3_*, dsack_*, edges and 10 more                   77,639
-3.1     ``length_64``                               vectors, edges, review and 10 more                     52,040
-3.1     ``malformed_length_0``                      vectors, dsack_*, limit3_* and 9 more                  44,104
-3.1     ``malformed_length_65_to_126``              vectors, limit3_*, dsack_* and 9 more                  85,818
-3.1     ``malformed_length_127``                    vectors, dsack_*, limit3_* and 6 more                  2,205
-3.1     ``reserved_bits_set``                       limit3_*, dsack_*, resets_port and 8 more              11,404
-3.1     ``reserved_bits_set_malformed``             limit3_*, vectors, random (seed 2) and 8 more          434
-3.1     ``connection_0``                            dsack_*, limit3_*, vectors and 6 more                  2,119
-3.1     ``connection_127``                          limit3_*, vectors, dsack_* and 5 more                  1,171
-3.1     ``range_across_2_32``                       dsack_*, vectors, limit3_* and 8 more                  262
-3.2     ``ack_blocks_0``                            vectors, edges, dsack_* and 10 more                    200,908
-3.2     ``ack_blocks_1``                            edges, dsack_*, limit3_* and 10 more                   30,099
-3.2     ``ack_blocks_2``                            limit3_*, edges, dsack_* and 9 more                    15,686
-3.2     ``ack_blocks_3``                            limit3_*, dsack_*, vectors and 8 more                  13,977
-3.2     ``ack_blocks_4``                            dsack_*, vectors, limit3_* and 7 more                  7,708
-3.2     ``ack_block_across_2_32``                   dsack_*, limit3_*, vectors and 4 more                  223
-4.1     ``window_across_2_32``                      dsack_*, limit3_*, vectors and 5 more                  2,216
-4.1     ``ack_across_2_32``                         dsack_*, vectors, limit3_* and 5 more                  75
-4.2     ``accepted_only``                           edges, limit3_*, dsack_* and 10 more                   85,349
-4.2     ``duplicate_only``                          vectors, dsack_*, review and 10 more                   28,844
-4.2     ``beyond_only``                             vectors, limit3_*, dsack_* and 10 more                 18,466
-4.2     ``duplicate_and_accepted``                  dsack_*, limit3_*, vectors and 8 more                  2,981
-4.2     ``accepted_and_beyond``                     vectors, limit3_*, dsack_* and 5 more                  608
-4.2     ``beyond_and_duplicate``                    dsack_*, edges                                         3
-4.2     ``duplicate_at_2_31``                       dsack_*, edges                                         6
-4.2     ``beyond_at_2_31_less_1``                   dsack_*, edges                                         6
-4.2     ``accepted_across_bank_boundary``           limit3_*, dsack_*, edges and 10 more                   31,781
-4.2     ``accepted_across_bank_15_to_0``            limit3_*, dsack_*, edges and 10 more                   1,782
-4.2     ``accepted_already_received``               dsack_*, review, limit3_* and 7 more                   2,819
-4.2     ``ack_unchanged``                           vectors, limit3_*, dsack_* and 10 more                 224,341
-4.2     ``ack_within_word``                         edges, dsack_*, limit3_* and 10 more                   14,797
-4.2     ``ack_past_range``                          edges, limit3_*, dsack_* and 9 more                    10,518
-4.2     ``ack_at_window_top``                       edges, review, vectors and 1 more                      61
-4.2     ``words_retired_1``                         edges, limit3_*, dsack_* and 10 more                   25,114
-4.2     ``words_retired_2_to_4``                    limit3_*, dsack_*, resets_port and 9 more              3,411
-4.2     ``words_retired_5_to_15``                   limit3_*, dsack_*, random (seed 2) and 8 more          655
-4.2     ``words_retired_16``                        edges, review, vectors and 1 more                      60
-4.2     ``block_new``                               limit3_*, edges, dsack_* and 10 more                   44,901
-4.2     ``block_extends_left``                      limit3_*, dsack_*, edges and 9 more                    21,872
-4.2     ``block_extends_right``                     limit3_*, dsack_*, vectors and 9 more                  3,236
-4.2     ``block_right_at_top``                      edges, vectors, limit3_* and 6 more                    1,279
-4.2     ``block_absorbs_1``                         limit3_*, dsack_*, edges and 9 more                    23,664
-4.2     ``block_absorbs_2_or_more``                 limit3_*, dsack_*, random (seed 1) and 9 more          836
-4.2     ``block_moved_to_front``                    limit3_*, vectors, dsack_* and 4 more                  591
-4.2     ``list_full_fifth_block``                   limit3_*, vectors, dsack_* and 6 more                  2,372
-4.2     ``list_kept_without_new_block``             dsack_*, limit3_*, edges and 10 more                   16,362
-4.2     ``blocks_aged_1``                           edges, limit3_*, dsack_* and 10 more                   10,152
-4.2     ``blocks_aged_2``                           edges, dsack_*, limit3_* and 5 more                    1,941
-4.2     ``blocks_aged_3``                           edges                                                  1
-4.2     ``blocks_aged_4``                           edges                                                  1
-4.2     ``malformed_with_list``                     limit3_*, dsack_*, vectors and 7 more                  716
-4.2     ``duplicate_below_initialise_base``         vectors, resets_port, limit3_* and 4 more              17,498
-4.3     ``worked_example``                          edges                                                  1
-4.4     ``dsack_list_0``                            dsack_*                                                1,958
-4.4     ``dsack_list_1``                            dsack_*                                                779
-4.4     ``dsack_list_2``                            dsack_*                                                347
-4.4     ``dsack_list_3``                            dsack_*                                                372
-4.4     ``dsack_list_4``                            dsack_*                                                457
-4.4     ``dsack_right_edge_across_2_32``            dsack_*                                                68
-4.4     ``dsack_below_initialise_base``             dsack_*                                                251
-4.4     ``dsack_behind_advance_1``                  dsack_*                                                200
-4.4     ``dsack_behind_advance_2``                  dsack_*                                                181
-4.4     ``dsack_behind_advance_3``                  dsack_*                                                129
-4.4     ``dsack_behind_advance_4``                  dsack_*                                                114
-4.4     ``dsack_behind_advance_5``                  dsack_*                                                79
-4.4     ``dsack_behind_advance_6``                  dsack_*                                                79
-4.4     ``dsack_straddle_enabled``                  dsack_*                                                971
-4.4     ``dsack_malformed_enabled``                 dsack_*                                                153
-4.4     ``dsack_beyond_enabled``                    dsack_*                                                319
-4.4     ``dsack_duplicate_disabled``                dsack_*                                                2,516
-4.5     ``limit3_cut``                              limit3_*                                               4,758
-4.5     ``limit3_fourth_block_shown_again``         limit3_*                                               69
-4.5     ``limit3_set_three_or_fewer``               limit3_*                                               9,593
-5.1     ``read_control``                            limit3_*, dsack_*, resets_both and 6 more              107
-5.1     ``read_status``                             registers, dsack_*, limit3_* and 6 more                74
-5.1     ``read_connection``                         resets_port, registers, dsack_* and 6 more             45
-5.1     ``read_base``                               resets_port, resets_core, resets_both and 5 more       76
-5.1     ``read_command``                            registers, resets_core, dsack_* and 1 more             9
-5.1     ``read_read_ack``                           limit3_*, dsack_*, vectors and 10 more                 590
-5.1     ``read_read_count``                         limit3_*, dsack_*, vectors and 10 more                 2,367
-5.1     ``read_ranges``                             registers, limit3_*, vectors and 9 more                46
-5.1     ``read_acks``                               registers, random (seed 2), vectors and 9 more         43
-5.1     ``read_malformed``                          registers, limit3_*, random (seed 2) and 9 more        43
-5.1     ``read_stalls``                             registers, dsack_*, limit3_* and 9 more                44
-5.1     ``read_unlisted``                           registers, limit3_*                                    64
-5.1     ``write_control``                           dsack_*, limit3_*, resets_core and 10 more             315
-5.1     ``write_status``                            registers                                              1
-5.1     ``write_connection``                        dsack_*, vectors, limit3_* and 10 more                 1,563
-5.1     ``write_base``                              edges, dsack_*, vectors and 9 more                     1,095
-5.1     ``write_command``                           dsack_*, vectors, limit3_* and 10 more                 1,572
-5.1     ``write_read_ack``                          registers                                              1
-5.1     ``write_read_count``                        registers                                              4
-5.1     ``write_ranges``                            registers                                              1
-5.1     ``write_acks``                              registers                                              1
-5.1     ``write_malformed``                         registers                                              1
-5.1     ``write_stalls``                            registers                                              1
-5.1     ``write_unlisted``                          registers, dsack_*, limit3_*                           67
-5.1     ``write_control_reserved_bits``             limit3_*, dsack_*, registers                           17
-5.1     ``write_connection_reserved_bits``          registers                                              2
-5.1     ``read_status_in_flight``                   registers, dsack_*, limit3_* and 2 more                57
-5.2     ``command_code_0``                          random (seed 2), registers, random (seed 1) and 2 more 7
-5.2     ``command_code_3``                          dsack_*, random (seed 1), random (seed 2) and 1 more   7
-5.2     ``command_reserved_bits``                   registers                                              2
-5.2     ``initialise_idle``                         edges, dsack_*, vectors and 7 more                     989
-5.2     ``initialise_in_traffic``                   review, dsack_*, random (seed 2) and 3 more            37
-5.2     ``initialise_connection_in_flight``         review, dsack_*, random (seed 1) and 1 more            24
-5.2     ``initialise_base_off_word``                dsack_*, vectors, limit3_* and 9 more                  471
-5.2     ``initialise_window_across_2_32``           limit3_*, vectors, dsack_* and 4 more                  136
-5.2     ``read_idle``                               dsack_*, limit3_*, vectors and 10 more                 506
-5.2     ``read_in_traffic``                         limit3_*, random (seed 1), random (seed 2) and 3 more  26
-5.2     ``read_connection_in_flight``               limit3_*, dsack_*, random (seed 1) and 1 more          7
-5.2     ``command_behind_held_output``              dsack_*, random (seed 1), registers and 3 more         22
-5.3     ``counter_read_idle``                       registers, vectors, limit3_* and 9 more                125
-5.3     ``counter_read_in_traffic``                 random (seed 2), random (seed 1), dsack_* and 2 more   51
-6.1     ``core_reset_idle``                         limit3_*, resets_core, vectors and 10 more             33
-6.1     ``core_reset_in_traffic``                   resets_core, resets_both                               18
-6.1     ``core_reset_length_4``                     resets_core, resets_both, vectors and 3 more           24
-6.1     ``core_reset_length_5_to_15``               resets_core, dsack_*, limit3_* and 9 more              22
-6.1     ``core_reset_length_16_or_more``            resets_both, resets_core                               5
-6.1     ``port_reset_idle``                         resets_both, resets_port, dsack_* and 10 more          34
-6.1     ``port_reset_in_traffic``                   resets_port                                            26
-6.1     ``port_reset_length_4``                     resets_port, resets_both, registers and 3 more         38
-6.1     ``port_reset_length_5_or_more``             resets_port, dsack_*, limit3_* and 9 more              22
-6.1     ``resets_in_test_mode``                     resets_both                                            1
-6.2     ``core_reset_before_request_taken``         resets_core, resets_both                               4
-6.2     ``core_reset_in_transfer_cycle_1``          resets_both, resets_core                               2
-6.2     ``core_reset_in_transfer_cycle_2``          resets_both, resets_core                               2
-6.2     ``core_reset_in_transfer_cycle_3``          resets_both, resets_core                               2
-6.2     ``core_reset_in_transfer_cycle_4``          resets_both, resets_core                               2
-6.2     ``core_reset_in_transfer_cycle_5_or_later`` none                                                   0
-6.2     ``core_reset_after_acknowledge``            resets_both, resets_core                               5
-6.2     ``core_reset_in_command``                   resets_core                                            1
-6.2     ``port_reset_before_request_taken``         resets_port, resets_both                               4
-6.2     ``port_reset_in_transfer_cycle_1``          resets_port, resets_both                               4
-6.2     ``port_reset_in_transfer_cycle_2``          resets_port, resets_both, vectors                      7
-6.2     ``port_reset_in_transfer_cycle_3``          resets_port, resets_both                               4
-6.2     ``port_reset_in_transfer_cycle_4``          resets_port, resets_both                               4
-6.2     ``port_reset_in_transfer_cycle_5_or_later`` resets_port                                            2
-6.2     ``port_reset_after_acknowledge``            resets_port, resets_both                               11
-6.2     ``port_reset_in_command``                   resets_port                                            4
-6.2     ``both_resets``                             resets_both, dsack_*, limit3_* and 10 more             26
-6.2     ``both_resets_core_released_first``         resets_both, dsack_*, limit3_* and 10 more             22
-6.2     ``both_resets_port_released_first``         resets_both                                            4
-6.2     ``both_resets_in_transfer``                 resets_both                                            8
-6.2     ``request_in_core_reset``                   resets_core                                            1
-6.2     ``request_in_sweep``                        resets_both, resets_core, limit3_* and 10 more         44
-6.2     ``request_first_cycle_after_core_reset``    vectors, resets_both, resets_core and 3 more           16
-6.2     ``request_in_port_reset``                   resets_port                                            2
-6.2     ``request_first_cycle_after_port_reset``    resets_port, resets_both, dsack_* and 10 more          53
-7       ``same_connection_distance_1``              vectors, edges, limit3_* and 10 more                   206,952
-7       ``same_connection_distance_2``              dsack_*, limit3_*, review and 9 more                   6,386
-7       ``same_connection_distance_3``              dsack_*, limit3_*, review and 8 more                   4,335
-7       ``same_connection_distance_4``              dsack_*, limit3_*, random (seed 2) and 9 more          2,862
-7       ``same_connection_distance_5``              dsack_*, limit3_*, random (seed 2) and 8 more          2,319
-7       ``same_connection_distance_6``              dsack_*, limit3_*, random (seed 2) and 7 more          1,752
-7       ``same_connection_distance_7_or_more``      dsack_*, limit3_*, workload and 10 more                15,462
-7       ``same_connection_across_backpressure``     limit3_*, dsack_*, resets_port and 8 more              26,835
-7       ``range_meets_command_same_connection``     review, dsack_*, random (seed 2) and 1 more            545
-7       ``core_reset_ranges_in_flight``             resets_core, resets_both                               18
-7       ``core_reset_ack_waiting``                  resets_both, resets_core                               3
-7       ``dsack_enable_either_flagged``             dsack_*                                                364
-7       ``dsack_enable_either_unflagged``           dsack_*                                                434
-7       ``limit3_either_cut``                       limit3_*                                               194
-7       ``limit3_either_kept``                      limit3_*                                               203
-======= =========================================== ====================================================== =======
 
 The table has 181 cases from 13 runs, and one of them is not reached.
 ``range_held_otherwise`` counts held ranges that no cause of the

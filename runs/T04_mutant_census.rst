@@ -362,7 +362,7 @@ test, for the reason given.
 Draws                           Change                                        Proof and what it leaves open
 =============================== ============================================= ==================================================
 default 0, 32:2, 51:6, 51:27    Counter increment prefix ANDs (S1, S4 and     ``counter_wrap`` fails with each. They show only
-                                seeds 51's two)                               after 2^20 to 2^26 ranges on one
+                                seed 51's two)                               after 2^20 to 2^26 ranges on one
                                                                               connection, 1.2 to 79 ms of the core, where the
                                                                               longest run simulates 0.39 ms
 31:14                           Bit 0 of ``below_ack`` in the duplicate count ``segment_count`` proves it equivalent; sign-off's
