@@ -478,10 +478,9 @@ Reset          Minimum low time            Effect
 
 After ``rst_n`` rises, the reset sweep writes the state of section 4.1 to all
 128 connections and counts as part of the core reset. ``rng_ready`` and
-``ack_valid`` go low as soon as ``rst_n``
-falls and stay low until the sweep has ended, and ``rng_ready`` rises only once
-``CONTROL.ENABLE`` has been written to 1. ``reg_ack`` goes low as soon as
-``reg_rst_n`` falls.
+``ack_valid`` go low as soon as ``rst_n`` falls and stay low until the sweep
+has ended, and ``rng_ready`` rises only once ``CONTROL.ENABLE`` has been
+written to 1. ``reg_ack`` goes low as soon as ``reg_rst_n`` falls.
 
 Counted in ``clk`` rising edges after ``rst_n`` rises, the sweep has ended
 after edge 137, a register request raised while ``rst_n`` is low or at least
