@@ -19,15 +19,19 @@ budgets, and the latency is exactly 8 ``clk`` cycles at both (interface
 specification, section 8). The D-SACK and limit revisions are 850 MHz parts
 only.
 
-Three revisions are delivered, each with its own set of views (section 2):
-the base revision, the D-SACK revision (section 8) and the limit revision
-(section 9), which have the same ports, outline and pins. Every measured
-figure names the run that gave it. Version 1.4 is signed off by run R19, its
-release run, with the base at both grades on one final database and the
-D-SACK and limit revisions at 850 MHz. Sign-off passed every check on all
-four configurations in R19, with the release bars.
-Version 1.3 was signed off by run R18, version 1.2 by run R17, version 1.1
-by run R16 (commit 8117aab) and version 1.0 by run R15 (commit 9dca812).
+Three revisions are delivered, each with its own set of views (section 2): the
+base revision, the D-SACK revision (section 8) and the limit revision (section
+9), which have the same ports, outline and pins. Every measured figure names
+the run that gave it. Version 1.5 is signed off by run R20, its release run,
+with the base at both grades on one final database and the D-SACK and limit
+revisions at 850 MHz. Sign-off passed every check on all four configurations
+in R20, with the release bars. Version 1.5 has the RTL, constraints, layout
+and views of version 1.4: R20 rebuilt them from an empty build folder, and
+every figure equals R19's. It adds tests and proofs, and the interface
+specification now gives the exact release time of the core reset (section
+6.1). Version 1.4 was signed off by run R19, version 1.3 by run R18, version
+1.2 by run R17, version 1.1 by run R16 (commit 8117aab) and version 1.0 by run
+R15 (commit 9dca812).
 
 Version 1.4 differs from version 1.3 as given below, with version 1.2 for
 reference. Its RTL writes the bitmap banks only when a range changes them and
@@ -286,12 +290,13 @@ Reset         Domain      Minimum low time      Effect
 ============= =========== ===================== =================================
 
 ``rng_ready`` and ``ack_valid`` fall as soon as ``rst_n`` falls. After
-``rst_n`` rises, the reset sweep initialises all 128 connections in about 140
-``clk`` cycles, and ``STATUS.READY`` then rises. A register access during the
-sweep is held without acknowledge until the sweep ends. ``rng_ready`` rises
-only once ``CONTROL.ENABLE`` has been written to 1. ``reg_ack`` falls as soon
-as ``reg_rst_n`` falls. The effect of each reset on the other domain is given
-in the interface specification, section 6.2.
+``rst_n`` rises, the reset sweep initialises all 128 connections and has ended
+after the 137th ``clk`` rising edge, and ``STATUS.READY`` then rises
+(interface specification, section 6.1, with the exact counts). A register
+access during the sweep is held without acknowledge until the sweep ends.
+``rng_ready`` rises only once ``CONTROL.ENABLE`` has been written to 1.
+``reg_ack`` falls as soon as ``reg_rst_n`` falls. The effect of each reset on
+the other domain is given in the interface specification, section 6.2.
 
 In functional mode ``rst_n`` is timed as an asynchronous input, bounded at
 one ``clk`` period of the grade (1.176 ns or 1.0 ns) inside the block and

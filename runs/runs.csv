@@ -11,7 +11,7 @@ R09,2026-12-25,9dabef1+,detailed route,11.1,0,2.1,0,0,38659,4995,"first routed d
 R10,2026-12-25,1ed4b9b,sign-off (full),-10.4,-0.010,7.3,0,0,39238,5038,"first make signoff from a clean checkout; failed slack (1 endpoint) and electrical (24 slew pins at SS); IR 2.82 %, power 152.4 mW; own checks pass"
 R11,2026-12-25,19c8fad,sign-off (full),16.7,0,10.8,0,0,39425,5057,"spares, slew margin at global route, ECO stage (setup -5.2 to +16.7 ps); equiv undecided on 2 spare flops, 1 slew pin 1 ps over; own checks pass"
 R12,2026-12-25,83afd33,sign-off (full),19.0,0,9.9,0,0,39438,5059,"scan enable tree, spares at chain ends, M8/M9 at 10.8 um, placement without halo double count; SIGNOFF PASS (28 passed); IR 1.66 %, equiv 3,852 of 3,852, worst slew 312.7 ps; own checks pass"
-R13,2026-12-25,311c39f,D-SACK ECO detailed route (failed),,,,,,,"ECO edits 354 cells, +17 ps with placement parasitics; incremental detailed route stopped at DRT-1231 on untouched pins in every attempt (R13a 84f9e78, R13b 311c39f, R13c a240736 with pin_access)"
+R13,2026-12-25,311c39f,D-SACK ECO detailed route (failed),,,,,,,,"ECO edits 354 cells, +17 ps with placement parasitics; incremental detailed route stopped at DRT-1231 on untouched pins in every attempt (R13a 84f9e78, R13b 311c39f, R13c a240736 with pin_access)"
 R14,2026-12-25,c089db7,D-SACK ECO and sign-off,10.8,0,10.3,,0,39792,5098,"route stops traced to the clock nets' double-spacing rule read back (818 violations with no edit, 0 with the rule lifted); R14a 6b94124 routed at -19.6 ps and failed sign-off (ack_data[7] tied, spares undecided); R14c c089db7 sign-off passed all but record"
 R15,2026-12-25,9dca812,release (both revisions),19.0,0,9.9,0,0,39438,5059,"base as R12; D-SACK revision +10.8 ps setup, +10.3 ps hold, 355 cells added, 1 removed, 630 nets rerouted, 360 ECO instances; both SIGNOFF PASS with --record; release run in runs/R15_release.rst"
 R16a,2026-12-26,c54b97d,development build (both revisions),47.1,0,6.3,0,0,39495,5078,"flow changes of c54b97d from the working tree; CLOCK_TRUNK on 399 trunk nets, fitted layer capacitance; route 1,514 s, no slew violation after route, post-route ECO 45 s with nothing to repair; read-back 0 on both revisions; D-SACK 354 cells added, 640 nets rerouted, +30.8 ps; D3 ran the ECO's repair branch with a 10 ps hold floor"
@@ -24,3 +24,4 @@ R18c,2026-12-26,fb4bedc,final (attempt A3),8.6,0,10.2,0,0,42233,5469,"A2 with th
 R18,2026-12-26,2525c45,release 1.3 (base at two grades and both revisions),6.3,0,7.9,0,0,42407,5500,"A3 on the capped outline (22,139 um2), built in the worktree of A3; sign-off at 1.0 ns +6.3 ps and at 1.176 ns +182.3 ps setup, +7.9 ps hold; D-SACK 374 ECO instances, +170.3 ps; limit metal-only on 24 spares, 11 masks, +182.3 ps; all four --record runs SIGNOFF PASS"
 R19a,2026-12-26,6213607,global route (enable-only build b1),-44.6,-2.34,14.4,0,,42867,5502,"bank write enable alone; placed_timing -15.0 ps at 1.0 ns, tree -28.3, global route -44.6 on the list ageing and the context 0 read; clock buffer experiments on its placed database (BUFx12f tree: tree -19.9, clkbuf 292.6 to 175.6 um2); not routed"
 R19,2026-12-26,a275075,release 1.4 (attempt A4; base at two grades and both revisions),3.3,0,10.2,0,0,40658,5223,"bank write enable, list ageing by compares, one tie per register file, BUFx12f tree, BUFx2 scan enable leaves; placed -1.5, tree -2.2, global route +6.4, routed +4.5, post-route +3.3 ps at 1.0 ns; sign-off +3.3 / +179.3 ps, hold +10.2; power 118.96 / 140.14 mW; utilisation 54.08 % (D-SACK 54.27 %); all four --record runs SIGNOFF PASS"
+R20,2026-12-27,5587d4e,release 1.5 (base at two grades and both revisions; one make from an empty build folder),3.3,0,10.2,0,0,40658,5223,"make signoff THREADS=8 SIGNOFF_ARGS=--record in a fresh clone of the release commit, 2 h 55 min, exit 0; all four --record runs SIGNOFF PASS; runs/signoff.csv, every stage table, own check figure and worst-path list equal to R19; final DEF and SPEF equal but for 89 net names that carry the checkout path"

@@ -13,8 +13,9 @@ specification, section 8); the D-SACK and limit revisions are 850 MHz parts.
 
 The picture is the routed base revision of run R19, release 1.4, made by
 `make layout-image` and reduced with ImageMagick, with the supply grid and
-fill hidden. The register port pins are on the north edge, the scan pins on
-the south edge and the range and ACK pins on the west edge.
+fill hidden. Run R20 rebuilt the same layout for release 1.5. The register port
+pins are on the north edge, the scan pins on the south edge and the range and
+ACK pins on the west edge.
 
 <img src="doc/images/spares.png" width="300" alt="Base revision of release 1.2: cells and macros without wiring, the 42 spare modules cyan, the 62 spare flops magenta and the D-SACK spares yellow">
 <img src="doc/images/limit3_eco.png" width="300" alt="Limit revision of release 1.2: the 24 spares that the metal-only change uses marked red and its 52 changed nets cyan, in the west band">
@@ -28,15 +29,18 @@ D-SACK revision's picture is `doc/images/dsack_eco.png`.
 
 ## Status
 
-Release 1.4 is made from run R19 (section Release 1.4). The base revision is
+Release 1.5 is made from run R20 (section Release 1.5). The base revision is
 **signed off at both speed grades**, 850 MHz (`signoff/sack.toml`) and
 1 GHz (`signoff/sack_1ghz.toml`), on one final database, and the D-SACK and
 limit revisions are **signed off at 850 MHz** on their own databases built on
-that base. Every own check passed, and the release make ended with exit
-status 0. The record is `runs/R19_release.rst`. `signoff/pending` holds three
-rows under keys of the project's own, the three mutants that survive in CI's
-draw (Known weaknesses). The commits after the release commit 3b05ba9
-change documents, records and pictures only.
+that base. R20 built every result from the release commit 5587d4e in one
+make from an empty build folder; every own check passed, both makes ended
+with exit status 0, and the layout and its figures equal those of release
+1.4. The records are `runs/R20_release.rst` for the build and
+`runs/T04_mutant_census.rst` for the verification. `signoff/pending` is
+empty. The commits after the release commit change documents, records, the
+proofs under `tests/cases`, the `proofs` target and `.ci/run` only, none of
+which is an input of the layout or of a sign-off check.
 
 Release 1.4 recovers power and area on the same two grades.
 
@@ -58,6 +62,72 @@ Release 1.4 recovers power and area on the same two grades.
 * The shift constraints bound the crossings by one core cycle at the grade's
   period, as the functional ones do. CI now runs the proofs (`make proofs`).
 * The RTL freeze moves to commit b18eefc.
+
+## Release 1.5
+
+Release 1.5 is commit 5587d4e with the build of run R20. It closes the
+verification of release 1.4 and changes no RTL, constraint, flow script or
+layout. A fresh clone of that commit with an empty build folder ran
+`make signoff THREADS=8 SIGNOFF_ARGS=--record` once, without interruption,
+and then `make signoff THREADS=8 SIGNOFF_ARGS=--release` on the same build:
+
+```
+SIGNOFF PASS sack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_dsack: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_limit3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+```
+
+The `--record` make took 2 h 55 min and the `--release` make, which found
+every stage up to date, 57 min; both ended with exit status 0 and every own
+check of the three revisions passed. `runs/signoff.csv` from the `--record`
+runs is byte for byte that of release 1.4, and the stage tables, own check
+figures, worst-path lists, final DEF and SPEF equal R19's, apart from 89 net
+names that carry the checkout's path (record R20, section 3). DRC_TEXT
+
+The mutant scores of sign-off's draws (all mutants and control logic, caught
+of 30 and of 20) before the tests (commit 86d1946; seeds 51 and 52 first
+drawn on a4f5ae8) and after them (the release commit) are given below. The
+bars are 26 of 30 and 14 of 20. The three revisions gave the same scores
+except where the table says otherwise.
+
+| Draw | Before | After |
+|---|---|---|
+| CI's draw | 28, 19 | 29, 20 |
+| Seed 31 | 28, 20 (D-SACK and limit 29, 20) | 28, 20 (D-SACK 29, 20) |
+| Seed 32 | 24, 18 (below the bar) | 29, 19 |
+| Seed 41 | 28, 20 | 29, 20 |
+| Seed 42 | 25, 20 (below the bar) | 30, 20 |
+| Seed 51 | 26, 20 | 27, 20 |
+| Seed 52 | 29, 19 | 29, 20 |
+
+* Tested: the counters carried into bit 17 or 20 and read back at seven
+  points of a run of 163,882 back-to-back ranges; every register file write
+  checked in every cycle against the write set of design plan 15.2, and no
+  port clock edge with its enable low; the exact release time of the core
+  reset, now fixed in interface specification 6.1; window tests at every
+  bank (a run to the window's last word, the word above the top, ranges
+  beyond the top behind another, the window group carried into every bit);
+  a register read withdrawn by `reg_rst_n` in each cycle of its transfer,
+  where both allowed `reg_rdata` changes occur and their values are checked;
+  requests at the minimum spacing.
+* Proved rather than tested (`make proofs`, in CI): the four counter mutants
+  that need 2^20 to 2^26 ranges on one connection (found by the counter wrap
+  proof), the duplicate count mutant (equivalent), the hazard bubble and
+  bit 2 mutants, the register port's acknowledge terms with a host clocked by
+  `reg_clk`, the start word mask, the write gate enable at the macro.
+* Listed: the assumptions and arguments that those proofs rest on, seed 32's
+  mutant 94, which sign-off set aside, and CI's mutant 0, which no
+  simulation reaches (Known weaknesses; record T04).
+
+`signoff/pending` is empty. The case coverage table is in the design plan,
+section 12.1 (181 cases of the interface specification, each reached except
+a residue bucket that must stay at 0), and the review of the new tests is
+section 4 of `doc/design_review.rst`. CI (`.ci/run` on a clean clone, empty
+HOME) passed at 5587d4e in 18 min 51 s with the census draws beside it, and
+at 424d7de, the last commit that changes a file that CI runs, in 16 min 8 s
+beside the release build; it starts the proofs first and runs them beside
+the simulation steps.
 
 ## Release 1.4
 
@@ -155,7 +225,8 @@ and the D-SACK and limit revisions at 850 MHz. Runs are listed in
 `runs/runs.csv`, and the sign-off figures of R19 in `runs/signoff.csv`.
 Timing, slew, drop and power are the recorded sign-off runs of R19 (record
 R19, section 7), and the own checks are those of its record make at commit
-a275075.
+a275075. Run R20 rebuilt the same layout from the release 1.5 commit and gave
+every one of these figures again (record R20, section 3).
 
 | Target | Limit | Base, 850 MHz | Base, 1 GHz | D-SACK revision, 850 MHz | Limit revision, 850 MHz | Run |
 |---|---|---|---|---|---|---|
