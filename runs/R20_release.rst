@@ -75,7 +75,17 @@ the worst-path lists equal sign-off's figures, and the make ended with exit
 status 0. Nothing else ran on the machine during either make's sign-off
 runs.
 
-DRC_RUN
+After the release make, the DRC check ran with three more draws of 50
+windows on each configuration, ``signoff run CONFIG --only drc --seed N``
+with its own ``--out`` for N of 141, 142 and 143, six at a time. The first
+six to end passed (seed 141 on all four configurations, seed 142 on the base
+at both grades). The other six stopped with no verdict when the machine's
+disk filled (``OSError: [Errno 28] No space left on device``), because the
+build folders of earlier releases and experiments were still on it; a CI run
+beside them stopped as well. Those folders were removed, and the six draws
+were run again with the same commands, each into its emptied ``--out``. All
+six passed, so every one of the twelve draws passed (3 of 3 items each, 922
+to 1,074 s a draw).
 
 3 Comparison with R19
 =====================

@@ -83,7 +83,10 @@ every stage up to date, 57 min; both ended with exit status 0 and every own
 check of the three revisions passed. `runs/signoff.csv` from the `--record`
 runs is byte for byte that of release 1.4, and the stage tables, own check
 figures, worst-path lists, final DEF and SPEF equal R19's, apart from 89 net
-names that carry the checkout's path (record R20, section 3). DRC_TEXT
+names that carry the checkout's path (record R20, section 3). Three more DRC
+draws on each configuration (`--only drc --seed` 141, 142 and 143, each with
+its own `--out`) passed, twelve of twelve; six of them were run a second time
+after the first run stopped on a full disk (record R20, section 2).
 
 The mutant scores of sign-off's draws (all mutants and control logic, caught
 of 30 and of 20) before the tests (commit 86d1946; seeds 51 and 52 first
@@ -320,6 +323,9 @@ every one of these figures again (record R20, section 3).
 * The edges run uses 127,996 of its 130,000 watchdog cycles at 1.0 ns, so
   new stimulus goes into other runs. The proof `start_word` takes about
   eight minutes, so CI runs the proofs beside the simulation steps.
+* Yosys names the nets that carry a function's result after the source
+  file's absolute path, so 89 net names of the netlist and of every view
+  depend on the checkout's path (record R20, section 3). The layout does not.
 * The proof checkers in `tests/cases` repeat the port lists and instance
   wiring of the RTL units that they check, their `run.sh` scripts share
   their opening lines, and `bubble_forward/run.sh` holds the RTL lines whose
@@ -343,11 +349,13 @@ signoff/sack_1ghz.toml --only lock,design,bench`, after checking that
 `design_1ghz.json` is what `scripts/grade_design.py` gives), the same checks
 as the base on the D-SACK revision (`signoff/sack_dsack.toml`) and on the
 limit revision (`signoff/sack_limit3.toml`), the proofs (`make proofs`: the
-mutant proofs, the bank write enable miter, the list ageing miter and the
-32-bit counter increments, each with a seeded fault that must be found), and the flow through detailed
-placement with its constraint, placement and supply checks, the floorplan
-check, the spare check and `signoff run --early` on the placed database.
-`.ci/run` calls it step by step.
+nine scripts of `tests/cases/README.rst`, sections 5 and 6, side by side,
+each task with its expected verdict and each proof with a seeded fault that
+must be found), and the flow through detailed placement with its
+constraint, placement and supply checks, the floorplan check, the spare
+check and `signoff run --early` on the placed database. `.ci/run` calls it
+step by step, with the proofs started first and run beside the simulation
+steps.
 
 `make signoff` rebuilds the three revisions from a clean checkout: the base
 to GDS and the hand-off views at the 1 GHz period (`flow/grade.mk`), then the
@@ -358,9 +366,10 @@ database, each with its own GDS and views and timed at 850 MHz. It then runs
 the project's own checks on each revision (`make own-checks`, `make
 dsack-checks`, `make limit3-checks`) side by side, with idle power and the
 worst-path lists of the base at both grades, and fails if any fails. The
-outputs are in `build/logs`. In R19 (`THREADS=8`) the base took
-58 minutes of stage time to its views, the D-SACK revision 20 and the limit
-revision 17, the two revisions side by side under `make -j2`. `SIGNOFF_ARGS=--record`
+outputs are in `build/logs`. In R20 (`THREADS=8`, no `-j`) the whole make
+took 2 h 55 min from an empty build folder: 78 minutes to the base's views
+with other runs beside its first hour, 22 for the D-SACK revision and 20 for
+the limit revision, then the sign-off runs and the own checks. `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release
 bars, which compare against that record; the command refuses the two
 together, so the record is written and committed first. The own checks are
