@@ -129,8 +129,8 @@ a residue bucket that must stay at 0), and the review of the new tests is
 section 4 of `doc/design_review.rst`. CI (`.ci/run` on a clean clone, empty
 HOME) passed at 5587d4e in 18 min 51 s with the census draws beside it, and
 at 424d7de, the last commit that changes a file that CI runs, in 16 min 8 s
-beside the release build, and at 13d8dd1 in 20 min 26 s beside six DRC
-draws; it starts the proofs first and runs them beside the simulation steps.
+beside the release build, at 13d8dd1 in 20 min 26 s beside six DRC draws,
+and at a7a9a8d, alone, in 15 min 29 s; it starts the proofs first and runs them beside the simulation steps.
 
 ## Release 1.4
 
