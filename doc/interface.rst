@@ -12,7 +12,9 @@ acknowledgment and up to four SACK blocks (RFC 2018, section 4). It keeps
 a 1,024-segment receive window for each of 128 connections. A register port
 on its own clock initialises connections and reads back their state and the
 counters. Devices are sorted into two speed grades, with the core clock at
-850 MHz or at 1 GHz (section 8).
+850 MHz or at 1 GHz (section 8). The derivative ``sack_768`` keeps a
+768-segment window and is otherwise the base revision at 850 MHz
+(section 4.6).
 
 The block comes in three revisions. The D-SACK revision adds D-SACK reporting
 (RFC 2883) under ``CONTROL.DSACK_ENABLE`` (section 4.4). The limit revision
@@ -182,7 +184,8 @@ connection has the following state.
 * The acknowledgment *A*, the first segment that has not been received.
 * The receive window. Its base word is *W* = 64 * floor(*A* / 64), and it
   holds the segments from *A* up to, but not including, the window top
-  *T* = *W* + 1,024. Every segment of the window is either received or not.
+  *T* = *W* + *D*, where the depth *D* is 1,024 (768 in ``sack_768``).
+  Every segment of the window is either received or not.
 * The SACK list of at most four blocks, most recent first. Every block lies
   wholly above *A*.
 * Four counters (section 5.3).
@@ -213,7 +216,7 @@ The range is then processed in five steps.
 2. The new acknowledgment *A'* is the first segment at or after *A* that is
    not received. If every segment up to *T* is received, *A'* = *T*.
 3. The window moves to base word *W'* = 64 * floor(*A'* / 64) and top
-   *T'* = *W'* + 1,024. Segments from *T* up to *T'* enter the window as not
+   *T'* = *W'* + *D*. Segments from *T* up to *T'* enter the window as not
    received.
 4. If the range has an accepted segment above *A'*, its block is the longest
    run of received segments that contains its accepted segments. The left
@@ -376,6 +379,47 @@ write uses the old value. A range transferred after ``reg_ack`` rose for the
 write uses the new value. Each range in between may use either value,
 independently of the others, and its ACK is then exactly that of the value it
 used.
+
+4.6 Window depth of sack_768
+----------------------------
+
+The derivative ``sack_768`` has *D* = 768. Every rule of sections 4.1 to 4.3
+holds with that depth, and nothing else at the ports or registers differs
+from the base revision: the port list, the formats, the latency, the register
+map and the reset behaviour are the same, and the derivative has no D-SACK
+or limit bit. The differences that follow from the depth are listed below.
+
+==================== ==========================================================
+Item                 In ``sack_768``
+==================== ==========================================================
+Window top           *T* = *W* + 768, so the window holds 768 - (*A* mod 64)
+                     segments from *A*, from 705 to 768
+Beyond the window    A segment *s* with 768 - (*A* mod 64) <= (*s* - *A*)
+                     mod 2^32 < 2^31 is dropped and counted in counter 2
+Block right edge     At most *W* + 768 of the window in which it was found
+*A'* per range       At most *W* + 768, so the window moves by at most 12
+                     words per range
+``INITIALISE``       Any 32-bit base, as in the base revision, across the
+                     2^32 wrap included
+Counters             As in section 5.3, with the window above
+==================== ==========================================================
+
+The following sequence on one connection starts from *A* = 0 with an empty
+window, as in section 4.3.
+
+======================== ======= ==============================================
+Range                    A'      SACK list
+======================== ======= ==============================================
+[10, 20)                 0       [10, 20)
+[760, 780)               0       [760, 768), [10, 20)
+[800, 810)               0       [760, 768), [10, 20) (beyond the window)
+[0, 10)                  20      [760, 768)
+[20, 64)                 64      [760, 768)
+[768, 780)               64      [760, 780)
+======================== ======= ==============================================
+
+After [20, 64) the window is [64, 832), so [768, 780) is accepted and joins
+the block [760, 768), whose right edge had been capped at the earlier top.
 
 5 Registers
 ===========

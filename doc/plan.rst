@@ -1213,10 +1213,102 @@ speed grades of section 8 run the same testbench at 1.0 ns with
 13 Window depth
 ===============
 
-The window depth is a parameter from 768 to 1,024 segments in steps of 64,
-which gives 12 to 16 bitmap banks. The design is planned at 1,024, the depth
-of the interface specification. Throughput and latency do not depend on the
-depth, and the 11-bit edges stay exact at every depth.
+The window depth is 64 segments for each bitmap bank. The base part, ``sack``,
+has 16 banks and a depth of 1,024, the depth of the interface specification.
+The derivative ``sack_768`` has 12 banks and a depth of 768, the low end of
+the accepted range, with the same ports, clocks, modes, pipeline and latency.
+It has 17 macros, 12 bitmap banks and the five context memories. Both parts are
+built from one RTL source, and the define ``SACK_BANKS`` (12 or 16, 16 where it
+is not given) sets the bank count. Throughput and latency do not depend on the
+depth, and the 11-bit edges of section 5 stay exact, because every stored edge
+lies in [*A*, *A* + 768] at the lower depth.
+
+13.1 Bank mapping
+-----------------
+
+At 16 banks, word *k* sits in bank *k* mod 16. Word indices wrap at 2^26,
+which 16 divides, so the 16 words of any window sit in 16 different banks. At
+12 banks, *k* mod 12 fails across the wrap, because 2^26 is 4 mod 12. A window
+based at word 2^26 - 4 holds words 2^26 - 4 to 2^26 - 1 and 0 to 7, and words
+2^26 - 4 and 0 would both sit in bank 0. No fixed map from word index to bank
+can serve every window: if every 12 consecutive words took 12 different banks,
+the map would repeat every 12 words and also every 2^26 words, so every 4 words.
+
+The derivative therefore keeps a bank offset *O* for each connection, the bank
+of the stored row's retire point *R* (section 4.5). Word *k* sits in bank
+
+    (*O* + ((*k* - *R*) mod 2^26)) mod 12
+
+for every *k* from *R* to *R* + 23, which covers the window and the words that
+enter it with the next move. When a merge moves the retire point from *R* to
+*R'*, with *R'* - *R* from 0 to 12, the offset becomes (*O* + *R'* - *R*) mod 12,
+which is the bank that word *R'* already had. A word therefore never changes
+bank while it is in the window, and the map holds across the wrap. In the
+example above, with *O* = 5 at *R* = 2^26 - 4, words 2^26 - 4 to 2^26 - 1 sit in
+banks 5 to 8 and words 0 to 7 in banks 9 to 11 and 0 to 4.
+
+An INITIALISE, which empties the window, sets *O* to 0 at its base word, and so
+does the reset sweep, which writes zero to context 0. At 16 banks the same rule
+gives *O* = *R* mod 16 at every step, so the offset is not stored and the map is
+the released one.
+
+Any slot of the connection that is still valid gives the map, because the map
+moves only with an INITIALISE. Each source of the window in MG (the slot
+directly ahead, a slot two to four ahead, or context 0) therefore computes the
+banks from its own *R* and *O*, and only the results are selected, as the
+window tests of section 4.5 are. The differences *k* - *R* that the map needs
+are below 32, so 5 bits of each word index give them exactly.
+
+13.2 Effect on the units
+------------------------
+
+The following table gives what the bank offset changes in each unit of the
+derivative. At 16 banks every unit is the released one.
+
+=========================== ===================================================
+Unit                        At 12 banks
+=========================== ===================================================
+Mask build (RD)             The masks and the start and end words are formed as
+                            at 16 banks. The banks of the two mask words are
+                            not decoded in RD, because they depend on the
+                            connection's map
+Hazard compare, forwarding  Unchanged compare. *O* travels with *R* in the MG,
+                            WB, RB, AG and FMT registers and is forwarded from
+                            the same slots as *R* (section 4.3)
+Window and retirement (MG)  Each source decodes the banks of the low and high
+                            mask words, the start word and the end word from
+                            its *R* and *O*. Directly behind a slot, word *k* is
+                            passed when every bank from that slot's *O* up to
+                            bank *k*, circularly over 12, is full. Otherwise
+                            bank *b* is passed when (*b* - *O*) mod 12 is less
+                            than *Wb*\ (*A*) - *R*, which is 0 to 12. A mask
+                            word is inside the window when *q* = word - *Wb* is
+                            0 to 11 and its bank is not passed, or 12 to 23
+                            and it is passed (directly behind a slot), or when
+                            word - *Wb*\ (*A*) is 0 to 11. The new *O* is the
+                            bank of the new *R*
+Acknowledgment search (WB)  Circular over 12 banks from *O*. *A'* is 64
+                            (*R* + *i*) plus the first zero of the word at
+                            distance *i*, and 64 (*R* + 12) when all 12 words
+                            are full. The first open bank is the new *O* for
+                            the slot behind
+Run-boundary search (RB)    The left edge is searched down and the right edge
+                            up by distance from *O*, not by bank number. The
+                            window top is *T* = 64 (*R* + 12)
+Segment counts (RB)         The window holds 768 - (*A* mod 64) segments from *A*
+Reset sweep, INITIALISE     *O* = 0 with *R* at the base word. The base word's
+                            bits below the base go into bank 0
+Context 0                   *O* in bits 61 to 58, beside *A* (31 to 0) and *R*
+                            (57 to 32)
+Ageing, format, counters    Unchanged
+=========================== ===================================================
+
+The same-connection loops keep their depth. The offset arithmetic acts only on
+registered *R* and *O* and on the context 0 read, beside the window tests that
+already wait for that read, so the merge loop and the window-edge loop see
+only a precomputed distance per bank. *A'* is formed as at 16 banks: the low
+four bits of *R* plus the distance found give the word's low bits and a carry,
+and the carry selects the registered group of *R* or that group plus one.
 
 14 Closure at 1 GHz
 ===================
