@@ -34,8 +34,8 @@ import os
 import random
 import sys
 
-from sack_model import (CONTROL, HALF, MODULUS, WINDOW, Scoreboard, encode_ack,
-                        encode_range, window_top)
+from sack_model import (CONTROL, HALF, MODULUS, WINDOW, WINDOW_768, Scoreboard,
+                        encode_ack, encode_range)
 
 KIND_RANGE      = 0x00
 KIND_MALFORMED  = 0x01
@@ -55,8 +55,9 @@ SETTLE = 12
 
 class Stream:
 
-    def __init__(self, title, dsack=False):
-        self.model = Scoreboard(dsack)
+    def __init__(self, title, dsack=False, depth=WINDOW):
+        self.model = Scoreboard(dsack, depth)
+        self.depth = depth
         self.title = title
         self.lines = []
         self.operations = 0
@@ -117,27 +118,34 @@ class Stream:
 C, D, E, F, G = 3, 4, 5, 6, 7
 
 
+# Worked examples of the function section at each depth
+EXAMPLES = {
+    WINDOW:     [(10, 20), (30, 40), (0, 10), (20, 30), (1100, 1110), (1000, 1030), (5, 15)],
+    WINDOW_768: [(10, 20), (760, 780), (800, 810), (0, 10), (20, 64), (768, 780)],
+}
+
+
 def review_cases(stream):
     s = stream
+    top = s.depth
 
     s.comment("E1: worked example of the function section, one connection")
     s.initialise(C, 0, gap=SETTLE)
-    for first, end in [(10, 20), (30, 40), (0, 10), (20, 30), (1100, 1110),
-                       (1000, 1030), (5, 15)]:
+    for first, end in EXAMPLES[top]:
         s.range(C, first, end - first, gap=SETTLE if first == 10 else 0)
     s.read(C, gap=SETTLE)
 
     s.comment("R1a: A = 0 with 64..127 received, four ranges back to back")
     s.initialise(C, 0, gap=SETTLE)
     s.range(C, 64, 64)
-    for index, (first, end) in enumerate([(0, 64), (1088, 1100), (1024, 1030), (1030, 1088)]):
+    pattern = [(0, 64), (top + 64, top + 76), (top, top + 6), (top + 6, top + 64)]
+    for index, (first, end) in enumerate(pattern):
         s.range(C, first, end - first, gap=SETTLE if index == 0 else 0)
 
     s.comment("R1b: as R1a with one range on another connection between each pair")
     s.initialise(C, 0, gap=SETTLE)
     s.initialise(D, 0)
     s.range(C, 64, 64)
-    pattern = [(0, 64), (1088, 1100), (1024, 1030), (1030, 1088)]
     for index, (first, end) in enumerate(pattern):
         s.range(C, first, end - first, gap=SETTLE if index == 0 else 0)
         if index < len(pattern) - 1:
@@ -155,9 +163,9 @@ def review_cases(stream):
     s.initialise(D, 0)
     s.range(C, 0, 64, gap=SETTLE)
     s.range(D, 0, 1)
-    s.range(C, 1024, 6)
+    s.range(C, top, 6)
     s.range(D, 1, 1)
-    s.range(C, 1030, 10)
+    s.range(C, top + 6, 10)
 
     s.comment("R2c: one connection recurring at distances 1 to 6 slots")
     others = [D, E, F, G, 120]
@@ -167,8 +175,8 @@ def review_cases(stream):
         s.initialise(C, base, gap=SETTLE)
         for conn in others:
             s.initialise(conn, 0)
-        steps = [(64, 70), (100, 110), (0, 64), (1080, 1090), (70, 100),
-                 (110, 128), (1088, 1100)]
+        steps = [(64, 70), (100, 110), (0, 64), (top + 56, top + 66), (70, 100),
+                 (110, 128), (top + 64, top + 76)]
         filler = 0
         for index, (first, end) in enumerate(steps):
             s.range(C, base + first, end - first, gap=SETTLE if index == 0 else 0)
@@ -191,13 +199,13 @@ def review_cases(stream):
     s.initialise(C, 0, gap=SETTLE)
     s.initialise(D, 0)
     s.initialise(C, 5000, gap=SETTLE)
-    s.range(C, 5900, 1)
+    s.range(C, 5000 + top - 124, 1)
     s.comment("R3d: as R3c with the range two slots later")
     s.initialise(C, 0, gap=SETTLE)
     s.initialise(D, 0)
     s.initialise(C, 5000, gap=SETTLE)
     s.range(D, 2, 1)
-    s.range(C, 5900, 1)
+    s.range(C, 5000 + top - 124, 1)
 
     s.comment("R5: first range with a hole directly below it")
     s.initialise(C, 0, gap=SETTLE)
@@ -208,33 +216,33 @@ def review_cases(stream):
 
     s.comment("R7a: whole window received, then the moved window in the next slots")
     s.initialise(C, 0, gap=SETTLE)
-    for first in range(64, 1024, 64):
+    for first in range(64, top, 64):
         s.range(C, first, 64)
     s.range(C, 0, 64, gap=SETTLE)
-    s.range(C, 2040, 10)
-    s.range(C, 1024, 6)
+    s.range(C, 2 * top - 8, 10)
+    s.range(C, top, 6)
     s.comment("R7b: as R7a with a range on another connection between each pair")
     s.initialise(C, 0, gap=SETTLE)
     s.initialise(D, 0)
-    for first in range(64, 1024, 64):
+    for first in range(64, top, 64):
         s.range(C, first, 64)
     s.range(C, 0, 64, gap=SETTLE)
     s.range(D, 0, 1)
-    s.range(C, 2040, 10)
+    s.range(C, 2 * top - 8, 10)
     s.range(D, 1, 1)
-    s.range(C, 1024, 6)
+    s.range(C, top, 6)
     s.comment("R7c: whole window received with the top at 0 after the wrap")
-    s.initialise(C, MODULUS - 1024, gap=SETTLE)
-    for first in range(MODULUS - 960, MODULUS, 64):
+    s.initialise(C, MODULUS - top, gap=SETTLE)
+    for first in range(MODULUS - top + 64, MODULUS, 64):
         s.range(C, first, 64)
-    s.range(C, MODULUS - 1024, 64, gap=SETTLE)
-    s.range(C, 1000, 30)
+    s.range(C, MODULUS - top, 64, gap=SETTLE)
+    s.range(C, top - 24, 30)
     s.range(C, MODULUS - 8, 12)
 
     s.comment("R6: INITIALISE to 10, then two ranges back to back")
     s.initialise(C, 10, gap=SETTLE)
     s.range(C, 10, 54)
-    s.range(C, 1024, 6)
+    s.range(C, top, 6)
     s.read(C, gap=SETTLE)
 
     s.comment("R8a: left edge in a lower word that is partly received")
@@ -369,9 +377,9 @@ def burst_run(stream, count=2000, seed=2883):
             for first, length in pending:
                 s.range(BURST_CONN, first, length)
             pending = []
-            if (state.ack - next_segment) % MODULUS < WINDOW:
+            if (state.ack - next_segment) % MODULUS < s.depth:
                 next_segment = state.ack
-            top = window_top(state.ack)
+            top = state.top
             held = (next_segment, rand.randrange(1, 65))
             first = (held[0] + held[1]) % MODULUS
             while first != top:
@@ -393,13 +401,12 @@ def burst_run(stream, count=2000, seed=2883):
             s.range(BURST_CONN, state.ack - rand.randrange(1, 80), rand.randrange(1, 65))
             continue
         if choice < 0.26:
-            top = window_top(state.ack)
-            s.range(BURST_CONN, top - rand.randrange(0, 40), rand.randrange(1, 65))
+            s.range(BURST_CONN, state.top - rand.randrange(0, 40), rand.randrange(1, 65))
             continue
 
         # next segments in order, now and then held back
         length = rand.choice([64, 64, rand.randrange(1, 65), rand.randrange(1, 9)])
-        if (next_segment + length - state.ack) % MODULUS > 900:
+        if (next_segment + length - state.ack) % MODULUS > s.depth - 124:
             s.range(BURST_CONN, state.ack, 1)
             continue
         if rand.random() < 0.12:
@@ -596,18 +603,23 @@ def dsack_random(stream, count=3000, seed=2883):
 # Files
 # ------------------------------------------------------------------------------
 
+# The derivative sack_768 has its own copy of each base file, with the same
+# stimulus drawn against its window.
 def generate(folder):
     files = [
-        ("review.hex", "Design-review cases", review_cases),
-        ("random.hex", "Random run on several connections", random_run),
-        ("burst.hex", "Back-to-back ranges on one connection", burst_run),
-        ("resets.hex", "Core and register port resets between operations", reset_cases),
-        ("dsack.hex", "D-SACK revision with CONTROL.DSACK_ENABLE set", dsack_cases),
+        ("review", "Design-review cases", review_cases),
+        ("random", "Random run on several connections", random_run),
+        ("burst", "Back-to-back ranges on one connection", burst_run),
+        ("resets", "Core and register port resets between operations", reset_cases),
     ]
     for name, title, build in files:
-        stream = Stream(title, dsack=name == "dsack.hex")
-        build(stream)
-        stream.write(os.path.join(folder, name))
+        for depth, suffix in ((WINDOW, ""), (WINDOW_768, "_768")):
+            stream = Stream(title if depth == WINDOW else "%s, 768-segment window" % title, depth=depth)
+            build(stream)
+            stream.write(os.path.join(folder, name + suffix + ".hex"))
+    stream = Stream("D-SACK revision with CONTROL.DSACK_ENABLE set", dsack=True)
+    dsack_cases(stream)
+    stream.write(os.path.join(folder, "dsack.hex"))
 
 
 if __name__ == "__main__":

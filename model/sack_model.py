@@ -12,6 +12,7 @@ MODULUS     = 1 << 32
 HALF        = 1 << 31
 WORD        = 64
 WINDOW      = 1024
+WINDOW_768  = 768
 CONNECTIONS = 128
 MAX_LENGTH  = 64
 MAX_BLOCKS  = 4
@@ -47,8 +48,8 @@ def offset(segment, base):
     return (segment - base) % MODULUS
 
 
-def window_top(ack):
-    return (WORD * (ack // WORD) + WINDOW) % MODULUS
+def window_top(ack, depth=WINDOW):
+    return (WORD * (ack // WORD) + depth) % MODULUS
 
 
 def is_malformed(length):
@@ -104,7 +105,8 @@ def decode_ack(data):
 
 class Connection:
 
-    def __init__(self, base=0):
+    def __init__(self, base=0, depth=WINDOW):
+        self.depth = depth
         self.ack = base % MODULUS
         self.received = set()
         self.blocks = []
@@ -112,7 +114,7 @@ class Connection:
 
     @property
     def top(self):
-        return window_top(self.ack)
+        return window_top(self.ack, self.depth)
 
     def count(self, index):
         self.counters[index] = (self.counters[index] + 1) % MODULUS
@@ -180,13 +182,17 @@ class Connection:
 class Scoreboard:
 
     # With dsack set the model is the D-SACK revision, in which
-    # CONTROL.DSACK_ENABLE is writable.
-    def __init__(self, dsack=False):
+    # CONTROL.DSACK_ENABLE is writable. The depth is 1,024 segments, or 768
+    # for sack_768.
+    def __init__(self, dsack=False, depth=WINDOW):
+        if depth % WORD or not WORD <= depth <= WINDOW:
+            raise ValueError("window depth %d is not a whole number of words up to %d" % (depth, WINDOW))
         self.dsack = dsack
+        self.depth = depth
         self.reset()
 
     def reset(self):
-        self.connections = [Connection() for _ in range(CONNECTIONS)]
+        self.connections = [Connection(depth=self.depth) for _ in range(CONNECTIONS)]
         self.ranges = 0
         self.acks = 0
         self.malformed = 0
@@ -221,7 +227,7 @@ class Scoreboard:
     # commands
 
     def initialise(self, conn, base):
-        self.connections[conn] = Connection(base)
+        self.connections[conn] = Connection(base, self.depth)
 
     def read(self, conn):
         state = self.connections[conn]

@@ -14,9 +14,9 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import gen_cases
 from sack_model import (ACKS, BASE, COMMAND, CONNECTION, CONTROL, HALF,
                         MALFORMED, MODULUS, RANGES, READ_ACK, READ_COUNT0,
-                        READ_COUNT1, READ_COUNT2, READ_COUNT3, STATUS, Ack,
-                        Scoreboard, decode_ack, decode_range, encode_ack,
-                        encode_range)
+                        READ_COUNT1, READ_COUNT2, READ_COUNT3, STATUS,
+                        WINDOW_768, Ack, Scoreboard, decode_ack, decode_range,
+                        encode_ack, encode_range, window_top)
 
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 CASES = os.path.join(ROOT, "tests", "cases")
@@ -526,6 +526,172 @@ def test_dsack_leaves_state_as_base():
 
 
 # ------------------------------------------------------------------------------
+# 768-segment window of sack_768
+# ------------------------------------------------------------------------------
+
+WORD_WRAP = 1 << 26
+
+
+def model_768():
+    return Scoreboard(depth=WINDOW_768)
+
+
+def test_768_worked_example():
+    model = run([
+        (C, 10, 20, 0, [(10, 20)]),
+        (C, 760, 780, 0, [(760, 768), (10, 20)]),
+        (C, 800, 810, 0, [(760, 768), (10, 20)]),
+        (C, 0, 10, 20, [(760, 768)]),
+        (C, 20, 64, 64, [(760, 768)]),
+        (C, 768, 780, 64, [(760, 780)]),
+    ], model_768())
+    assert model.read(C) == (64, 6, 0, 22, 0)
+
+
+def test_768_depth_is_checked():
+    for depth in (0, 700, 1088):
+        with pytest.raises(ValueError):
+            Scoreboard(depth=depth)
+    assert window_top(MODULUS - 64, WINDOW_768) == 704
+
+
+@pytest.mark.parametrize("low", [0, 1, 37, 63])
+def test_768_window_holds_768_less_offset_in_word(low):
+    base = 64 * 1000 + low
+    top = 64 * 1000 + 768
+    model = Scoreboard(depth=WINDOW_768)
+    model.initialise(C, base)
+    assert model.process_range(C, top - 1, 2).blocks == ((top - 1, top),)
+    assert model.process_range(C, top, 64).blocks == ((top - 1, top),)
+    assert model.process_range(C, top - 64, 1).blocks == ((top - 64, top - 63), (top - 1, top))
+    assert model.read(C) == (base, 3, 0, 65, 0)
+    assert offset(top, base) == 768 - low
+
+
+def offset(segment, base):
+    return (segment - base) % MODULUS
+
+
+def test_768_top_edges():
+    # ranges ending at the top, starting one below it, across it and at it
+    top = 4096 + 768
+    model = run([
+        ("init", C, 4096),
+        (C, top - 20, top + 30, 4096, [(top - 20, top)]),
+        (C, top - 64, top, 4096, [(top - 64, top)]),
+        (C, top - 1, top + 30, 4096, [(top - 64, top)]),
+        (C, top, top + 1, 4096, [(top - 64, top)]),
+    ], model_768())
+    assert model.read(C) == (4096, 4, 0, 30 + 30 + 1, 0)
+
+
+def test_768_whole_window_moves_twelve_words():
+    model = model_768()
+    model.initialise(C, 0)
+    for first in range(64, 768, 64):
+        model.process_range(C, first, 64)
+    ack = model.process_range(C, 0, 64)
+    assert ack == Ack(C, 768, ())
+    assert model.connections[C].top == 768 + 768
+    assert model.process_range(C, 768 + 767, 1) == Ack(C, 768, ((1535, 1536),))
+    assert model.process_range(C, 1536, 1) == Ack(C, 768, ((1535, 1536),))
+
+
+def r14_steps():
+    base = (WORD_WRAP - 4) * 64
+    steps = [
+        ("init", C, base),
+        (C, base + 10, base + 20, base, [(base + 10, base + 20)]),
+        (C, 5, 9, base, [(5, 9), (base + 10, base + 20)]),
+        (C, 7 * 64 + 60, 8 * 64 + 4, base, [(508, 512), (5, 9), (base + 10, base + 20)]),
+        ("read", C, (base, 3, 0, 4, 0)),
+        (C, base, base + 10, base + 20, [(508, 512), (5, 9)]),
+    ]
+    for first in range(base + 20, MODULUS, 64):
+        end = min(first + 64, MODULUS)
+        steps.append((C, first, end, end % MODULUS, [(508, 512), (5, 9)]))
+    steps.append((C, 0, 5, 9, [(508, 512)]))
+    return base, steps
+
+
+def test_768_r14_window_across_word_wrap():
+    base, steps = r14_steps()
+    assert window_top(base, WINDOW_768) == 512
+    run(steps, model_768())
+
+
+def test_768_r14_both_words_kept():
+    base, steps = r14_steps()
+    model = run(steps[:3], model_768())
+    received = model.connections[C].received
+    assert set(range(base + 10, base + 20)) <= received
+    assert set(range(5, 9)) <= received
+
+
+@pytest.mark.parametrize("advance", range(12))
+def test_768_wrap_at_every_offset(advance):
+    # INITIALISE a word below the wrap, then move the base on by whole words
+    # so that the word wrap falls at each distance from the base word
+    base_word = WORD_WRAP - 12 - advance
+    model = model_768()
+    model.initialise(C, base_word * 64)
+    for word in range(advance):
+        model.process_range(C, ((base_word + word) * 64) % MODULUS, 64)
+    ack = model.connections[C].ack
+    assert ack == (WORD_WRAP - 12) * 64
+    top = model.connections[C].top
+    assert top == 0
+    assert model.process_range(C, MODULUS - 1, 2).blocks == ((MODULUS - 1, 0),)
+    assert model.process_range(C, MODULUS - 700, 30).blocks == ((MODULUS - 700, MODULUS - 670), (MODULUS - 1, 0))
+
+
+def test_768_far_jump():
+    far = 0xFFFF_FF00
+    model = run([
+        ("init", C, 0x7FFF_FFC0),
+        (C, 0x7FFF_FFC0 + 768, 0x7FFF_FFC0 + 800, 0x7FFF_FFC0, []),
+        (C, 0xFFFF_FFBF, 0xFFFF_FFC0, 0x7FFF_FFC0, []),
+        (C, 0xFFFF_FF80, 0xFFFF_FFC0, 0x7FFF_FFC0, []),
+        ("read", C, (0x7FFF_FFC0, 3, 0, 97, 0)),
+        ("init", C, far),
+        (C, 0x7FFF_FF00, 0x7FFF_FF40, far, []),
+        (C, 0x7FFF_FEFF, 0x7FFF_FF00, far, []),
+        (C, (far + 704) % MODULUS, (far + 768) % MODULUS, far, [((far + 704) % MODULUS, (far + 768) % MODULUS)]),
+        (C, (far + 768) % MODULUS, (far + 832) % MODULUS, far, [((far + 704) % MODULUS, (far + 768) % MODULUS)]),
+    ], model_768())
+    assert model.read(C) == (far, 4, 64, 65, 0)
+
+
+def test_768_back_to_back_across_wrap():
+    model = model_768()
+    base = MODULUS - 64 * 30
+    model.initialise(C, base)
+    first = base
+    for _ in range(60):
+        ack = model.process_range(C, first, 64)
+        first = (first + 64) % MODULUS
+        assert ack == Ack(C, first, ())
+    assert model.read(C)[0] == 64 * 30
+
+
+def test_768_same_as_base_below_top():
+    rand = random.Random(768)
+    base, small = Scoreboard(), model_768()
+    for conn in (C, D):
+        start = rand.randrange(MODULUS)
+        base.initialise(conn, start)
+        small.initialise(conn, start)
+    for _ in range(3000):
+        conn = rand.choice((C, D))
+        ack = base.connections[conn].ack
+        first = ack + rand.randrange(-200, 640)
+        length = rand.choice([0, 65, rand.randrange(1, 65)])
+        assert small.process_range(conn, first, length) == base.process_range(conn, first, length)
+    for conn in (C, D):
+        assert small.read(conn) == base.read(conn)
+
+
+# ------------------------------------------------------------------------------
 # Register map
 # ------------------------------------------------------------------------------
 
@@ -556,7 +722,8 @@ def test_registers():
 # Vector files
 # ------------------------------------------------------------------------------
 
-VECTOR_FILES = ["review.hex", "random.hex", "burst.hex", "resets.hex", "dsack.hex"]
+VECTOR_FILES = ["review.hex", "random.hex", "burst.hex", "resets.hex", "dsack.hex",
+                "review_768.hex", "random_768.hex", "burst_768.hex", "resets_768.hex"]
 
 
 def test_vectors_are_current(tmp_path):
@@ -571,7 +738,7 @@ def test_vectors_are_current(tmp_path):
 def test_vector_file_replays(name):
     path = os.path.join(CASES, name)
     assert os.path.getsize(path) < 1 << 20
-    model = Scoreboard(dsack=name == "dsack.hex")
+    model = Scoreboard(dsack=name == "dsack.hex", depth=WINDOW_768 if "_768" in name else 1024)
     operations = 0
     with open(path) as handle:
         lines = [line.strip() for line in handle if not line.startswith("//")]
