@@ -10,13 +10,19 @@ package sack_reference;
   // Types
   // ===========================================================================
 
+  // Bitmap banks of 64 segments, 16 unless SACK_BANKS gives 12 for sack_768
+`ifdef SACK_BANKS
+  localparam int BANKS       = `SACK_BANKS;
+`else
+  localparam int BANKS       = 16;
+`endif
   localparam int CONNECTIONS = 128;
-  localparam int WINDOW      = 1024;
+  localparam int WINDOW      = 64 * BANKS;
   localparam int BLOCKS      = 4;
 
   // Received segments are kept by the low ten bits of their index. Only the
   // positions from A up to the top are meaningful, the others are cleared as
-  // the window moves over them.
+  // the window moves over them. The window never spans more than 1,024.
   typedef struct {
     bit [31:0]   ack;
     bit [1023:0] received;

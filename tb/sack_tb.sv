@@ -197,6 +197,7 @@ module sack_tb;
       bit [31:0]   snap [5];
       int          split;
       bit [25:0]   retire;
+      bit [25:0]   origin;
       int          written;
       bit          unwritten;
       string       write_note;
@@ -250,6 +251,7 @@ module sack_tb;
       for (int i = 0; i < 5; i++) h.snap[i] = '0;
       h.split    = -1;
       h.retire   = 0;
+      h.origin   = 0;
       h.written  = 0;
       h.unwritten  = 0;
       h.write_note = "";
@@ -302,6 +304,7 @@ module sack_tb;
     function bit same_hyp(hyp_t x, hyp_t y);
       if (x.pending != y.pending || x.has_snap != y.has_snap) return 0;
       if (x.retire != y.retire || x.written != y.written || x.unwritten != y.unwritten) return 0;
+      if (BANKS != 16 && x.origin != y.origin) return 0;
       if (x.has_snap)
         for (int i = 0; i < 5; i++) if (x.snap[i] != y.snap[i]) return 0;
       return same_state(x.st, y.st);
@@ -1067,6 +1070,8 @@ module sack_tb;
     bit [127:0]  reset_flight_banks;
     bit [127:0]  reset_flight_contexts;
 
+    localparam bit [15:0] ALL_BANKS = 16'((32'd1 << BANKS) - 1);
+
     function string bank_text(bit [15:0] banks);
       string text = "";
       for (int k = 0; k < 16; k++)
@@ -1074,7 +1079,7 @@ module sack_tb;
       return {"{", text, "}"};
     endfunction
 
-    // Bank k is 0 to 15 and context j is 16 + j, anything else -1
+    // Bank k is 0 to BANKS - 1 and context j is 16 + j, anything else -1
     function int macro_code(string path);
       int code = -1;
       int found = 0;
@@ -1087,7 +1092,7 @@ module sack_tb;
             j++;
           end
           found++;
-          if (j > i + 6 && j < path.len() && path.getc(j) == 8'h5d && bank < 16) code = bank;
+          if (j > i + 6 && j < path.len() && path.getc(j) == 8'h5d && bank < BANKS) code = bank;
         end
         if (i + 8 <= path.len() && path.substr(i, i + 6) == "context" && path.getc(i + 7) >= 8'h30
             && path.getc(i + 7) <= 8'h34 && !(i + 8 < path.len() && path.getc(i + 8) >= 8'h30 && path.getc(i + 8) <= 8'h39)) begin
@@ -1104,8 +1109,8 @@ module sack_tb;
       for (int i = macro_of.size(); i < n; i++) begin
         int code = macro_code(register_file_writes::instance_path[i]);
         if (code < 0)
-          fail($sformatf("register file %s is neither bitmap bank 0 to 15 nor context memory 0 to 4",
-                         register_file_writes::instance_path[i]));
+          fail($sformatf("register file %s is neither bitmap bank 0 to %0d nor context memory 0 to 4",
+                         register_file_writes::instance_path[i], BANKS - 1));
         macro_of.push_back(code);
       end
       if (macros_checked) return;
@@ -1113,7 +1118,7 @@ module sack_tb;
       foreach (seen[k]) seen[k] = 0;
       foreach (macro_of[i]) if (macro_of[i] >= 0) seen[macro_of[i]]++;
       foreach (seen[k])
-        if (seen[k] != 1)
+        if (seen[k] != ((k >= BANKS && k < 16) ? 0 : 1))
           fail($sformatf("%0d register files found as %s %0d, expected exactly one (%0d register files in all)", seen[k],
                          k < 16 ? "bitmap bank" : "context memory", k < 16 ? k : k - 16, n));
     endfunction
@@ -1188,7 +1193,7 @@ module sack_tb;
             fail($sformatf("bitmap banks %s written at connection %0d on the edge after the core reset, with no slot of it in flight",
                            bank_text(banks), bank_address));
         end else if (sweep_banks < CONNECTIONS) begin
-          if (banks != 16'hffff || bank_address != sweep_banks)
+          if (banks != ALL_BANKS || bank_address != sweep_banks)
             fail($sformatf("reset sweep wrote bitmap banks %s at connection %0d, expected every bank at connection %0d",
                            bank_text(banks), bank_address, sweep_banks));
           sweep_banks++;
@@ -1236,20 +1241,42 @@ module sack_tb;
       register_file_writes::recording = 1;
     endfunction
 
-    // Words passed since the stored retire point, from R up to the word of A
+    // Bank of a word. At 12 banks word k sits in bank (k - B) mod 2^26 mod 12,
+    // with B the base word of the connection's last INITIALISE, as long as
+    // the window has not moved by 2^26 words since.
+    function int bank_of(hyp_t h, bit [25:0] word);
+      if (BANKS == 16) return int'(word[3:0]);
+      return int'((word - h.origin) % 26'(BANKS));
+    endfunction
+
+    // Bank that a slot's mask word is written to. The pipeline places it from
+    // the bank offset of the retire point R and its distance above R in 5 bits,
+    // which is the map above from R to R + 23 and also places the mask words
+    // that lie outside the window.
+    function int mask_bank(hyp_t h, bit [25:0] word);
+      if (BANKS == 16) return int'(word[3:0]);
+      return (bank_of(h, h.retire) + int'(5'(word - h.retire))) % BANKS;
+    endfunction
+
+    // Words passed since the stored retire point, from R up to the word of A.
+    // The bank goes through a variable, because the simulator (Verilator
+    // 5.046) loses the writes of a bit select whose index calls a function.
     function bit [15:0] passed_banks(hyp_t h);
       bit [15:0] banks    = 0;
       bit [25:0] distance = h.st.ack[31:6] - h.retire;
-      for (int j = 0; j < 16; j++)
-        if (26'(j) < distance) banks[4'(h.retire[3:0] + 4'(j))] = 1;
+      for (int j = 0; j < BANKS; j++) begin
+        int bank = bank_of(h, h.retire + 26'(j));
+        if (26'(j) < distance) banks[bank] = 1;
+      end
       return banks;
     endfunction
 
-    // The word of the first field and the one after it, for every slot kind
-    function bit [15:0] mask_banks(bit [31:0] first);
+    // The word of the first field and the bank after it, for every slot kind
+    function bit [15:0] mask_banks(hyp_t h, bit [31:0] first);
       bit [15:0] banks = 0;
-      banks[first[9:6]]         = 1;
-      banks[first[9:6] + 4'd1] = 1;
+      int        low   = mask_bank(h, first[31:6]);
+      banks[low]               = 1;
+      banks[(low + 1) % BANKS] = 1;
       return banks;
     endfunction
 
@@ -1272,7 +1299,7 @@ module sack_tb;
     endfunction
 
     function hyp_t range_writes(hyp_t h, event_t ev);
-      h = slot_writes(h, ev.conn, mask_banks(ev.data[31:0]) | passed_banks(h),
+      h = slot_writes(h, ev.conn, mask_banks(h, ev.data[31:0]) | passed_banks(h),
                       $sformatf("range #%0d %s", ev.number, range_text(ev.data)));
       h.retire = h.st.ack[31:6];
       return h;
@@ -1281,10 +1308,11 @@ module sack_tb;
     // The command of the open window, placed at this candidate
     function hyp_t command_writes(hyp_t h, bit [1:0] command, bit [31:0] base);
       if (command == CMD_INITIALISE) begin
-        h = slot_writes(h, window_conn, 16'hffff, $sformatf("INITIALISE of connection %0d", window_conn));
+        h = slot_writes(h, window_conn, ALL_BANKS, $sformatf("INITIALISE of connection %0d", window_conn));
         h.retire = base[31:6];
+        h.origin = base[31:6];
       end else begin
-        h = slot_writes(h, window_conn, mask_banks(base) | passed_banks(h),
+        h = slot_writes(h, window_conn, mask_banks(h, base) | passed_banks(h),
                         $sformatf("READ of connection %0d with BASE %0d", window_conn, base));
         h.retire = h.st.ack[31:6];
       end
@@ -1518,6 +1546,21 @@ module sack_tb;
         "7 same_connection_distance_7_or_more", "7 same_connection_across_backpressure",
         "7 range_meets_command_same_connection", "7 core_reset_ranges_in_flight", "7 core_reset_ack_waiting"
       };
+      // At 12 banks the bank and retirement cases take the depth's numbers,
+      // and the cases of the derivative's window follow.
+      if (BANKS != 16) begin
+        foreach (list[i])
+          case (list[i])
+            "4.2 accepted_across_bank_15_to_0": list[i] = $sformatf("4.2 accepted_across_bank_%0d_to_0", BANKS - 1);
+            "4.2 words_retired_5_to_15":        list[i] = $sformatf("4.2 words_retired_5_to_%0d", BANKS - 1);
+            "4.2 words_retired_16":             list[i] = $sformatf("4.2 words_retired_%0d", BANKS);
+            default: ;
+          endcase
+        for (int k = 0; k < BANKS; k++) list.push_back($sformatf("4.6 window_across_2_32_offset_%0d", k));
+        list = {list, "4.6 range_ends_at_top", "4.6 range_starts_below_top", "4.6 range_across_top",
+                "4.6 range_starts_at_top", "4.6 range_far_beyond_top", "4.6 initialise_far_jump",
+                "4.6 window_moved_back_to_back_across_2_32"};
+      end
       foreach (list[i]) begin
         int space = 0;
         while (list[i].getc(space) != 8'h20) space++;
@@ -1705,6 +1748,8 @@ module sack_tb;
         end
       endcase
       if (wdata[1:0] == CMD_INITIALISE) begin
+        bit [31:0] jump = shadow_base - model_state(shadow_connection).ack;
+        if (BANKS != 16 && jump >= 32'(2 * WINDOW) && jump <= -32'(2 * WINDOW)) note("4.6", "initialise_far_jump");
         if (shadow_base[5:0] != 0) note("5.2", "initialise_base_off_word");
         if (window_top(shadow_base) < {shadow_base[31:6], 6'd0}) note("5.2", "initialise_window_across_2_32");
         case_base[shadow_connection]  = shadow_base;
@@ -1737,6 +1782,10 @@ module sack_tb;
 
       // stream and format
       if (ev.cycle == case_last_take + 1) note("2.2", "range_back_to_back");
+      if (BANKS != 16 && earlier && distance == 1 && top < {st.ack[31:6], 6'd0}
+          && case_stalls_at[ev.cycle % 4096] == case_stalls_at[case_take[c] % 4096]
+          && process(st, ev.data, want).ack != st.ack)
+        note("4.6", "window_moved_back_to_back_across_2_32");
       case_last_take = ev.cycle;
       note("2.3", cycle - ev.cycle == LATENCY ? "ack_latency_8" : "ack_latency_above_8");
       if (r.length == 0)        note("3.1", "malformed_length_0");
@@ -1750,6 +1799,18 @@ module sack_tb;
       for (int i = 0; i < 4; i++)
         if (i < got[10:8] && got[96 + 64*i +: 32] < got[64 + 64*i +: 32]) note("3.2", "ack_block_across_2_32");
       if (top < {st.ack[31:6], 6'd0}) note("4.1", "window_across_2_32");
+      if (BANKS != 16 && top < {st.ack[31:6], 6'd0})
+        note("4.6", $sformatf("window_across_2_32_offset_%0d", bank_of(hyps[c][0], st.ack[31:6])));
+      if (BANKS != 16 && !malformed(r.length)) begin
+        bit [31:0] low  = r.first - top;
+        bit [31:0] high = r.first + 32'(r.length) - top;
+        if (high == 0)                               note("4.6", "range_ends_at_top");
+        if (low == 32'hFFFF_FFFF)                    note("4.6", "range_starts_below_top");
+        if (low[31] && !high[31] && high != 0)       note("4.6", "range_across_top");
+        if (low == 0)                                note("4.6", "range_starts_at_top");
+        if (!low[31] && low >= 32'(WINDOW) && low < 32'h8000_0000 - 32'(WINDOW))
+          note("4.6", "range_far_beyond_top");
+      end
 
       // one slot apart is back to back
       if (earlier) begin
@@ -1785,7 +1846,8 @@ module sack_tb;
         else note("4.2", accepted > 0 ? "accepted_only" : duplicate > 0 ? "duplicate_only" : "beyond_only");
         if (accepted > 0 && first_accepted[31:6] != last_accepted[31:6]) begin
           note("4.2", "accepted_across_bank_boundary");
-          if (first_accepted[9:6] == 4'd15) note("4.2", "accepted_across_bank_15_to_0");
+          if (bank_of(hyps[c][0], first_accepted[31:6]) == BANKS - 1)
+            note("4.2", $sformatf("accepted_across_bank_%0d_to_0", BANKS - 1));
         end
         if (accepted > 0 && received == accepted) note("4.2", "accepted_already_received");
       end else if (st.count > 0)
@@ -1796,8 +1858,9 @@ module sack_tb;
       retired = int'(next.ack[31:6] - st.ack[31:6]);
       if (next.ack == st.ack)                            note("4.2", "ack_unchanged");
       else if (retired == 0)                             note("4.2", "ack_within_word");
-      else if (retired == 1 || retired == 16)            note("4.2", $sformatf("words_retired_%0d", retired));
-      else                                               note("4.2", retired <= 4 ? "words_retired_2_to_4" : "words_retired_5_to_15");
+      else if (retired == 1 || retired == BANKS)         note("4.2", $sformatf("words_retired_%0d", retired));
+      else if (retired <= 4)                             note("4.2", "words_retired_2_to_4");
+      else                                               note("4.2", $sformatf("words_retired_5_to_%0d", BANKS - 1));
       if (next.ack < st.ack)                             note("4.1", "ack_across_2_32");
       if (next.ack == top)                               note("4.2", "ack_at_window_top");
       if (accepted > 0 && next.ack - st.ack > last_accepted + 1 - st.ack) note("4.2", "ack_past_range");
@@ -2092,24 +2155,33 @@ module sack_tb;
     // edges
     // -----------------------------------------------------------------------
 
-    // Blocks from the base word of a window at bank 15 up to an open segment
-    // in each bank of the next group, so that the right edge lies in a bank
-    // below the base bank. Each case moves A on to bank 15 of the next group.
+    // Blocks from the base word of a window at the last bank up to an open
+    // segment in each bank of the next group, so that the right edge lies in a
+    // bank below the base bank. Each case moves A on to the last bank of the
+    // next group. A group is one window of words from a word in bank 0.
     task run_to_wrapped_bank(bit [6:0] c);
       bit [31:0] group = 32'hFFFF_E000;
-      bit [31:0] base  = group + 965;
+      bit [31:0] last  = 32'(WINDOW - 64);
+      bit [31:0] base  = group + last + 5;
+      bit [31:0] lead  = BANKS == 16 ? 0 : last + 5;
       bit [31:0] acks [15];
       bit [31:0] lefts [15];
       bit [31:0] rights [15];
       int        index [15];
 
-      // No time passes while the queue fills, so its size numbers each ACK.
-      initialise(c, base);
+      // INITIALISE puts its base word in bank 0, so at 12 banks A is moved up
+      // to the last bank first. No time passes while the queue fills, so its
+      // size numbers each ACK.
+      initialise(c, base - lead);
+      if (lead != 0) begin
+        send_span(c, base - lead, base);
+        drain();
+      end
       clear_logs();
-      for (int bank = 0; bank < 15; bank++) begin
-        bit [31:0] finish = group + 1000 + 32'(bank % 20);
-        bit [31:0] open   = group + 1024 + 32'(64 * bank + (9 * bank + 1) % 64);
-        bit [31:0] next   = group + 1024 + 960 + 32'((3 * bank) % 30);
+      for (int bank = 0; bank < BANKS - 1; bank++) begin
+        bit [31:0] finish = group + last + 40 + 32'(bank % 20);
+        bit [31:0] open   = group + 32'(WINDOW + 64 * bank + (9 * bank + 1) % 64);
+        bit [31:0] next   = group + 32'(WINDOW) + last + 32'((3 * bank) % 30);
         send_span(c, finish, open);
         send(c, finish - 1, 1);
         index[bank]  = range_queue.size() - 1;
@@ -2119,13 +2191,13 @@ module sack_tb;
         send_span(c, base, finish - 1);
         send_span(c, open, next);
         base  = next;
-        group += 1024;
+        group += 32'(WINDOW);
       end
       drain();
 
-      for (int bank = 0; bank < 15; bank++)
+      for (int bank = 0; bank < BANKS - 1; bank++)
         expect_logged(index[bank], c, acks[bank], '{lefts[bank], rights[bank]},
-                      $sformatf("run to an open segment in bank %0d above a window at bank 15", bank));
+                      $sformatf("run to an open segment in bank %0d above a window at bank %0d", bank, BANKS - 1));
     endtask
 
     // A' reaching the window top, then the word just above the old top filled
@@ -2137,19 +2209,21 @@ module sack_tb;
 
       if (start[5:0] != 0) fail($sformatf("connection %0d starts the top-word cases off a word, A is %0d", c, start));
       clear_logs();
-      for (int bank = 0; bank < 16; bank++) begin
-        send_span(c, a + 64, a + 1024);
+      for (int bank = 0; bank < BANKS; bank++) begin
+        send_span(c, a + 64, a + 32'(WINDOW));
         send(c, a, 64);
-        send(c, a + 1024, 64, 3 * (bank % 3));
-        a += 1088;
+        send(c, a + 32'(WINDOW), 64, 3 * (bank % 3));
+        a += 32'(WINDOW + 64);
       end
       drain();
 
       a = start;
-      for (int bank = 0; bank < 16; bank++) begin
-        expect_logged(17 * bank + 15, c, a + 1024, '{}, $sformatf("window at bank %0d filled", bank));
-        expect_logged(17 * bank + 16, c, a + 1088, '{}, $sformatf("word above the top at bank %0d", bank));
-        a += 1088;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        expect_logged((BANKS + 1) * bank + BANKS - 1, c, a + 32'(WINDOW), '{},
+                      $sformatf("window at bank %0d filled", bank));
+        expect_logged((BANKS + 1) * bank + BANKS, c, a + 32'(WINDOW + 64), '{},
+                      $sformatf("word above the top at bank %0d", bank));
+        a += 32'(WINDOW + 64);
       end
     endtask
 
@@ -2160,18 +2234,19 @@ module sack_tb;
       bit [31:0] base = model_state(c).ack;
       bit [31:0] edges [$];
 
-      if (base[9:0] != 0) fail($sformatf("connection %0d starts the beyond-top cases off bank 0, A is %0d", c, base));
+      if (base[5:0] != 0 || bank_of(hyps[c][0], base[31:6]) != 0)
+        fail($sformatf("connection %0d starts the beyond-top cases off bank 0, A is %0d", c, base));
       clear_logs();
       send(c, base - 64, 10);
-      for (int bank = 0; bank < 16; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         bit [31:0] low = base + 32'(64 * bank + 5 + (7 * bank) % 40);
-        send(c, low + 1024, 10);
+        send(c, low + 32'(WINDOW), 10);
         send(c, low + 10, 10);
       end
       drain();
-      expect_back_to_back(0, 32, "ranges beyond the top");
+      expect_back_to_back(0, 2 * BANKS, "ranges beyond the top");
 
-      for (int bank = 0; bank < 16; bank++) begin
+      for (int bank = 0; bank < BANKS; bank++) begin
         bit [31:0] low = base + 32'(64 * bank + 5 + (7 * bank) % 40);
         expect_logged(2 * bank + 1, c, base, edges, $sformatf("beyond the top in bank %0d", bank));
         edges.push_front(low + 20);
@@ -2185,67 +2260,96 @@ module sack_tb;
       start_up();
       enable();
 
-      // worked example of the function section
-      clear_logs();
-      send(5, 10, 10);
-      send(5, 30, 10);
-      send(5, 0, 10);
-      send(5, 20, 10);
-      send(5, 1100, 10);
-      send(5, 1000, 30);
-      send(5, 5, 10);
-      drain();
-      expect_logged(0, 5, 0,  '{10, 20},           "example [10,20)");
-      expect_logged(1, 5, 0,  '{30, 40, 10, 20},   "example [30,40)");
-      expect_logged(2, 5, 20, '{30, 40},           "example [0,10)");
-      expect_logged(3, 5, 40, '{},                 "example [20,30)");
-      expect_logged(4, 5, 40, '{},                 "example [1100,1110)");
-      expect_logged(5, 5, 40, '{1000, 1024},       "example [1000,1030)");
-      expect_logged(6, 5, 40, '{1000, 1024},       "example [5,15)");
-      expect_read(5, 40, 7, 10, 16, 0);
+      // worked example of the function section, or of the derivative's window
+      if (WINDOW == 1024) begin
+        clear_logs();
+        send(5, 10, 10);
+        send(5, 30, 10);
+        send(5, 0, 10);
+        send(5, 20, 10);
+        send(5, 1100, 10);
+        send(5, 1000, 30);
+        send(5, 5, 10);
+        drain();
+        expect_logged(0, 5, 0,  '{10, 20},           "example [10,20)");
+        expect_logged(1, 5, 0,  '{30, 40, 10, 20},   "example [30,40)");
+        expect_logged(2, 5, 20, '{30, 40},           "example [0,10)");
+        expect_logged(3, 5, 40, '{},                 "example [20,30)");
+        expect_logged(4, 5, 40, '{},                 "example [1100,1110)");
+        expect_logged(5, 5, 40, '{1000, 1024},       "example [1000,1030)");
+        expect_logged(6, 5, 40, '{1000, 1024},       "example [5,15)");
+        expect_read(5, 40, 7, 10, 16, 0);
+      end else begin
+        clear_logs();
+        send(5, 10, 10);
+        send(5, 760, 20);
+        send(5, 800, 10);
+        send(5, 0, 10);
+        send(5, 20, 44);
+        send(5, 768, 12);
+        drain();
+        expect_logged(0, 5, 0,  '{10, 20},           "example [10,20)");
+        expect_logged(1, 5, 0,  '{760, 768, 10, 20}, "example [760,780)");
+        expect_logged(2, 5, 0,  '{760, 768, 10, 20}, "example [800,810)");
+        expect_logged(3, 5, 20, '{760, 768},         "example [0,10)");
+        expect_logged(4, 5, 64, '{760, 768},         "example [20,64)");
+        expect_logged(5, 5, 64, '{760, 780},         "example [768,780)");
+        expect_read(5, 64, 6, 0, 22, 0);
+      end
       note("4.3", "worked_example");
 
       // window top, A' reaching the top, stale segments of the old window
-      clear_logs();
-      send(6, 1023, 1);
-      send(6, 1020, 10);
-      send(6, 1024, 1);
-      send(6, 0, 64);
-      send(6, 1024, 64);
-      send(6, 1088, 1);
-      for (int s = 64; s < 1020; s += 64) send(6, s, (1020 - s) < 64 ? 7'(1020 - s) : 7'd64);
-      send(6, 1088, 12);
-      send(6, 2111, 1);
-      send(6, 2112, 1);
-      send(6, 2100, 1);
-      send(6, 2101, 10);
-      drain();
-      expect_logged(0, 6, 0,  '{1023, 1024}, "top [1023,1024)");
-      expect_logged(1, 6, 0,  '{1020, 1024}, "top [1020,1030)");
-      expect_logged(2, 6, 0,  '{1020, 1024}, "top [1024,1025)");
-      expect_logged(3, 6, 64, '{1020, 1024}, "top [0,64)");
-      expect_logged(4, 6, 64, '{1020, 1088}, "top [1024,1088)");
-      expect_logged(5, 6, 64, '{1020, 1088}, "top [1088,1089)");
-      expect_logged(20, 6, 1088, '{},        "top filled to the top");
-      expect_logged(21, 6, 1100, '{},        "top [1088,1100)");
-      expect_logged(22, 6, 1100, '{2111, 2112}, "top [2111,2112)");
-      expect_logged(23, 6, 1100, '{2111, 2112}, "top [2112,2113)");
-      expect_logged(24, 6, 1100, '{2100, 2101, 2111, 2112}, "top [2100,2101)");
-      expect_logged(25, 6, 1100, '{2100, 2112}, "top [2101,2111)");
-      read_connection(6);
+      begin
+        bit [31:0] top  = 32'(WINDOW);
+        int        fill = 0;
+        clear_logs();
+        send(6, top - 1, 1);
+        send(6, top - 4, 10);
+        send(6, top, 1);
+        send(6, 0, 64);
+        send(6, top, 64);
+        send(6, top + 64, 1);
+        for (bit [31:0] s = 64; s < top - 4; s += 64) begin
+          send(6, s, (top - 4 - s) < 64 ? 7'(top - 4 - s) : 7'd64);
+          fill++;
+        end
+        send(6, top + 64, 12);
+        send(6, 2 * top + 63, 1);
+        send(6, 2 * top + 64, 1);
+        send(6, 2 * top + 52, 1);
+        send(6, 2 * top + 53, 10);
+        drain();
+        expect_logged(0, 6, 0,  '{top - 1, top}, $sformatf("top [%0d,%0d)", top - 1, top));
+        expect_logged(1, 6, 0,  '{top - 4, top}, $sformatf("top [%0d,%0d)", top - 4, top + 6));
+        expect_logged(2, 6, 0,  '{top - 4, top}, $sformatf("top [%0d,%0d)", top, top + 1));
+        expect_logged(3, 6, 64, '{top - 4, top}, "top [0,64)");
+        expect_logged(4, 6, 64, '{top - 4, top + 64}, $sformatf("top [%0d,%0d)", top, top + 64));
+        expect_logged(5, 6, 64, '{top - 4, top + 64}, $sformatf("top [%0d,%0d)", top + 64, top + 65));
+        expect_logged(5 + fill, 6, top + 64, '{}, "top filled to the top");
+        expect_logged(6 + fill, 6, top + 76, '{}, $sformatf("top [%0d,%0d)", top + 64, top + 76));
+        expect_logged(7 + fill, 6, top + 76, '{2 * top + 63, 2 * top + 64},
+                      $sformatf("top [%0d,%0d)", 2 * top + 63, 2 * top + 64));
+        expect_logged(8 + fill, 6, top + 76, '{2 * top + 63, 2 * top + 64},
+                      $sformatf("top [%0d,%0d)", 2 * top + 64, 2 * top + 65));
+        expect_logged(9 + fill, 6, top + 76, '{2 * top + 52, 2 * top + 53, 2 * top + 63, 2 * top + 64},
+                      $sformatf("top [%0d,%0d)", 2 * top + 52, 2 * top + 53));
+        expect_logged(10 + fill, 6, top + 76, '{2 * top + 52, 2 * top + 64},
+                      $sformatf("top [%0d,%0d)", 2 * top + 53, 2 * top + 63));
+        read_connection(6);
+      end
 
       // acknowledgment off the word boundary
       clear_logs();
       initialise(7, 100);
-      send(7, 1087, 1);
-      send(7, 1088, 1);
+      send(7, 32'(WINDOW + 63), 1);
+      send(7, 32'(WINDOW + 64), 1);
       send(7, 99, 2);
       send(7, 40, 64);
       drain();
-      expect_logged(0, 7, 100, '{1087, 1088}, "base 100 [1087,1088)");
-      expect_logged(1, 7, 100, '{1087, 1088}, "base 100 [1088,1089)");
-      expect_logged(2, 7, 101, '{1087, 1088}, "base 100 [99,101)");
-      expect_logged(3, 7, 104, '{1087, 1088}, "base 100 [40,104)");
+      expect_logged(0, 7, 100, '{WINDOW + 63, WINDOW + 64}, $sformatf("base 100 [%0d,%0d)", WINDOW + 63, WINDOW + 64));
+      expect_logged(1, 7, 100, '{WINDOW + 63, WINDOW + 64}, $sformatf("base 100 [%0d,%0d)", WINDOW + 64, WINDOW + 65));
+      expect_logged(2, 7, 101, '{WINDOW + 63, WINDOW + 64}, "base 100 [99,101)");
+      expect_logged(3, 7, 104, '{WINDOW + 63, WINDOW + 64}, "base 100 [40,104)");
       expect_read(7, 104, 4, 62, 1, 0);
 
       // duplicate and beyond-window limits
@@ -2257,10 +2361,10 @@ module sack_tb;
       send(8, 999, 1);
       send(8, 990, 20);
       send(8, 0, 64);
-      send(8, 1000 + 1023 - 40, 64);
+      send(8, 32'(959 + WINDOW), 64);
       drain();
       expect_logged(4, 8, 1010, '{},            "limits [990,1010)");
-      expect_logged(6, 8, 1010, '{1983, 1984}, "limits at the top");
+      expect_logged(6, 8, 1010, '{959 + WINDOW, 960 + WINDOW}, "limits at the top");
       expect_read(8, 1010, 7, 1 + 32 + 1 + 10 + 64, 1 + 32 + 63, 0);
 
       // old ranges at each power of two below A, all duplicate
@@ -2268,33 +2372,36 @@ module sack_tb;
       drain();
       expect_read(15, 0, 25, 25 * 64, 0, 0);
 
-      // sequence wrap
-      clear_logs();
-      initialise(10, 32'hFFFF_FFC0);
-      send(10, 32'hFFFF_FFF0, 32);
-      send(10, 32'h3BF, 1);
-      send(10, 32'h3C0, 1);
-      send(10, 32'hFFFF_FFC0, 48);
-      send(10, 32'h3C0, 64);
-      send(10, 32'hFFFF_FFFF, 2);
-      send(10, 32'h10, 64);
-      drain();
-      expect_logged(0, 10, 32'hFFFF_FFC0, '{32'hFFFF_FFF0, 32'h10}, "wrap first");
-      expect_logged(1, 10, 32'hFFFF_FFC0, '{32'h3BF, 32'h3C0, 32'hFFFF_FFF0, 32'h10}, "wrap at the top");
-      expect_logged(2, 10, 32'hFFFF_FFC0, '{32'h3BF, 32'h3C0, 32'hFFFF_FFF0, 32'h10}, "wrap beyond");
-      expect_logged(3, 10, 32'h10, '{32'h3BF, 32'h3C0}, "wrap filled");
-      expect_logged(4, 10, 32'h10, '{32'h3BF, 32'h400}, "wrap window moved");
-      expect_logged(5, 10, 32'h10, '{32'h3BF, 32'h400}, "wrap duplicate");
-      expect_logged(6, 10, 32'h50, '{32'h3BF, 32'h400}, "wrap advance");
-      read_connection(10);
-      clear_logs();
-      initialise(11, 32'hFFFF_FFFA);
-      send(11, 32'hFFFF_FFFA, 10);
-      send(11, 32'h3C0, 1);
-      drain();
-      expect_logged(0, 11, 32'h4, '{}, "wrap off the boundary");
-      expect_logged(1, 11, 32'h4, '{32'h3C0, 32'h3C1}, "wrap window top");
-      read_connection(11);
+      // sequence wrap, with the top at one window less a word
+      begin
+        bit [31:0] top = 32'(WINDOW - 64);
+        clear_logs();
+        initialise(10, 32'hFFFF_FFC0);
+        send(10, 32'hFFFF_FFF0, 32);
+        send(10, top - 1, 1);
+        send(10, top, 1);
+        send(10, 32'hFFFF_FFC0, 48);
+        send(10, top, 64);
+        send(10, 32'hFFFF_FFFF, 2);
+        send(10, 32'h10, 64);
+        drain();
+        expect_logged(0, 10, 32'hFFFF_FFC0, '{32'hFFFF_FFF0, 32'h10}, "wrap first");
+        expect_logged(1, 10, 32'hFFFF_FFC0, '{top - 1, top, 32'hFFFF_FFF0, 32'h10}, "wrap at the top");
+        expect_logged(2, 10, 32'hFFFF_FFC0, '{top - 1, top, 32'hFFFF_FFF0, 32'h10}, "wrap beyond");
+        expect_logged(3, 10, 32'h10, '{top - 1, top}, "wrap filled");
+        expect_logged(4, 10, 32'h10, '{top - 1, top + 64}, "wrap window moved");
+        expect_logged(5, 10, 32'h10, '{top - 1, top + 64}, "wrap duplicate");
+        expect_logged(6, 10, 32'h50, '{top - 1, top + 64}, "wrap advance");
+        read_connection(10);
+        clear_logs();
+        initialise(11, 32'hFFFF_FFFA);
+        send(11, 32'hFFFF_FFFA, 10);
+        send(11, top, 1);
+        drain();
+        expect_logged(0, 11, 32'h4, '{}, "wrap off the boundary");
+        expect_logged(1, 11, 32'h4, '{top, top + 1}, "wrap window top");
+        read_connection(11);
+      end
 
       // list order, cut to four, retirement
       clear_logs();
@@ -2341,26 +2448,29 @@ module sack_tb;
 
       // right edge held at the top
       clear_logs();
-      send(14, 1000, 64);
-      send(14, 960, 60);
+      send(14, 32'(WINDOW - 24), 64);
+      send(14, 32'(WINDOW - 64), 60);
       drain();
-      expect_logged(0, 14, 0, '{1000, 1024}, "edge at the top");
-      expect_logged(1, 14, 0, '{960, 1024}, "run up to the top");
+      expect_logged(0, 14, 0, '{WINDOW - 24, WINDOW}, "edge at the top");
+      expect_logged(1, 14, 0, '{WINDOW - 64, WINDOW}, "run up to the top");
       read_connection(14);
 
       // run up to the top from each end word, with every word before it open,
-      // for every base bank and in windows across the sequence wrap
-      for (int bank = 0; bank < 16; bank++)
-        for (int offset = 1; offset < 16; offset++) begin
+      // for every base bank and in windows across the sequence wrap. At 12
+      // banks A is first moved up to the base bank by whole words.
+      for (int bank = 0; bank < BANKS; bank++)
+        for (int offset = 1; offset < BANKS; offset++) begin
           bit [6:0]  c      = 7'(110 + bank);
           bit [31:0] group  = (bank + offset) % 3 == 0 ? 32'hFFFF_F800 : 32'(1024 * ((bank * offset) % 5));
           bit [31:0] base   = group + 32'(64 * bank);
-          bit [31:0] top    = base + 1024;
+          bit [31:0] top    = base + 32'(WINDOW);
           bit [31:0] finish = base + 32'(64 * offset + (7 * offset) % 60) + 1;
           bit [31:0] next   = finish;
-          int        fill   = 0;
-          initialise(c, base);
+          int        lead   = BANKS == 16 ? 0 : bank;
+          int        fill   = lead;
+          initialise(c, base - 32'(64 * lead));
           clear_logs();
+          send_span(c, base - 32'(64 * lead), base);
           while (next != top) begin
             bit [31:0] length = (top - next) < 64 ? top - next : 64;
             send(c, next, 7'(length));
@@ -2405,13 +2515,15 @@ module sack_tb;
     // segment in the top word.
     task window_filled(bit [6:0] c);
       for (int round = 0; round < 3; round++)
-        for (int bank = 0; bank < 16; bank++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
           bit [31:0] base  = 32'(1024 * (1 + bank + 16 * round) + 64 * bank + (5 * bank) % 64);
-          bit [31:0] top   = {base[31:6], 6'd0} + 1024;
+          bit [31:0] top   = {base[31:6], 6'd0} + 32'(WINDOW);
           bit [31:0] below = 32'(1 + (7 * bank) % 40);
           bit [31:0] above = 32'(1 + (11 * bank + round) % 23);
           bit [31:0] open  = round == 2 ? top - 1 - 32'((13 * bank) % 64) : top;
-          initialise(c, base);
+          bit [31:0] lead  = BANKS == 16 ? 0 : 32'(64 * bank);
+          initialise(c, base - lead);
+          send_span(c, base - lead, base);
           send_span(c, base + 1, open);
           if (open != top) send_span(c, open + 1, top);
           send(c, base, 1);
@@ -2428,7 +2540,11 @@ module sack_tb;
     // blocks that end at an open segment or start just above one.
     task one_open_segment(bit [6:0] c);
       bit [31:0] a = model_state(c).ack;
-      int        order [16] = '{0, 2, 4, 6, 8, 10, 12, 14, 1, 3, 5, 7, 9, 11, 13, 15};
+      int        order [$];
+
+      // even banks, then odd ones
+      for (int bank = 0; bank < BANKS; bank += 2) order.push_back(bank);
+      for (int bank = 1; bank < BANKS; bank += 2) order.push_back(bank);
 
       if (a[5:0] != 0) fail($sformatf("connection %0d starts the open-segment cases off a word, A is %0d", c, a));
       for (int open = 0; open < 64; open++) begin
@@ -2457,7 +2573,7 @@ module sack_tb;
           end
 
         // earlier ranges, then an old range
-        for (int bank = 0; bank < 16; bank++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
           a = to_bank(c, a, bank);
           if (open > 0) send(c, a, 7'(open));
           if (open < 63) send(c, a + open + 1, 7'(63 - open));
@@ -2487,9 +2603,10 @@ module sack_tb;
         fail($sformatf("open-segment cases ended with A %0d on connection %0d, expected %0d", model_state(c).ack, c, a));
     endtask
 
-    // Whole words from a until the next word lies in the bank
+    // Whole words from a until the next word lies in the bank, in the map of
+    // the connection's last INITIALISE
     function bit [31:0] to_bank(bit [6:0] c, bit [31:0] a, int bank);
-      while (a[9:6] != 4'(bank)) begin
+      while (bank_of(hyps[c][0], a[31:6]) != (bank + BANKS) % BANKS) begin
         send(c, a, 64);
         a += 64;
       end
@@ -2758,7 +2875,7 @@ module sack_tb;
         for (int variant = 0; variant < (k < 22 ? 3 : 1); variant++) begin
           bit [21:0] group = 22'((64'(above[variant]) << (k + 1)) | ((64'd1 << k) - 1));
           bit [31:0] start = {group, 10'd0};
-          bit [31:0] top   = start + 1024;
+          bit [31:0] top   = start + 32'(WINDOW);
           string     what  = $sformatf("group 0x%06x", group);
 
           initialise(c, start - 40);
@@ -2789,9 +2906,9 @@ module sack_tb;
 
         initialise(c, base);
         clear_logs();
-        for (int bank = 0; bank < 16; bank++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
           bit [31:0] word   = base + 32'(64 * bank);
-          bit [31:0] above  = word + 1024;
+          bit [31:0] above  = word + 32'(WINDOW);
           bit [31:0] offset = 32'(1 + (7 * bank) % 34);
           send(c, word, 64);
           if ((bank + round) % 2 == 0) begin
@@ -2803,11 +2920,11 @@ module sack_tb;
           end
         end
         drain();
-        expect_back_to_back(0, 47, "word above the top");
+        expect_back_to_back(0, 3 * BANKS - 1, "word above the top");
 
-        for (int bank = 0; bank < 16; bank++) begin
+        for (int bank = 0; bank < BANKS; bank++) begin
           bit [31:0] word   = base + 32'(64 * bank);
-          bit [31:0] above  = word + 1024;
+          bit [31:0] above  = word + 32'(WINDOW);
           bit [31:0] offset = 32'(1 + (7 * bank) % 34);
           bit        past   = (bank + round) % 2 == 1;
           string     what   = $sformatf("word above the top at bank %0d", bank);
@@ -2829,20 +2946,20 @@ module sack_tb;
       start_up();
       enable();
 
-      // R1 on one connection, back to back
+      // R1 on one connection, back to back, with T the top of the first window
       send(20, 64, 64);
       drain();
       clear_logs();
       send(20, 0, 64);
-      send(20, 1088, 12);
-      send(20, 1024, 6);
-      send(20, 1030, 58);
+      send(20, 32'(WINDOW + 64), 12);
+      send(20, 32'(WINDOW), 6);
+      send(20, 32'(WINDOW + 6), 58);
       drain();
       expect_back_to_back(0, 3, "R1");
       expect_logged(0, 20, 128, '{},                     "R1 [0,64)");
-      expect_logged(1, 20, 128, '{1088, 1100},           "R1 [1088,1100)");
-      expect_logged(2, 20, 128, '{1024, 1030, 1088, 1100}, "R1 [1024,1030)");
-      expect_logged(3, 20, 128, '{1024, 1100},           "R1 [1030,1088)");
+      expect_logged(1, 20, 128, '{WINDOW + 64, WINDOW + 76}, $sformatf("R1 [%0d,%0d)", WINDOW + 64, WINDOW + 76));
+      expect_logged(2, 20, 128, '{WINDOW, WINDOW + 6, WINDOW + 64, WINDOW + 76}, $sformatf("R1 [%0d,%0d)", WINDOW, WINDOW + 6));
+      expect_logged(3, 20, 128, '{WINDOW, WINDOW + 76},  $sformatf("R1 [%0d,%0d)", WINDOW + 6, WINDOW + 64));
 
       // R1 with another connection between each pair
       send(21, 64, 64);
@@ -2850,17 +2967,17 @@ module sack_tb;
       clear_logs();
       send(21, 0, 64);
       send(22, 0, 10);
-      send(21, 1088, 12);
+      send(21, 32'(WINDOW + 64), 12);
       send(22, 20, 10);
-      send(21, 1024, 6);
+      send(21, 32'(WINDOW), 6);
       send(22, 10, 10);
-      send(21, 1030, 58);
+      send(21, 32'(WINDOW + 6), 58);
       drain();
       expect_back_to_back(0, 6, "R1 interleaved");
       expect_logged(0, 21, 128, '{},                       "R1i [0,64)");
-      expect_logged(2, 21, 128, '{1088, 1100},             "R1i [1088,1100)");
-      expect_logged(4, 21, 128, '{1024, 1030, 1088, 1100}, "R1i [1024,1030)");
-      expect_logged(6, 21, 128, '{1024, 1100},             "R1i [1030,1088)");
+      expect_logged(2, 21, 128, '{WINDOW + 64, WINDOW + 76}, $sformatf("R1i [%0d,%0d)", WINDOW + 64, WINDOW + 76));
+      expect_logged(4, 21, 128, '{WINDOW, WINDOW + 6, WINDOW + 64, WINDOW + 76}, $sformatf("R1i [%0d,%0d)", WINDOW, WINDOW + 6));
+      expect_logged(6, 21, 128, '{WINDOW, WINDOW + 76},    $sformatf("R1i [%0d,%0d)", WINDOW + 6, WINDOW + 64));
       expect_logged(5, 22, 30, '{},                        "R1i other connection");
 
       // R2
@@ -2870,21 +2987,21 @@ module sack_tb;
       send(23, 30, 10);
       send(25, 0, 64);
       send(26, 7, 1);
-      send(25, 1024, 6);
+      send(25, 32'(WINDOW), 6);
       send(26, 8, 1);
-      send(25, 1030, 10);
+      send(25, 32'(WINDOW + 6), 10);
       drain();
       expect_back_to_back(0, 7, "R2");
       expect_logged(0, 23, 0, '{10, 20},         "R2 c [10,20)");
       expect_logged(2, 23, 0, '{30, 40, 10, 20}, "R2 c [30,40)");
       expect_logged(3, 25, 64, '{},              "R2 c [0,64)");
-      expect_logged(5, 25, 64, '{1024, 1030},    "R2 c [1024,1030)");
-      expect_logged(7, 25, 64, '{1024, 1040},    "R2 c [1030,1040)");
+      expect_logged(5, 25, 64, '{WINDOW, WINDOW + 6},  $sformatf("R2 c [%0d,%0d)", WINDOW, WINDOW + 6));
+      expect_logged(7, 25, 64, '{WINDOW, WINDOW + 16}, $sformatf("R2 c [%0d,%0d)", WINDOW + 6, WINDOW + 16));
       expect_logged(6, 26, 0, '{7, 9},           "R2 d");
 
       // R2, one connection recurring at distances 1 to 6 slots
       for (int k = 1; k <= 6; k++) begin
-        bit [31:0] pieces [8] = '{0, 40, 20, 80, 1060, 60, 100, 1040};
+        bit [31:0] pieces [8] = '{0, 40, 20, 80, WINDOW + 36, 60, 100, WINDOW + 16};
         bit [6:0]  c = 7'(70 + k);
         clear_logs();
         for (int i = 0; i < 8; i++) begin
@@ -2902,7 +3019,7 @@ module sack_tb;
           initialise(50, 5000);
           racing_flood(50, 51, pattern, 0, 64, 0, 20 + 7 * rep + pattern);
           initialise(52, 0);
-          racing_flood(52, 53, pattern, 5900, 1, 5000, 23 + 5 * rep + pattern);
+          racing_flood(52, 53, pattern, 32'(4876 + WINDOW), 1, 5000, 23 + 5 * rep + pattern);
         end
 
       // R5
@@ -2918,11 +3035,11 @@ module sack_tb;
       initialise(62, 10);
       clear_logs();
       send(62, 10, 54);
-      send(62, 1024, 6);
+      send(62, 32'(WINDOW), 6);
       drain();
       expect_back_to_back(0, 1, "R6");
-      expect_logged(0, 62, 64, '{},           "R6 [10,64)");
-      expect_logged(1, 62, 64, '{1024, 1030}, "R6 [1024,1030)");
+      expect_logged(0, 62, 64, '{},                  "R6 [10,64)");
+      expect_logged(1, 62, 64, '{WINDOW, WINDOW + 6}, $sformatf("R6 [%0d,%0d)", WINDOW, WINDOW + 6));
 
       // R4, a register request held through a core reset
       initialise(100, 777);
@@ -3628,12 +3745,14 @@ module sack_tb;
     // vectors
     // -----------------------------------------------------------------------
 
+    // The derivative's files carry the ACKs of its own window
     function string vector_file(int index);
+      string suffix = WINDOW == 1024 ? "" : $sformatf("_%0d", WINDOW);
       case (index)
-        0:       return "tests/cases/review.hex";
-        1:       return "tests/cases/burst.hex";
-        2:       return "tests/cases/random.hex";
-        default: return "tests/cases/resets.hex";
+        0:       return {"tests/cases/review", suffix, ".hex"};
+        1:       return {"tests/cases/burst", suffix, ".hex"};
+        2:       return {"tests/cases/random", suffix, ".hex"};
+        default: return {"tests/cases/resets", suffix, ".hex"};
       endcase
     endfunction
 
@@ -3828,6 +3947,161 @@ module sack_tb;
                globals[0], globals[1], globals[2], globals[3]);
     endtask
 
+    // -----------------------------------------------------------------------
+    // depth
+    // -----------------------------------------------------------------------
+
+    // INITIALISE a number of words below a, then whole words up to a, so that
+    // the window of a is that many words from the INITIALISE base
+    task advance_to(bit [6:0] c, bit [31:0] a, int advance);
+      bit [31:0] base = {a[31:6], 6'd0} - 32'(64 * advance);
+
+      initialise(c, base);
+      send_span(c, base, a);
+      drain();
+      if (model_state(c).ack != a)
+        fail($sformatf("connection %0d stopped at A %0d on the way to %0d", c, model_state(c).ack, a));
+      if (BANKS != 16 && bank_of(hyps[c][0], a[31:6]) != advance % BANKS)
+        fail($sformatf("connection %0d has its window at bank offset %0d, expected %0d",
+                       c, bank_of(hyps[c][0], a[31:6]), advance % BANKS));
+    endtask
+
+    // Design review R14 at every bank offset: a window based at word
+    // 2^26 - 4 with segments in that word and in word 0, both kept and
+    // reported, a block across 2^32 joined to word 0, then the window filled
+    // to its top by one range every cycle
+    task wrap_offsets(bit [6:0] first_conn);
+      bit [31:0] base = 32'hFFFF_FF00;
+      bit [31:0] top  = base + 32'(WINDOW);
+
+      for (int k = 0; k < BANKS; k++) begin
+        bit [6:0] c    = first_conn + 7'(k);
+        string    what = $sformatf("R14 at bank offset %0d", k);
+
+        advance_to(c, base, k);
+        clear_logs();
+        send(c, base + 10, 10);
+        send(c, 5, 4);
+        send(c, top - 4, 8);
+        send(c, 32'hFFFF_FFFD, 6);
+        send(c, 3, 2);
+        send_span(c, base, top);
+        drain();
+        expect_back_to_back(0, take_log.size() - 1, what);
+        expect_logged(0, c, base, '{base + 10, base + 20}, {what, ", first word"});
+        expect_logged(1, c, base, '{5, 9, base + 10, base + 20}, {what, ", word 0 beside the first word"});
+        expect_logged(2, c, base, '{top - 4, top, 5, 9, base + 10, base + 20}, {what, ", top word"});
+        expect_logged(3, c, base, '{32'hFFFF_FFFD, 3, top - 4, top, 5, 9, base + 10, base + 20},
+                      {what, ", block across 2^32"});
+        expect_logged(4, c, base, '{32'hFFFF_FFFD, 9, top - 4, top, base + 10, base + 20},
+                      {what, ", run joined across 2^32"});
+        expect_logged(ack_log.size() - 1, c, top, '{}, {what, ", window filled to its top"});
+        expect_read(c, top, 32'(k + 5 + BANKS), 9, 4, 0);
+      end
+    endtask
+
+    // The word wrap at each distance from the window base word, with that
+    // word at each bank offset: ranges across the top, ending at it, starting
+    // one below it and starting at it, a block across 2^32, then the window
+    // filled to its top by one range every cycle, each moving it on
+    task top_at_wrap(bit [6:0] first_conn);
+      for (int k = 0; k < BANKS; k++) begin
+        bit [6:0]  c    = first_conn + 7'(k);
+        bit [31:0] a    = 32'd30 - 32'(64 * (k + 1));
+        bit [31:0] top  = {a[31:6], 6'd0} + 32'(WINDOW);
+        string     what = $sformatf("top %0d words above the wrap", BANKS - 1 - k);
+
+        advance_to(c, a, (7 * k + 2) % BANKS);
+        clear_logs();
+        send(c, top - 10, 40);
+        send(c, top - 64, 54);
+        send(c, top - 1, 21);
+        send(c, top, 5);
+        send(c, 32'hFFFF_FFEC, 40);
+        send_span(c, a, top);
+        drain();
+        expect_back_to_back(0, take_log.size() - 1, what);
+        expect_logged(0, c, a, '{top - 10, top}, {what, ", range across the top"});
+        expect_logged(1, c, a, '{top - 64, top}, {what, ", range ending at the top"});
+        expect_logged(2, c, a, '{top - 64, top}, {what, ", range starting one below the top"});
+        expect_logged(3, c, a, '{top - 64, top}, {what, ", range starting at the top"});
+        expect_logged(ack_log.size() - 1, c, top, '{}, {what, ", window filled to its top"});
+      end
+    endtask
+
+    // INITIALISE far above the window and back, with ranges far beyond the
+    // top and up to the half range. Segments of the window before a jump
+    // must not show after it.
+    task far_jump(bit [6:0] c);
+      bit [31:0] a   = 32'h1234_5000;
+      bit [31:0] far = a + 32'h8000_1391;
+      bit [31:0] top = {far[31:6], 6'd0} + 32'(WINDOW);
+
+      advance_to(c, a, 5);
+      clear_logs();
+      send(c, a + 10, 10);
+      send(c, a + 32'(WINDOW) + 32'h0010_0000, 64);
+      send(c, a + 32'h7FFF_FFC0, 64);
+      send(c, a + 32'h7FFF_FFE0, 64);
+      drain();
+      for (int i = 0; i < 4; i++) expect_logged(i, c, a, '{a + 10, a + 20}, $sformatf("before the far jump, range %0d", i));
+      expect_read(c, a, 9, 32, 160, 0);
+
+      initialise(c, far);
+      clear_logs();
+      send(c, a + 10, 10);
+      send(c, far + 3, 5);
+      send(c, top - 1, 1);
+      send(c, top, 1);
+      drain();
+      expect_logged(0, c, far, '{}, "old window beyond the far base");
+      expect_logged(1, c, far, '{far + 3, far + 8}, "far window");
+      expect_logged(2, c, far, '{top - 1, top, far + 3, far + 8}, "far window, top segment");
+      expect_logged(3, c, far, '{top - 1, top, far + 3, far + 8}, "far window, segment at the top");
+      expect_read(c, far, 4, 0, 11, 0);
+
+      initialise(c, a);
+      clear_logs();
+      send(c, a + 12, 4);
+      send(c, a, 12);
+      drain();
+      expect_logged(0, c, a, '{a + 12, a + 16}, "back from the far jump, old segments cleared");
+      expect_logged(1, c, a + 16, '{}, "back from the far jump, A");
+      expect_read(c, a + 16, 2, 0, 0, 0);
+    endtask
+
+    // One range every cycle on one connection across the sequence wrap: a
+    // word above an open one, the open word, which moves the window by two
+    // words, and a range above the old top that only the moved window takes
+    task burst_across_wrap(bit [6:0] c);
+      bit [31:0] a = 32'hFFFF_F5C0;
+
+      advance_to(c, a, 1);
+      clear_logs();
+      for (int i = 0; i < 40; i++) begin
+        bit [31:0] top = a + 32'(WINDOW);
+        send(c, a + 64, 64);
+        send(c, a, 64);
+        send(c, top + 32'(64 + (5 * i) % 50), 7'(1 + (3 * i) % 12));
+        a += 128;
+      end
+      drain();
+      expect_back_to_back(0, take_log.size() - 1, "burst across the wrap");
+      if (model_state(c).ack != a)
+        fail($sformatf("burst across the wrap ended at A %0d on connection %0d, expected %0d", model_state(c).ack, c, a));
+      read_connection(c);
+    endtask
+
+    task test_depth();
+      start_up();
+      enable();
+      wrap_offsets(20);
+      top_at_wrap(40);
+      far_jump(60);
+      burst_across_wrap(61);
+      expect_counters_exact();
+    endtask
+
     // =======================================================================
     // Start of a run
     // =======================================================================
@@ -3910,6 +4184,7 @@ module sack_tb;
     endfunction
 
     task run();
+      if (BANKS != 12 && BANKS != 16) fail($sformatf("SACK_BANKS is %0d, expected 12 or 16", BANKS));
       case (test_name)
         "workload":    test_workload();
         "burst":       test_burst();
@@ -3921,6 +4196,7 @@ module sack_tb;
         "resets_both": test_resets_both();
         "review":      test_review();
         "vectors":     test_vectors();
+        "depth":       test_depth();
         default:       fail($sformatf("unknown test '%s'", test_name));
       endcase
       finish_pass();
