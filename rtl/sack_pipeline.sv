@@ -30,6 +30,16 @@ module sack_pipeline (
     localparam logic [1:0] KIND_READ = 2'd3;
     localparam logic [63:0] ALL_ONES = {64{1'b1}};
 
+    // Bitmap banks
+    // SACK_BANKS is given only below 16 banks, where the banks follow the
+    // per-connection offset. Without it the pipeline has 16 banks, each
+    // holding the words of its own low four index bits.
+`ifdef SACK_BANKS
+    localparam int BANKS = `SACK_BANKS;
+`else
+    localparam int BANKS = 16;
+`endif
+
     logic advance;
 
     assign advance = ~stall;
@@ -165,8 +175,8 @@ module sack_pipeline (
     logic [21:0] mg_word_low_group_two_below;
     logic [21:0] mg_word_high_group_below;
     logic [21:0] mg_word_high_group_two_below;
-    logic [15:0] mg_low_bank;
-    logic [15:0] mg_high_bank;
+    logic [BANKS-1:0] mg_low_bank;
+    logic [BANKS-1:0] mg_high_bank;
     logic [4:1]  mg_ahead;
 
     sack_clock_gate mg_gate (
@@ -198,8 +208,10 @@ module sack_pipeline (
         mg_word_low_group_two_below <= rd_word_low_group_two_below;
         mg_word_high_group_below <= rd_word_high_group_below;
         mg_word_high_group_two_below <= rd_word_high_group_two_below;
+`ifndef SACK_BANKS
         mg_low_bank <= 16'd1 << rd_word_low[3:0];
         mg_high_bank <= 16'd1 << rd_word_high[3:0];
+`endif
     end
 
     // Kept apart from the bank slices' copies of bit 1 below, which would
@@ -220,6 +232,13 @@ module sack_pipeline (
     logic [31:0] mg_forward_ack;
     logic [25:0] mg_forward_base;
     logic [31:0] mg_memory_ack;
+`ifdef SACK_BANKS
+    logic [3:0]  wb_offset;
+    logic [3:0]  rb_offset;
+    logic [3:0]  ag_offset;
+    logic [3:0]  fm_offset;
+    logic [3:0]  mg_forward_offset;
+`endif
 
     // A slot two to four ahead gives the window from its register, and the
     // context 0 read is taken only where none is in flight.
@@ -239,25 +258,82 @@ module sack_pipeline (
     end
 
     assign mg_memory_ack = mg_forwarded ? mg_forward_ack : context0_read[31:0];
+`ifdef SACK_BANKS
+
+    // Bank offset of the forwarded retire point
+    always_comb begin
+        if (mg_ahead[2]) begin
+            mg_forward_offset = rb_offset;
+        end else if (mg_ahead[3]) begin
+            mg_forward_offset = ag_offset;
+        end else begin
+            mg_forward_offset = fm_offset;
+        end
+    end
+`endif
 
     // Retirement and window top
-    logic [15:0]       slice_full;
-    logic [15:0][5:0]  slice_first_zero;
-    logic [15:0]       slice_end_has_zero;
-    logic [15:0][5:0]  slice_end_first_zero;
-    logic [15:0]       slice_start_has_zero;
-    logic [15:0][5:0]  slice_start_last_zero;
-    logic [25:0]       wb_base;
-    logic [25:0]       wb_ack_word;
-    logic [21:0]       wb_base_group_next;
-    logic [21:0]       wb_ack_word_group_next;
-    logic [15:0]       wb_passed;
-    logic [15:0]       mg_clear_word;
-    logic [15:0]       mg_set_low;
-    logic [15:0]       mg_set_high;
-    logic [25:0]       mg_new_base;
-    logic [21:0]       mg_new_base_group_next;
+    logic [BANKS-1:0]       slice_full;
+    logic [BANKS-1:0][5:0]  slice_first_zero;
+    logic [BANKS-1:0]       slice_end_has_zero;
+    logic [BANKS-1:0][5:0]  slice_end_first_zero;
+    logic [BANKS-1:0]       slice_start_has_zero;
+    logic [BANKS-1:0][5:0]  slice_start_last_zero;
+    logic [25:0]            wb_base;
+    logic [25:0]            wb_ack_word;
+    logic [21:0]            wb_base_group_next;
+    logic [21:0]            wb_ack_word_group_next;
+    logic [BANKS-1:0]       wb_passed;
+    logic [BANKS-1:0]       mg_clear_word;
+    logic [BANKS-1:0]       mg_set_low;
+    logic [BANKS-1:0]       mg_set_high;
+    logic [25:0]            mg_new_base;
+    logic [21:0]            mg_new_base_group_next;
 
+`ifdef SACK_BANKS
+    logic [3:0]             wb_ack_offset;
+    logic [BANKS-1:0]       mg_start_bank;
+    logic [BANKS-1:0]       mg_end_bank;
+    logic [3:0]             mg_new_offset;
+
+    sack_offset_window #(
+        .BANKS (BANKS)
+    ) window (
+        .initialise           (mg_kind == KIND_INITIALISE),
+        .take_ahead           (mg_ahead[1]),
+        .ahead_full           (slice_full),
+        .ahead_base           (wb_base),
+        .ahead_offset         (wb_offset),
+        .ahead_ack_word       (wb_ack_word),
+        .ahead_ack_group_next (wb_ack_word_group_next),
+        .ahead_ack_offset     (wb_ack_offset),
+        .forwarded            (mg_forwarded),
+        .forward_ack          (mg_forward_ack),
+        .forward_base         (mg_forward_base),
+        .forward_offset       (mg_forward_offset),
+        .stored_ack           (context0_read[31:0]),
+        .stored_base          (context0_read[57:32]),
+        .stored_offset        (context0_read[61:58]),
+        .word_low                  (mg_word_low),
+        .word_low_group_below      (mg_word_low_group_below),
+        .word_low_group_two_below  (mg_word_low_group_two_below),
+        .word_high                 (mg_word_high),
+        .word_high_group_below     (mg_word_high_group_below),
+        .word_high_group_two_below (mg_word_high_group_two_below),
+        .finish_high          (mg_finish[6] ^ mg_first[6]),
+        .ahead_passed         (wb_passed),
+        .clear_word           (mg_clear_word),
+        .set_low              (mg_set_low),
+        .set_high             (mg_set_high),
+        .low_bank             (mg_low_bank),
+        .high_bank            (mg_high_bank),
+        .start_bank           (mg_start_bank),
+        .end_bank             (mg_end_bank),
+        .new_base             (mg_new_base),
+        .new_base_group_next  (mg_new_base_group_next),
+        .new_offset           (mg_new_offset)
+    );
+`else
     sack_window window (
         .initialise     (mg_kind == KIND_INITIALISE),
         .take_ahead     (mg_ahead[1]),
@@ -285,6 +361,7 @@ module sack_pipeline (
         .new_base       (mg_new_base),
         .new_base_group_next (mg_new_base_group_next)
     );
+`endif
 
     // Bank slices
     logic        mg_mask_low_full;
@@ -293,16 +370,16 @@ module sack_pipeline (
     assign mg_mask_low_full = &mg_mask_low;
     assign mg_mask_high_full = &mg_mask_high;
 
-    logic [15:0] wb_start_bank;
-    logic [63:0] wb_below_start;
-    logic [15:0] wb_end_bank;
-    logic [63:0] wb_below_end;
+    logic [BANKS-1:0] wb_start_bank;
+    logic [63:0]      wb_below_start;
+    logic [BANKS-1:0] wb_end_bank;
+    logic [63:0]      wb_below_end;
 
     // Each slice takes its own copy of the take-ahead flag from RD, so that
     // each copy can be placed next to the slice's 64 merge muxes. The keep
     // attribute must sit on the process, because Yosys opt_merge joins the
     // equal flops again when it is on the signal only.
-    for (genvar bank = 0; bank < 16; bank++) begin : slice
+    for (genvar bank = 0; bank < BANKS; bank++) begin : slice
         logic mg_take_ahead;
 
         (* keep *)
@@ -379,16 +456,40 @@ module sack_pipeline (
         wb_base_group_next <= mg_new_base_group_next;
         wb_ack_memory <= mg_memory_ack;
         wb_after_ahead <= mg_ahead[1];
+`ifdef SACK_BANKS
+        wb_offset <= mg_new_offset;
+        wb_start_bank <= mg_start_bank;
+        wb_below_start <= ~(ALL_ONES << mg_first[5:0]);
+        wb_end_bank <= mg_end_bank;
+        wb_below_end <= ~(ALL_ONES << mg_finish[5:0]);
+`else
         wb_start_bank <= 16'd1 << mg_first[9:6];
         wb_below_start <= ~(ALL_ONES << mg_first[5:0]);
         wb_end_bank <= 16'd1 << mg_finish[9:6];
         wb_below_end <= ~(ALL_ONES << mg_finish[5:0]);
+`endif
     end
 
     // Acknowledgment search
     logic [31:0] wb_ack;
     logic [31:0] wb_ack_before;
 
+`ifdef SACK_BANKS
+    sack_offset_ack_search #(
+        .BANKS (BANKS)
+    ) ack_search (
+        .base                (wb_base),
+        .base_group_next     (wb_base_group_next),
+        .offset              (wb_offset),
+        .full                (slice_full),
+        .passed              (wb_passed),
+        .first_zero          (slice_first_zero),
+        .ack_word            (wb_ack_word),
+        .ack_word_group_next (wb_ack_word_group_next),
+        .ack_offset          (wb_ack_offset),
+        .ack                 (wb_ack)
+    );
+`else
     sack_ack_search ack_search (
         .base       (wb_base),
         .base_group_next (wb_base_group_next),
@@ -399,6 +500,7 @@ module sack_pipeline (
         .ack_word_group_next (wb_ack_word_group_next),
         .ack        (wb_ack)
     );
+`endif
 
     // The slot directly ahead has just found its acknowledgment
     assign wb_ack_before = wb_after_ahead ? rb_ack : wb_ack_memory;
@@ -413,10 +515,10 @@ module sack_pipeline (
     logic [6:0]        rb_length;
     logic [31:0]       rb_finish;
     logic [31:0]       rb_ack_before;
-    logic [15:0]       rb_start_has_zero;
-    logic [15:0][5:0]  rb_start_last_zero;
-    logic [15:0]       rb_end_has_zero;
-    logic [15:0][5:0]  rb_end_first_zero;
+    logic [BANKS-1:0]       rb_start_has_zero;
+    logic [BANKS-1:0][5:0]  rb_start_last_zero;
+    logic [BANKS-1:0]       rb_end_has_zero;
+    logic [BANKS-1:0][5:0]  rb_end_first_zero;
     logic [21:0]       rb_base_group_next;
     logic [21:0]       rb_first_group_before;
     logic [21:0]       rb_first_group_after;
@@ -468,6 +570,37 @@ module sack_pipeline (
     logic [31:0] rb_block_left;
     logic [31:0] rb_block_right;
 
+`ifdef SACK_BANKS
+    logic [BANKS-1:0] rb_start_bank;
+    logic [BANKS-1:0] rb_end_bank;
+
+    always_ff @(posedge rb_clk) begin
+        rb_offset <= wb_offset;
+        rb_start_bank <= wb_start_bank;
+        rb_end_bank <= wb_end_bank;
+    end
+
+    sack_offset_run_search #(
+        .BANKS (BANKS)
+    ) run_search (
+        .is_range        (rb_kind == KIND_RANGE),
+        .base            (rb_base),
+        .base_group_next (rb_base_group_next),
+        .offset          (rb_offset),
+        .ack             (rb_ack),
+        .first           (rb_first),
+        .finish          (rb_finish),
+        .start_bank      (rb_start_bank),
+        .end_bank        (rb_end_bank),
+        .start_has_zero  (rb_start_has_zero),
+        .start_last_zero (rb_start_last_zero),
+        .end_has_zero    (rb_end_has_zero),
+        .end_first_zero  (rb_end_first_zero),
+        .block_valid     (rb_block_valid),
+        .block_left      (rb_block_left),
+        .block_right     (rb_block_right)
+    );
+`else
     sack_run_search run_search (
         .is_range        (rb_kind == KIND_RANGE),
         .base            (rb_base),
@@ -486,12 +619,19 @@ module sack_pipeline (
         .block_left      (rb_block_left),
         .block_right     (rb_block_right)
     );
+`endif
 
     // Segment counts
     logic [6:0]  rb_duplicate;
     logic [6:0]  rb_beyond;
 
+`ifdef SACK_BANKS
+    sack_segment_count #(
+        .BANKS (BANKS)
+    ) segment_count (
+`else
     sack_segment_count segment_count (
+`endif
         .first     (rb_first),
         .length    (rb_length),
         .ack       (rb_ack_before),
@@ -709,8 +849,18 @@ module sack_pipeline (
     assign ag_count2 = add_segments(ag_old_count2, ag_beyond & {7{ag_is_range}});
     assign ag_count3 = ag_old_count3 ^ (increment_carry(ag_old_count3) & {32{ag_is_malformed}});
 
+`ifdef SACK_BANKS
+    // Bank offset in AG
+    always_ff @(posedge ag_clk) begin
+        ag_offset <= rb_offset;
+    end
+
+    // Context write
+    assign context0_write = {2'd0, ag_offset, ag_base, ag_ack};
+`else
     // Context write
     assign context0_write = {6'd0, ag_base, ag_ack};
+`endif
     assign context1_write = {17'd0, ag_stored_right[1], ag_stored_left[1], ag_stored_right[0], ag_stored_left[0], ag_stored_count};
     assign context2_write = {20'd0, ag_stored_right[3], ag_stored_left[3], ag_stored_right[2], ag_stored_left[2]};
     assign context3_write = {ag_count1, ag_count0};
@@ -765,6 +915,13 @@ module sack_pipeline (
         fm_count3 <= ag_count3;
     end
 
+`ifdef SACK_BANKS
+    // Bank offset in FMT
+    always_ff @(posedge fm_clk) begin
+        fm_offset <= ag_offset;
+    end
+
+`endif
     // Edge expansion increment
     // The increment of the acknowledgment's upper bits is taken from the AG
     // register, so that the edge select in FMT meets only the 11-bit compares.

@@ -2,7 +2,9 @@
 // sack_segment_count.sv : duplicate and beyond-window segment counts
 // ============================================================================
 
-module sack_segment_count (
+module sack_segment_count #(
+    parameter int BANKS = 16
+) (
     input  logic [31:0] first,
     input  logic [6:0]  length,
     input  logic [31:0] ack,
@@ -23,7 +25,7 @@ module sack_segment_count (
     assign start_offset = first - ack;
     assign below_ack = ack - first;
     assign finish_offset = start_offset + {25'd0, length};
-    assign window_offset = 11'd1024 - {5'd0, ack[5:0]};
+    assign window_offset = 11'(64 * BANKS) - {5'd0, ack[5:0]};
     assign window_room = {21'd0, window_offset} - start_offset;
 
     always_comb begin
