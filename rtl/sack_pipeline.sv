@@ -625,13 +625,7 @@ module sack_pipeline (
     logic [6:0]  rb_duplicate;
     logic [6:0]  rb_beyond;
 
-`ifdef SACK_BANKS
-    sack_segment_count #(
-        .BANKS (BANKS)
-    ) segment_count (
-`else
     sack_segment_count segment_count (
-`endif
         .first     (rb_first),
         .length    (rb_length),
         .ack       (rb_ack_before),

@@ -2,9 +2,7 @@
 // sack_segment_count.sv : duplicate and beyond-window segment counts
 // ============================================================================
 
-module sack_segment_count #(
-    parameter int BANKS = 16
-) (
+module sack_segment_count (
     input  logic [31:0] first,
     input  logic [6:0]  length,
     input  logic [31:0] ack,
@@ -18,6 +16,12 @@ module sack_segment_count #(
     logic [10:0] window_offset;
     logic [31:0] window_room;
     logic [6:0]  accepted;
+
+`ifdef SACK_BANKS
+    localparam int BANKS = `SACK_BANKS;
+`else
+    localparam int BANKS = 16;
+`endif
 
     // Offsets from the acknowledgment
     // Segments at 2^31 or more above the acknowledgment count as duplicates,

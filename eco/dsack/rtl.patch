@@ -132,7 +132,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
      input  logic         in_valid,
      input  logic [1:0]   in_kind,
      input  logic [6:0]   in_conn,
-@@ -490,14 +491,30 @@
+@@ -624,14 +625,30 @@
      // Segment counts
      logic [6:0]  rb_duplicate;
      logic [6:0]  rb_beyond;
@@ -169,7 +169,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
  
      // Context 1 to 4 read
      logic [63:0] context1_read;
-@@ -562,6 +579,7 @@
+@@ -696,6 +713,7 @@
      logic        ag_new_valid;
      logic [31:0] ag_new_left;
      logic [31:0] ag_new_right;
@@ -177,7 +177,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
      logic        ag_forward;
      logic [6:0]  ag_duplicate;
      logic [6:0]  ag_beyond;
-@@ -583,14 +601,17 @@
+@@ -717,14 +735,17 @@
          end
      end
  
@@ -197,7 +197,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
          ag_forward <= ag_valid & (ag_conn == rb_conn);
          ag_duplicate <= rb_duplicate;
          ag_beyond <= rb_beyond;
-@@ -725,6 +746,7 @@
+@@ -869,6 +890,7 @@
      logic             fm_new_valid;
      logic [31:0]      fm_new_left;
      logic [31:0]      fm_new_right;
@@ -205,7 +205,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
      logic [2:0]       fm_aged_count;
      logic [3:0][10:0] fm_aged_left;
      logic [3:0][10:0] fm_aged_right;
-@@ -745,14 +767,16 @@
+@@ -889,14 +911,16 @@
          end
      end
  
@@ -223,7 +223,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
          fm_aged_count <= ag_aged_count;
          fm_aged_left <= ag_aged_left;
          fm_aged_right <= ag_aged_right;
-@@ -780,6 +804,7 @@
+@@ -931,6 +955,7 @@
          .new_valid  (fm_new_valid),
          .new_left   (fm_new_left),
          .new_right  (fm_new_right),
@@ -251,10 +251,10 @@ diff -ru a/rtl/sack_segment_count.sv b/rtl/sack_segment_count.sv
 +    logic        below_whole;
      logic [6:0]  accepted;
  
-     // Offsets from the acknowledgment
-@@ -25,10 +27,11 @@
+ `ifdef SACK_BANKS
+@@ -31,10 +33,11 @@
      assign finish_offset = start_offset + {25'd0, length};
-     assign window_offset = 11'd1024 - {5'd0, ack[5:0]};
+     assign window_offset = 11'(64 * BANKS) - {5'd0, ack[5:0]};
      assign window_room = {21'd0, window_offset} - start_offset;
 +    assign below_whole = below_ack >= {25'd0, length};
  
@@ -265,7 +265,7 @@ diff -ru a/rtl/sack_segment_count.sv b/rtl/sack_segment_count.sv
              accepted = length - duplicate;
          end else begin
              duplicate = finish_offset[31] ? finish_offset[6:0] : 7'd0;
-@@ -44,4 +47,7 @@
+@@ -50,4 +53,7 @@
  
      assign beyond = length - duplicate - accepted;
  
