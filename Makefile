@@ -9,7 +9,7 @@ THREADS ?= 4
 # Extra flags for the full sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-test function function-1ghz function-dsack function-limit3 proofs trace trace-dsack trace-limit3 model signoff
+.PHONY: test ci model-test function function-1ghz function-dsack function-limit3 proofs trace trace-dsack trace-limit3 trace-depth16 model signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -66,6 +66,13 @@ trace-dsack: eco-tree
 # The trace bench leaves CONTROL.LIMIT3 clear, so the revision must match the base
 trace-limit3: limit3-tree
 	scripts/trace.sh build/eco/limit3
+
+# The 16-bank RTL of this checkout against release 1.5's, whose tree is taken
+# from its commit
+trace-depth16:
+	@rm -rf build/release15 && mkdir -p build/release15
+	git archive 5587d4e rtl sim design.json | tar -x -C build/release15
+	scripts/trace.sh build/release15 build/trace-depth16
 
 model:
 	model/murphi/run.sh
