@@ -17,13 +17,19 @@ module sack_segment_count (
     logic [31:0] window_room;
     logic [6:0]  accepted;
 
+`ifdef SACK_BANKS
+    localparam int BANKS = `SACK_BANKS;
+`else
+    localparam int BANKS = 16;
+`endif
+
     // Offsets from the acknowledgment
     // Segments at 2^31 or more above the acknowledgment count as duplicates,
     // so a range can also cross that boundary from the far side.
     assign start_offset = first - ack;
     assign below_ack = ack - first;
     assign finish_offset = start_offset + {25'd0, length};
-    assign window_offset = 11'd1024 - {5'd0, ack[5:0]};
+    assign window_offset = 11'(64 * BANKS) - {5'd0, ack[5:0]};
     assign window_room = {21'd0, window_offset} - start_offset;
 
     always_comb begin
