@@ -1249,10 +1249,10 @@ module sack_tb;
       return int'((word - h.origin) % 26'(BANKS));
     endfunction
 
-    // Bank that a slot's mask word is written to. The pipeline places it from
-    // the bank offset of the retire point R and its distance above R in 5 bits,
-    // which is the map above from R to R + 23 and also places the mask words
-    // that lie outside the window.
+    // Bank that a slot's mask word is written to. The pipeline places each of
+    // the two from the bank offset of the retire point R and the word's own
+    // distance above R in 5 bits. That is the map above from R to R + 23, and
+    // outside it the high word need not sit in the bank after the low one.
     function int mask_bank(hyp_t h, bit [25:0] word);
       if (BANKS == 16) return int'(word[3:0]);
       return (bank_of(h, h.retire) + int'(5'(word - h.retire))) % BANKS;
@@ -1271,12 +1271,13 @@ module sack_tb;
       return banks;
     endfunction
 
-    // The word of the first field and the bank after it, for every slot kind
+    // The word of the first field and the one after it, for every slot kind
     function bit [15:0] mask_banks(hyp_t h, bit [31:0] first);
       bit [15:0] banks = 0;
       int        low   = mask_bank(h, first[31:6]);
-      banks[low]               = 1;
-      banks[(low + 1) % BANKS] = 1;
+      int        high  = mask_bank(h, first[31:6] + 26'd1);
+      banks[low]  = 1;
+      banks[high] = 1;
       return banks;
     endfunction
 
