@@ -663,18 +663,22 @@ def test_768_far_jump():
 
 
 def test_768_back_to_back_across_wrap():
+    # the upper part of each step first, then the lower part, which moves A
+    # over both, so that A passes 2^32 inside one scan
     model = model_768()
-    base = MODULUS - 64 * 30
+    base = MODULUS - 50 * 40 + 17
     model.initialise(C, base)
-    first = base
-    for _ in range(60):
-        ack = model.process_range(C, first, 64)
-        first = (first + 64) % MODULUS
-        assert ack == Ack(C, first, ())
-    assert model.read(C)[0] == 64 * 30
+    ack = base
+    for _ in range(80):
+        assert model.process_range(C, ack + 20, 30) == Ack(C, ack, (((ack + 20) % MODULUS, (ack + 50) % MODULUS),))
+        assert model.process_range(C, ack, 20) == Ack(C, (ack + 50) % MODULUS, ())
+        ack = (ack + 50) % MODULUS
+    assert model.read(C) == (17 + 50 * 40, 160, 0, 0, 0)
 
 
 def test_768_same_as_base_below_top():
+    # Every range ends at or below the smaller top, half of them within a few
+    # segments of it.
     rand = random.Random(768)
     base, small = Scoreboard(), model_768()
     for conn in (C, D):
@@ -683,9 +687,12 @@ def test_768_same_as_base_below_top():
         small.initialise(conn, start)
     for _ in range(3000):
         conn = rand.choice((C, D))
-        ack = base.connections[conn].ack
-        first = ack + rand.randrange(-200, 640)
+        state = small.connections[conn]
+        span = offset(state.top, state.ack)
         length = rand.choice([0, 65, rand.randrange(1, 65)])
+        reach = length if 1 <= length <= 64 else 1
+        first = state.ack + rand.choice([rand.randrange(-200, span - reach + 1),
+                                         span - reach - rand.randrange(0, 8)])
         assert small.process_range(conn, first, length) == base.process_range(conn, first, length)
     for conn in (C, D):
         assert small.read(conn) == base.read(conn)
