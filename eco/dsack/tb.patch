@@ -1,7 +1,7 @@
 diff -ru a/tb/sack_reference.sv b/tb/sack_reference.sv
 --- a/tb/sack_reference.sv
 +++ b/tb/sack_reference.sv
-@@ -113,6 +113,24 @@
+@@ -119,6 +119,24 @@
      return a;
    endfunction
  
@@ -26,7 +26,7 @@ diff -ru a/tb/sack_reference.sv b/tb/sack_reference.sv
    function automatic string ack_text(bit [319:0] a);
      /* verilator no_inline_task */
      string s;
-@@ -148,9 +166,13 @@
+@@ -154,9 +172,13 @@
    // Processing a range
    // ===========================================================================
  
@@ -41,7 +41,7 @@ diff -ru a/tb/sack_reference.sv b/tb/sack_reference.sv
      conn_state_t next = st;
      bit [31:0]   top = window_top(st.ack);
      bit [31:0]   span = top - st.ack;
-@@ -176,9 +198,10 @@
+@@ -182,9 +204,10 @@
      for (int i = 0; i < r.length; i++) begin
        bit [31:0] s = r.first + i;
        bit [31:0] d = s - st.ack;
@@ -54,7 +54,7 @@ diff -ru a/tb/sack_reference.sv b/tb/sack_reference.sv
          next.counter[2]++;
        else begin
          next.received[s[9:0]] = 1'b1;
-@@ -235,6 +258,7 @@
+@@ -241,6 +264,7 @@
      end
  
      ack = pack_ack(r.conn, next);
@@ -90,7 +90,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      } event_t;
  
      // One candidate state of a connection. A command that meets ranges of its
-@@ -227,15 +229,28 @@
+@@ -228,15 +230,28 @@
      bit [319:0]  ack_log [$];
      longint      take_log [$];
      int          vector_notes;
@@ -119,7 +119,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      // Whether some cycle since the last request had no range in flight, or one
      bit          gap_seen;
      bit          flight_seen;
-@@ -272,6 +287,8 @@
+@@ -274,6 +289,8 @@
        for (int k = 0; k < 4; k++)
          for (int i = 0; i < 256; i++) history[k][i] = 0;
        shadow_enable     = 0;
@@ -128,7 +128,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        shadow_connection = 0;
        shadow_base       = 0;
        enable_allowed    = enable_in_flight;
-@@ -385,15 +402,17 @@
+@@ -388,15 +405,17 @@
        end
        foreach (trial[i]) trial[i] = range_writes(trial[i], ev);
  
@@ -155,7 +155,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        if (kept.size() > 0) begin
          hyp_t written [$];
-@@ -411,9 +430,15 @@
+@@ -414,9 +433,15 @@
                           ack_text(got), ack_text(first_want));
          if (trial.size() > 1)
            text = {text, $sformatf(" (%0d candidate orders with a command in flight)", trial.size())};
@@ -171,7 +171,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        hyps[c] = kept;
        if (kept.size() > 1) dedupe(c);
      endfunction
-@@ -438,6 +463,7 @@
+@@ -441,6 +466,7 @@
                         ev.number, range_text(ev.data), latency, LATENCY));
        note_range(ev, got);
        ack_log.push_back(got);
@@ -179,7 +179,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (ev.has_expect && got != ev.expected)
          fail($sformatf("vector line %0d, range %s: %s; got {%s}, file gives {%s}", ev.line, range_text(ev.data),
                         ack_difference(got, ev.expected), ack_text(got), ack_text(ev.expected)));
-@@ -445,7 +471,7 @@
+@@ -448,7 +474,7 @@
          // The file is the reference here. The own model only follows along.
          int c = ev.data[45:39];
          bit [319:0] want;
@@ -188,7 +188,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (want != got) begin
            if (vector_notes < 5)
              $display("NOTE reference model differs from vector line %0d: %s; model {%s}", ev.line,
-@@ -471,11 +497,13 @@
+@@ -474,11 +500,13 @@
        ev.base       = 0;
        ev.id         = 0;
        ev.optional   = 0;
@@ -202,7 +202,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (malformed(data[38:32])) n_malformed++;
      endfunction
  
-@@ -512,9 +540,11 @@
+@@ -515,9 +543,11 @@
      int          hold_pct;
      int          max_held;
      int          odd_pct;
@@ -214,7 +214,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
      bit          sampled;
      bit          smp_rng_valid;
-@@ -548,6 +578,20 @@
+@@ -551,6 +581,20 @@
        return quiet_conn + 7'd1;
      endfunction
  
@@ -235,7 +235,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      // In-order traffic of a connection, with ranges held back to leave holes
      // and a share of odd ranges (old, far ahead, anywhere, malformed).
      function bit [63:0] stream_range(bit [6:0] c);
-@@ -555,6 +599,10 @@
+@@ -558,6 +602,10 @@
        bit [6:0]  length;
        bit [63:0] r;
  
@@ -246,7 +246,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (n > 0 && (n >= max_held || chance(25) || stream_next[c] - stream_held[c][0][31:0] > 600)) begin
          int i = (stream_next[c] - stream_held[c][0][31:0] > 400 || chance(50)) ? 0 : below(n);
          r = stream_held[c][i];
-@@ -577,6 +625,7 @@
+@@ -580,6 +628,7 @@
          length = 7'(1 + below(64));
          r = pack_range(c, stream_next[c], length, spare_bits());
          stream_next[c] += 32'(length);
@@ -254,7 +254,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (!(chance(hold_pct) && stream_held[c].size() < max_held)) return r;
          stream_held[c].push_back(r);
        end
-@@ -586,6 +635,7 @@
+@@ -589,6 +638,7 @@
      function void reset_streams();
        for (int c = 0; c < CONNECTIONS; c++) begin
          stream_next[c] = 0;
@@ -262,7 +262,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          stream_held[c].delete();
        end
      endfunction
-@@ -674,6 +724,12 @@
+@@ -677,6 +727,12 @@
        smp_ack_data  = ack_data;
        sampled       = 1;
  
@@ -275,7 +275,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -788,6 +844,11 @@
+@@ -791,6 +847,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -287,7 +287,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -832,6 +893,7 @@
+@@ -835,6 +896,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -295,7 +295,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1365,7 +1427,11 @@
+@@ -1394,7 +1456,11 @@
      endtask
  
      task enable();
@@ -308,7 +308,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1481,6 +1547,8 @@
+@@ -1510,6 +1576,8 @@
          "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
          "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
          "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
@@ -317,7 +317,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          "4.5 limit3_cut", "4.5 limit3_fourth_block_shown_again",
          "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
          "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
-@@ -1838,12 +1906,26 @@
+@@ -1902,12 +1970,26 @@
        if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
        if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
  
@@ -344,7 +344,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      function void print_cases();
        note_stall_end();
        if (case_order.size() == 0) declare_cases();
-@@ -1851,13 +1933,17 @@
+@@ -1915,13 +1997,17 @@
          $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
      endfunction
  
@@ -363,7 +363,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        print_cases();
        $display("BENCH PASS");
        $finish;
-@@ -2032,7 +2118,7 @@
+@@ -2096,7 +2182,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -372,7 +372,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -2040,7 +2126,7 @@
+@@ -2104,7 +2190,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -381,7 +381,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -2505,10 +2591,10 @@
+@@ -2623,10 +2709,10 @@
      endfunction
  
      task check_map(string what);
@@ -396,7 +396,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Requests at the minimum spacing, each raised at the first input change
-@@ -2576,14 +2662,14 @@
+@@ -2694,14 +2780,14 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -418,17 +418,17 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -3633,7 +3719,8 @@
-         0:       return "tests/cases/review.hex";
-         1:       return "tests/cases/burst.hex";
-         2:       return "tests/cases/random.hex";
--        default: return "tests/cases/resets.hex";
-+        3:       return "tests/cases/resets.hex";
+@@ -3753,7 +3839,8 @@
+         0:       return {"tests/cases/review", suffix, ".hex"};
+         1:       return {"tests/cases/burst", suffix, ".hex"};
+         2:       return {"tests/cases/random", suffix, ".hex"};
+-        default: return {"tests/cases/resets", suffix, ".hex"};
++        3:       return {"tests/cases/resets", suffix, ".hex"};
 +        default: return "tests/cases/dsack.hex";
        endcase
      endfunction
  
-@@ -3667,7 +3754,7 @@
+@@ -3787,7 +3874,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -437,7 +437,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -3676,6 +3763,7 @@
+@@ -3796,6 +3883,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -445,7 +445,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -3686,6 +3774,7 @@
+@@ -3806,6 +3894,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -453,7 +453,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -3723,12 +3812,24 @@
+@@ -3843,12 +3932,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -479,8 +479,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -3828,11 +3929,137 @@
-                globals[0], globals[1], globals[2], globals[3]);
+@@ -4103,11 +4204,137 @@
+       expect_counters_exact();
      endtask
  
 +    // -----------------------------------------------------------------------
@@ -617,7 +617,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -3857,6 +4084,7 @@
+@@ -4132,6 +4359,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -625,7 +625,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -3869,6 +4097,12 @@
+@@ -4144,6 +4372,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -638,7 +638,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -3905,24 +4139,49 @@
+@@ -4180,26 +4414,51 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -661,6 +661,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +    endfunction
 +
      task run();
++      string names [$];
+       if (BANKS != 12 && BANKS != 16) fail($sformatf("SACK_BANKS is %0d, expected 12 or 16", BANKS));
 -      case (test_name)
 -        "workload":    test_workload();
 -        "burst":       test_burst();
@@ -672,9 +674,9 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 -        "resets_both": test_resets_both();
 -        "review":      test_review();
 -        "vectors":     test_vectors();
+-        "depth":       test_depth();
 -        default:       fail($sformatf("unknown test '%s'", test_name));
 -      endcase
-+      string names [$];
 +      split_names(names);
 +      foreach (names[i]) begin
 +        if (i > 0) begin
@@ -693,6 +695,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +          "resets_both":   test_resets_both();
 +          "review":        test_review();
 +          "vectors":       test_vectors();
++          "depth":         test_depth();
 +          "dsack_vectors": test_dsack_vectors();
 +          "dsack_random":  test_dsack_random();
 +          "dsack_toggle":  test_dsack_toggle();
@@ -702,7 +705,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -4036,6 +4295,7 @@
+@@ -4313,6 +4572,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -1,7 +1,7 @@
 diff -ru a/tb/sack_reference.sv b/tb/sack_reference.sv
 --- a/tb/sack_reference.sv
 +++ b/tb/sack_reference.sv
-@@ -98,14 +98,16 @@
+@@ -104,14 +104,16 @@
    // ACK layout
    // ===========================================================================
  
@@ -21,7 +21,7 @@ diff -ru a/tb/sack_reference.sv b/tb/sack_reference.sv
          a[64 + 64*i +: 32] = st.left[i];
          a[96 + 64*i +: 32] = st.right[i];
        end
-@@ -148,7 +150,9 @@
+@@ -154,7 +156,9 @@
    // Processing a range
    // ===========================================================================
  
@@ -32,7 +32,7 @@ diff -ru a/tb/sack_reference.sv b/tb/sack_reference.sv
      /* verilator no_inline_task */
      range_t      r = unpack_range(data);
      conn_state_t next = st;
-@@ -168,7 +172,7 @@
+@@ -174,7 +178,7 @@
  
      if (malformed(r.length)) begin
        next.counter[3]++;
@@ -41,7 +41,7 @@ diff -ru a/tb/sack_reference.sv b/tb/sack_reference.sv
        return next;
      end
  
-@@ -234,7 +238,7 @@
+@@ -240,7 +244,7 @@
        end
      end
  
@@ -92,7 +92,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      } event_t;
  
      // One candidate state of a connection. A command that meets ranges of its
-@@ -230,12 +239,23 @@
+@@ -231,12 +240,23 @@
  
      // shadows of the core registers
      bit          shadow_enable;
@@ -116,7 +116,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      // Whether some cycle since the last request had no range in flight, or one
      bit          gap_seen;
      bit          flight_seen;
-@@ -272,6 +292,8 @@
+@@ -274,6 +294,8 @@
        for (int k = 0; k < 4; k++)
          for (int i = 0; i < 256; i++) history[k][i] = 0;
        shadow_enable     = 0;
@@ -125,7 +125,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        shadow_connection = 0;
        shadow_base       = 0;
        enable_allowed    = enable_in_flight;
-@@ -385,15 +407,17 @@
+@@ -388,15 +410,17 @@
        end
        foreach (trial[i]) trial[i] = range_writes(trial[i], ev);
  
@@ -152,7 +152,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        if (kept.size() > 0) begin
          hyp_t written [$];
-@@ -411,9 +435,20 @@
+@@ -414,9 +438,20 @@
                           ack_text(got), ack_text(first_want));
          if (trial.size() > 1)
            text = {text, $sformatf(" (%0d candidate orders with a command in flight)", trial.size())};
@@ -173,7 +173,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        hyps[c] = kept;
        if (kept.size() > 1) dedupe(c);
      endfunction
-@@ -438,14 +473,21 @@
+@@ -441,14 +476,21 @@
                         ev.number, range_text(ev.data), latency, LATENCY));
        note_range(ev, got);
        ack_log.push_back(got);
@@ -199,7 +199,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          if (want != got) begin
            if (vector_notes < 5)
              $display("NOTE reference model differs from vector line %0d: %s; model {%s}", ev.line,
-@@ -471,6 +513,7 @@
+@@ -474,6 +516,7 @@
        ev.base       = 0;
        ev.id         = 0;
        ev.optional   = 0;
@@ -207,7 +207,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        events.push_back(ev);
        outstanding++;
        n_ranges++;
-@@ -674,6 +717,12 @@
+@@ -677,6 +720,12 @@
        smp_ack_data  = ack_data;
        sampled       = 1;
  
@@ -220,7 +220,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (!test_mode && scan_out != 0) fail($sformatf("scan_out is 0x%03x while test_mode is low", scan_out));
        if (!rst_n && rng_ready) fail("rng_ready high while rst_n is low");
        if (!rst_n && ack_valid) fail("ack_valid high while rst_n is low");
-@@ -788,6 +837,11 @@
+@@ -791,6 +840,11 @@
          enable_allowed   = 1;
          enable_in_flight = 1;
        end
@@ -232,7 +232,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        if (we && addr == COMMAND && (wdata[1:0] == CMD_INITIALISE || wdata[1:0] == CMD_READ))
          push_open(wdata[1:0], shadow_connection, shadow_base);
      endfunction
-@@ -832,6 +886,7 @@
+@@ -835,6 +889,7 @@
        case (addr)
          CONTROL: begin
            shadow_enable = wdata[0];
@@ -240,7 +240,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            if (!wdata[0]) enable_allowed = 0;
          end
          CONNECTION: shadow_connection = wdata[6:0];
-@@ -1364,8 +1419,16 @@
+@@ -1393,8 +1448,16 @@
        source      = SRC_QUEUE;
      endtask
  
@@ -258,7 +258,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      // Both resets from the start of the run
-@@ -1481,7 +1544,8 @@
+@@ -1510,7 +1573,8 @@
          "4.4 dsack_right_edge_across_2_32", "4.4 dsack_below_initialise_base",
          "4.4 dsack_behind_advance_1", "4.4 dsack_behind_advance_2", "4.4 dsack_behind_advance_3",
          "4.4 dsack_behind_advance_4", "4.4 dsack_behind_advance_5", "4.4 dsack_behind_advance_6",
@@ -268,7 +268,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          "5.1 read_control", "5.1 read_status", "5.1 read_connection", "5.1 read_base", "5.1 read_command",
          "5.1 read_read_ack", "5.1 read_read_count", "5.1 read_ranges", "5.1 read_acks", "5.1 read_malformed",
          "5.1 read_stalls", "5.1 read_unlisted",
-@@ -1838,12 +1902,20 @@
+@@ -1902,12 +1966,20 @@
        if (case_cut[c] && got[10:8] == 4)                 note("4.5", "limit3_fourth_block_shown_again");
        if (!flagged) case_cut[c] = want[10:8] == 4 && got[10:8] == 3;
  
@@ -289,7 +289,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      function void print_cases();
        note_stall_end();
        if (case_order.size() == 0) declare_cases();
-@@ -1851,13 +1923,17 @@
+@@ -1915,13 +1987,17 @@
          $display("CASE %s %s %0d", case_section[case_order[i]], case_order[i], case_count[case_order[i]]);
      endfunction
  
@@ -308,7 +308,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        print_cases();
        $display("BENCH PASS");
        $finish;
-@@ -2032,7 +2108,7 @@
+@@ -2096,7 +2172,7 @@
            check_status(v, "during traffic");
          end
          6: begin
@@ -317,7 +317,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
            wait_cycles(20 + below(80));
            enable();
          end
-@@ -2040,7 +2116,7 @@
+@@ -2104,7 +2180,7 @@
          8: begin
            reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION during traffic");
            reg_expect(BASE, shadow_base, "BASE during traffic");
@@ -326,7 +326,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
          end
          default: check_counters();
        endcase
-@@ -2505,7 +2581,7 @@
+@@ -2623,7 +2699,7 @@
      endfunction
  
      task check_map(string what);
@@ -335,7 +335,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_expect(CONNECTION, {25'd0, shadow_connection},   {what, " CONNECTION"});
        reg_expect(BASE,       shadow_base,                  {what, " BASE"});
        reg_expect(COMMAND,    0,                            {what, " COMMAND"});
-@@ -2576,12 +2652,12 @@
+@@ -2694,12 +2770,12 @@
        reg_write(CONTROL, 0);
        reg_write(CONNECTION, 0);
  
@@ -353,7 +353,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -3667,12 +3743,15 @@
+@@ -3787,12 +3863,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -371,7 +371,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -3695,6 +3774,12 @@
+@@ -3815,6 +3894,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -384,8 +384,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -3828,11 +3913,273 @@
-                globals[0], globals[1], globals[2], globals[3]);
+@@ -4103,11 +4188,273 @@
+       expect_counters_exact();
      endtask
  
 +    // -----------------------------------------------------------------------
@@ -658,7 +658,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -3869,6 +4216,11 @@
+@@ -4144,6 +4491,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -670,7 +670,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -3905,24 +4257,49 @@
+@@ -4180,26 +4532,51 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -693,6 +693,8 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +    endfunction
 +
      task run();
++      string names [$];
+       if (BANKS != 12 && BANKS != 16) fail($sformatf("SACK_BANKS is %0d, expected 12 or 16", BANKS));
 -      case (test_name)
 -        "workload":    test_workload();
 -        "burst":       test_burst();
@@ -704,9 +706,9 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 -        "resets_both": test_resets_both();
 -        "review":      test_review();
 -        "vectors":     test_vectors();
+-        "depth":       test_depth();
 -        default:       fail($sformatf("unknown test '%s'", test_name));
 -      endcase
-+      string names [$];
 +      split_names(names);
 +      foreach (names[i]) begin
 +        if (i > 0) begin
@@ -725,6 +727,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
 +          "resets_both":    test_resets_both();
 +          "review":         test_review();
 +          "vectors":        test_vectors();
++          "depth":          test_depth();
 +          "limit3_vectors": test_limit3_vectors();
 +          "limit3_random":  test_limit3_random();
 +          "limit3_toggle":  test_limit3_toggle();
@@ -734,7 +737,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -4036,6 +4413,7 @@
+@@ -4313,6 +4690,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
