@@ -4015,7 +4015,7 @@ module sack_tb;
         advance_to(c, a, (7 * k + 2) % BANKS);
         clear_logs();
         send(c, top - 10, 40);
-        send(c, top - 64, 54);
+        send(c, top - 64, 64);
         send(c, top - 1, 21);
         send(c, top, 5);
         send(c, 32'hFFFF_FFEC, 40);
