@@ -622,6 +622,6 @@ Macro power for IR drop        1.5 mW                          1.8 mW
 
 The port budgets are the delays outside the block, in the packet parser, the
 transmit generator and the register host, so they are absolute figures that
-do not shrink with the period. The macro power is
-the full-load estimate for each of the 21 ``fakeregfile_128x64`` macros in the
-static IR drop analysis.
+do not shrink with the period. The macro power is the full-load estimate for
+each of the 21 ``fakeregfile_128x64`` macros (17 in ``sack_768``) in the static
+IR drop analysis.

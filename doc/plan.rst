@@ -1248,9 +1248,10 @@ example above, with *O* = 5 at *R* = 2^26 - 4, words 2^26 - 4 to 2^26 - 1 sit in
 banks 5 to 8 and words 0 to 7 in banks 9 to 11 and 0 to 4.
 
 An INITIALISE, which empties the window, sets *O* to 0 at its base word, and so
-does the reset sweep, which writes zero to context 0. At 16 banks the same rule
-gives *O* = *R* mod 16 at every step, so the offset is not stored and the map is
-the released one.
+does the reset sweep, which writes zero to context 0. At 16 banks the offset is
+not stored and an INITIALISE does not reset it: every bank holds the words of
+its own low four index bits, which is *O* = *R* mod 16 at every step, and the
+map is the released one.
 
 Any slot of the connection that is still valid gives the map, because the map
 moves only with an INITIALISE. Each source of the window in MG (the slot
@@ -1290,8 +1291,11 @@ Window and retirement (MG)  Each source decodes the banks of the low and high
 Acknowledgment search (WB)  Circular over 12 banks from *O*. *A'* is 64
                             (*R* + *i*) plus the first zero of the word at
                             distance *i*, and 64 (*R* + 12) when all 12 words
-                            are full. The first open bank is the new *O* for
-                            the slot behind
+                            are full. The slot directly behind takes the word
+                            of *A'* as its *R* and the first open bank as its
+                            *O* (the slot's own *O* when all 12 are full). The
+                            slot itself keeps its *R* and *O* through RB, AG
+                            and context 0
 Run-boundary search (RB)    The left edge is searched down and the right edge
                             up by distance from *O*, not by bank number. The
                             window top is *T* = 64 (*R* + 12)
