@@ -9,7 +9,7 @@ THREADS ?= 4
 # Extra flags for the full sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-test function function-1ghz function-dsack function-limit3 proofs trace trace-dsack trace-limit3 trace-depth16 model signoff
+.PHONY: test ci model-test function function-1ghz function-768 function-dsack function-limit3 proofs trace trace-dsack trace-limit3 trace-depth16 model signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -17,7 +17,7 @@ SIGNOFF_ARGS ?=
 
 test: ci
 
-ci: model-test function function-1ghz function-dsack function-limit3 proofs ci-place
+ci: model-test function function-1ghz function-768 function-dsack function-limit3 proofs ci-place
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -30,6 +30,10 @@ function-1ghz:
 	$(PYTHON) scripts/grade_design.py --check
 	signoff run signoff/sack_1ghz.toml --only lock,design,bench --out build/signoff/function_1ghz -j $(THREADS)
 
+# The 768-segment derivative runs the same bench at 12 banks.
+function-768:
+	signoff run signoff/sack_768.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_768 -j $(THREADS)
+
 function-dsack: eco-tree
 	signoff run signoff/sack_dsack.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_dsack -j $(THREADS)
 
@@ -39,7 +43,7 @@ function-limit3: limit3-tree
 # Proofs of the mutants that no test can catch and of the cycle-exact changes
 # The proofs run side by side, each into its own log, which is printed once
 # all have ended.
-PROOFS := start_word mutant_proofs bank_write ageing counter_wrap first_offset lost_reset segment_count bubble_forward depth16
+PROOFS := start_word mutant_proofs bank_write ageing counter_wrap first_offset lost_reset segment_count bubble_forward depth16 offset_passed
 
 proofs: eco-tree limit3-tree
 	@mkdir -p build/logs

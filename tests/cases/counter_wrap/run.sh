@@ -67,21 +67,34 @@ one_counter_mutant mutant_27 1 2 30 invert
 
 # Each proof must end as listed. ABC's AND mapping merges the prefix with the
 # adder before the proof, as in the ageing miter. The register files' read
-# data become free inputs, since SAT would take undriven read data as 0.
-rtl=""
-for unit in clock_gate hazard window bank_slice ack_search run_search segment_count ageing format; do
-    rtl="$rtl $root/rtl/sack_$unit.sv"
-done
-rtl="$rtl $root/rtl/sram_1r1w_128x64.sv"
+# data become free inputs, since SAT would take undriven read data as 0. The
+# counters do not depend on the depth, and the design and the default draw's
+# mutant 0 are proved again at 12 banks, where that mutant also survives.
+units16="clock_gate hazard window bank_slice ack_search run_search segment_count ageing format"
+units12="clock_gate hazard offset_window bank_slice offset_ack_search offset_run_search segment_count ageing format"
 status=0
-for proof in design:PASS fault:FAIL mutant_0:FAIL mutant_2:FAIL mutant_6:FAIL mutant_27:FAIL; do
-    IFS=: read -r name want <<< "$proof"
-    log=$work/$name.log
-    yosys -p "read_slang $root/tests/cases/bank_write/blackboxes.sv $rtl $work/pipeline_$name.sv \
+for proof in design:PASS:16 fault:FAIL:16 mutant_0:FAIL:16 mutant_2:FAIL:16 mutant_6:FAIL:16 mutant_27:FAIL:16 \
+             design:PASS:12 mutant_0:FAIL:12; do
+    IFS=: read -r name want banks <<< "$proof"
+    if [ "$banks" = 16 ]; then
+        units=$units16
+        defines=""
+        log=$work/$name.log
+    else
+        units=$units12
+        defines="-DSACK_BANKS=12"
+        log=$work/${name}_768.log
+    fi
+    rtl=""
+    for unit in $units; do
+        rtl="$rtl $root/rtl/sack_$unit.sv"
+    done
+    rtl="$rtl $root/rtl/sram_1r1w_128x64.sv"
+    yosys -p "read_slang $defines $root/tests/cases/bank_write/blackboxes.sv $rtl $work/pipeline_$name.sv \
                   $here/counter_wrap_check.sv --top counter_wrap_check;
               hierarchy -top counter_wrap_check; proc; flatten; setundef -undriven -expose; chformal -lower; opt -fast;
               dffunmap; setattr -unset keep t:\$dff; expose -evert-dff; opt -fast; select -assert-count 4 t:\$assert;
               techmap; opt -fast; abc -g AND; sat -prove-asserts -verify" > "$log" 2>&1 || true
-    proof_expect "counter wrap $name" "$log" "$want" || status=1
+    proof_expect "counter wrap $name, $banks banks" "$log" "$want" || status=1
 done
 exit $status
