@@ -18,6 +18,15 @@ module bubble_forward_check (
     localparam logic [1:0] KIND_RANGE      = 2'd0;
     localparam logic [1:0] KIND_INITIALISE = 2'd2;
 
+    // Bitmap banks and context 0 bits
+`ifdef SACK_BANKS
+    localparam int BANKS = `SACK_BANKS;
+    localparam int WORD  = 62;
+`else
+    localparam int BANKS = 16;
+    localparam int WORD  = 58;
+`endif
+
     (* gclk *) logic step;
 
     // Clock, tracked connection and first reset
@@ -94,13 +103,13 @@ module bubble_forward_check (
     // Context 0 word of the tracked connection
     // Every other word reads as a free value. A read on the edge of a write
     // to the same word returns the old data, as in the register file model.
-    logic [57:0] stored;
-    logic        read_tracked;
-    logic [57:0] read_word;
+    logic [WORD-1:0] stored;
+    logic            read_tracked;
+    logic [WORD-1:0] read_word;
 
     always_ff @(posedge clk) begin
         if (pipeline.context0.write_enable && pipeline.context0.write_address == tracked)
-            stored <= pipeline.context0.write_data[57:0];
+            stored <= pipeline.context0.write_data[WORD-1:0];
         if (pipeline.context0.read_enable) begin
             read_tracked <= pipeline.context0.read_address == tracked;
             read_word <= stored;
@@ -109,7 +118,7 @@ module bubble_forward_check (
 
     always_comb begin
         if (read_tracked)
-            assume (pipeline.context0.read_data[57:0] == read_word);
+            assume (pipeline.context0.read_data[WORD-1:0] == read_word);
     end
 
     // Changed hazard compare, taken into MG as the pipeline takes its own
@@ -142,12 +151,12 @@ module bubble_forward_check (
     logic [31:0] changed_forward_ack;
     logic [25:0] changed_forward_base;
     logic [31:0] changed_memory_ack;
-    logic [15:0] changed_passed;
-    logic [15:0] changed_clear_word;
-    logic [15:0] changed_set_low;
-    logic [15:0] changed_set_high;
-    logic [25:0] changed_new_base;
-    logic [21:0] changed_new_base_group_next;
+    logic [BANKS-1:0] changed_passed;
+    logic [BANKS-1:0] changed_clear_word;
+    logic [BANKS-1:0] changed_set_low;
+    logic [BANKS-1:0] changed_set_high;
+    logic [25:0]      changed_new_base;
+    logic [21:0]      changed_new_base_group_next;
 
     assign changed_forwarded = mg_changed_ahead[2] | mg_changed_ahead[3] | mg_changed_ahead[4];
 
@@ -166,6 +175,62 @@ module bubble_forward_check (
 
     assign changed_memory_ack = changed_forwarded ? changed_forward_ack : pipeline.context0_read[31:0];
 
+`ifdef SACK_BANKS
+    // Offset select and window under the bank offset
+    logic [3:0]       changed_forward_offset;
+    logic [BANKS-1:0] changed_low_bank;
+    logic [BANKS-1:0] changed_high_bank;
+    logic [BANKS-1:0] changed_start_bank;
+    logic [BANKS-1:0] changed_end_bank;
+    logic [3:0]       changed_new_offset;
+
+    always_comb begin
+        if (mg_changed_ahead[2])
+            changed_forward_offset = pipeline.rb_offset;
+        else if (mg_changed_ahead[3])
+            changed_forward_offset = pipeline.ag_offset;
+        else
+            changed_forward_offset = pipeline.fm_offset;
+    end
+
+    sack_offset_window #(
+        .BANKS (BANKS)
+    ) changed_window (
+        .initialise                (pipeline.mg_kind == KIND_INITIALISE),
+        .take_ahead                (mg_changed_ahead[1]),
+        .ahead_full                (pipeline.slice_full),
+        .ahead_base                (pipeline.wb_base),
+        .ahead_offset              (pipeline.wb_offset),
+        .ahead_ack_word            (pipeline.wb_ack_word),
+        .ahead_ack_group_next      (pipeline.wb_ack_word_group_next),
+        .ahead_ack_offset          (pipeline.wb_ack_offset),
+        .forwarded                 (changed_forwarded),
+        .forward_ack               (changed_forward_ack),
+        .forward_base              (changed_forward_base),
+        .forward_offset            (changed_forward_offset),
+        .stored_ack                (pipeline.context0_read[31:0]),
+        .stored_base               (pipeline.context0_read[57:32]),
+        .stored_offset             (pipeline.context0_read[61:58]),
+        .word_low                  (pipeline.mg_word_low),
+        .word_low_group_below      (pipeline.mg_word_low_group_below),
+        .word_low_group_two_below  (pipeline.mg_word_low_group_two_below),
+        .word_high                 (pipeline.mg_word_high),
+        .word_high_group_below     (pipeline.mg_word_high_group_below),
+        .word_high_group_two_below (pipeline.mg_word_high_group_two_below),
+        .finish_high               (pipeline.mg_finish[6] ^ pipeline.mg_first[6]),
+        .ahead_passed              (changed_passed),
+        .clear_word                (changed_clear_word),
+        .set_low                   (changed_set_low),
+        .set_high                  (changed_set_high),
+        .low_bank                  (changed_low_bank),
+        .high_bank                 (changed_high_bank),
+        .start_bank                (changed_start_bank),
+        .end_bank                  (changed_end_bank),
+        .new_base                  (changed_new_base),
+        .new_base_group_next       (changed_new_base_group_next),
+        .new_offset                (changed_new_offset)
+    );
+`else
     sack_window changed_window (
         .initialise                (pipeline.mg_kind == KIND_INITIALISE),
         .take_ahead                (mg_changed_ahead[1]),
@@ -193,6 +258,7 @@ module bubble_forward_check (
         .new_base                  (changed_new_base),
         .new_base_group_next       (changed_new_base_group_next)
     );
+`endif
 
     // Forward and stored row agree
     // Every reader of the MG results is gated by mg_valid. The memory
@@ -208,8 +274,11 @@ module bubble_forward_check (
             assert (!pipeline.ag_valid || loaded);
             if (loaded && !pipeline.ag_valid) begin
                 assert (pipeline.fm_ack == pipeline.ag_ack && pipeline.fm_base == pipeline.ag_base);
+`ifdef SACK_BANKS
+                assert (pipeline.fm_offset == pipeline.ag_offset);
+`endif
                 if (pipeline.context0.write_address == tracked)
-                    assert (stored == pipeline.context0.write_data[57:0]);
+                    assert (stored == pipeline.context0.write_data[WORD-1:0]);
             end
 
             // Kinds taken before AG is loaded
@@ -223,7 +292,11 @@ module bubble_forward_check (
             // Stored row read behind a bubble
             if (pipeline.mg_valid && pipeline.mg_conn == tracked && mg_loaded
                     && mg_changed_ahead[4] && !pipeline.mg_ahead[4])
+`ifdef SACK_BANKS
+                assert (read_tracked && read_word == {pipeline.fm_offset, pipeline.fm_base, pipeline.fm_ack});
+`else
                 assert (read_tracked && read_word == {pipeline.fm_base, pipeline.fm_ack});
+`endif
 
             // MG results
             if (pipeline.mg_valid && pipeline.mg_conn == tracked) begin
@@ -231,6 +304,11 @@ module bubble_forward_check (
                         && changed_set_low == pipeline.mg_set_low && changed_set_high == pipeline.mg_set_high
                         && changed_new_base == pipeline.mg_new_base
                         && changed_new_base_group_next == pipeline.mg_new_base_group_next);
+`ifdef SACK_BANKS
+                assert (changed_low_bank == pipeline.mg_low_bank && changed_high_bank == pipeline.mg_high_bank
+                        && changed_start_bank == pipeline.mg_start_bank && changed_end_bank == pipeline.mg_end_bank
+                        && changed_new_offset == pipeline.mg_new_offset);
+`endif
                 if (pipeline.mg_kind != KIND_INITIALISE)
                     assert (changed_memory_ack == pipeline.mg_memory_ack);
             end
