@@ -459,15 +459,16 @@ module sack_pipeline (
 `ifdef SACK_BANKS
         wb_offset <= mg_new_offset;
         wb_start_bank <= mg_start_bank;
-        wb_below_start <= ~(ALL_ONES << mg_first[5:0]);
-        wb_end_bank <= mg_end_bank;
-        wb_below_end <= ~(ALL_ONES << mg_finish[5:0]);
 `else
         wb_start_bank <= 16'd1 << mg_first[9:6];
-        wb_below_start <= ~(ALL_ONES << mg_first[5:0]);
-        wb_end_bank <= 16'd1 << mg_finish[9:6];
-        wb_below_end <= ~(ALL_ONES << mg_finish[5:0]);
 `endif
+        wb_below_start <= ~(ALL_ONES << mg_first[5:0]);
+`ifdef SACK_BANKS
+        wb_end_bank <= mg_end_bank;
+`else
+        wb_end_bank <= 16'd1 << mg_finish[9:6];
+`endif
+        wb_below_end <= ~(ALL_ONES << mg_finish[5:0]);
     end
 
     // Acknowledgment search

@@ -132,7 +132,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
      input  logic         in_valid,
      input  logic [1:0]   in_kind,
      input  logic [6:0]   in_conn,
-@@ -624,14 +625,30 @@
+@@ -625,14 +626,30 @@
      // Segment counts
      logic [6:0]  rb_duplicate;
      logic [6:0]  rb_beyond;
@@ -169,7 +169,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
  
      // Context 1 to 4 read
      logic [63:0] context1_read;
-@@ -696,6 +713,7 @@
+@@ -697,6 +714,7 @@
      logic        ag_new_valid;
      logic [31:0] ag_new_left;
      logic [31:0] ag_new_right;
@@ -177,7 +177,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
      logic        ag_forward;
      logic [6:0]  ag_duplicate;
      logic [6:0]  ag_beyond;
-@@ -717,14 +735,17 @@
+@@ -718,14 +736,17 @@
          end
      end
  
@@ -197,7 +197,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
          ag_forward <= ag_valid & (ag_conn == rb_conn);
          ag_duplicate <= rb_duplicate;
          ag_beyond <= rb_beyond;
-@@ -869,6 +890,7 @@
+@@ -870,6 +891,7 @@
      logic             fm_new_valid;
      logic [31:0]      fm_new_left;
      logic [31:0]      fm_new_right;
@@ -205,7 +205,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
      logic [2:0]       fm_aged_count;
      logic [3:0][10:0] fm_aged_left;
      logic [3:0][10:0] fm_aged_right;
-@@ -889,14 +911,16 @@
+@@ -890,14 +912,16 @@
          end
      end
  
@@ -223,7 +223,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
          fm_aged_count <= ag_aged_count;
          fm_aged_left <= ag_aged_left;
          fm_aged_right <= ag_aged_right;
-@@ -931,6 +955,7 @@
+@@ -932,6 +956,7 @@
          .new_valid  (fm_new_valid),
          .new_left   (fm_new_left),
          .new_right  (fm_new_right),

@@ -112,7 +112,7 @@ diff -ru a/rtl/sack_pipeline.sv b/rtl/sack_pipeline.sv
      input  logic         in_valid,
      input  logic [1:0]   in_kind,
      input  logic [6:0]   in_conn,
-@@ -934,6 +935,7 @@
+@@ -935,6 +936,7 @@
          .aged_count (fm_aged_count),
          .aged_left  (fm_aged_left),
          .aged_right (fm_aged_right),

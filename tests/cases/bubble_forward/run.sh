@@ -46,8 +46,11 @@ sed -e "s/^$line\$/    assign context0_write = {2'd0, ag_offset ^ 4'd1, ag_base,
 # mutated compare, so both must read as modelled at every depth that a task
 # reads, with mg_ahead and the forwarded values read nowhere else.
 for source in "$root/rtl/sack_pipeline.sv:16 12" "$dsack/sack_pipeline.sv:16"; do
-    python3 - "${source%%:*}" ${source#*:} <<'PYTHON'
+    python3 - "$here/.." "${source%%:*}" ${source#*:} <<'PYTHON'
 import sys
+
+sys.path.insert(0, sys.argv.pop(1))
+from depth_source import resolve
 
 SELECT = """    assign mg_forwarded = mg_ahead[2] | mg_ahead[3] | mg_ahead[4];
 
@@ -158,27 +161,6 @@ LINES = [
 OFFSET_LINES = ["    logic [3:0]  mg_forward_offset;\n"]
 
 NAMES = ("mg_ahead", "mg_forwarded", "mg_forward_ack", "mg_forward_base", "mg_forward_offset")
-
-CONDITIONALS = ("`ifdef", "`ifndef", "`elsif", "`else", "`endif")
-
-# Source as read at a depth, SACK_BANKS unset at 16
-def resolve(path, text, banks):
-    kept, taken = [], []
-    for number, line in enumerate(text.splitlines(keepends=True), 1):
-        directive = line.split()
-        if directive in (["`ifdef", "SACK_BANKS"], ["`ifndef", "SACK_BANKS"]):
-            taken.append((banks != 16) == (directive[0] == "`ifdef"))
-        elif directive == ["`else"] and taken:
-            taken[-1] = not taken[-1]
-        elif directive == ["`endif"] and taken:
-            taken.pop()
-        elif directive and directive[0] in CONDITIONALS:
-            sys.exit(f"{path}:{number}: conditional other than SACK_BANKS")
-        elif all(taken):
-            kept.append(line)
-    if taken:
-        sys.exit(f"{path}: unterminated `ifdef")
-    return "".join(kept)
 
 path = sys.argv[1]
 source = open(path).read()

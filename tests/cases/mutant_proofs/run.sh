@@ -32,13 +32,17 @@ grep -q '^    assign ahead\[2\] = ~match\[1\];$' "$work/sack_hazard_forced.sv"
 
 # Bits 2 and 3 reach only the window, which the proof covers, and the memory
 # acknowledgment. WB reads that acknowledgment only when the slot had bit 1
-# set in MG, so the pipeline must read as below in every revision.
+# set in MG, so the pipeline must read as below in every revision, at the 16
+# banks that the proof covers.
 for pipeline in "$root/rtl" "$root/build/eco/dsack/rtl" "$root/build/eco/limit3/rtl"; do
     [ -f "$pipeline/sack_pipeline.sv" ] || { echo "hazard_ahead: $pipeline is missing (make eco-tree limit3-tree)"; exit 1; }
     cmp -s "$root/rtl/sack_hazard.sv" "$pipeline/sack_hazard.sv"
     cmp -s "$root/rtl/sack_window.sv" "$pipeline/sack_window.sv"
-    python3 - "$pipeline/sack_pipeline.sv" <<'PYTHON'
+    python3 - "$here/.." "$pipeline/sack_pipeline.sv" <<'PYTHON'
 import re, sys
+
+sys.path.insert(0, sys.argv.pop(1))
+from depth_source import resolve
 lines = [
     "    assign mg_forwarded = mg_ahead[2] | mg_ahead[3] | mg_ahead[4];",
     "    assign mg_memory_ack = mg_forwarded ? mg_forward_ack : context0_read[31:0];",
@@ -51,7 +55,7 @@ lines = [
 ]
 uses = {"mg_ahead": 9, "mg_forwarded": 4, "mg_forward_ack": 6, "mg_forward_base": 5,
         "mg_memory_ack": 3, "wb_ack_memory": 3, "wb_after_ahead": 3}
-text = open(sys.argv[1]).read()
+text = resolve(sys.argv[1], open(sys.argv[1]).read(), 16)
 bad = [line for line in lines if text.count(line + "\n") != 1]
 bad += [name for name, count in uses.items() if len(re.findall(rf"\b{name}\b", text)) != count]
 if bad:
