@@ -1589,7 +1589,11 @@ the high mask bank is always the bank after it, also for a range inside one
 word, whose high mask is empty. Every slot kind has both, so a MALFORMED
 range, a READ (whose ``first`` is ``BASE``) and a range wholly below *A* or
 beyond the window write these two banks with their words unchanged, and an
-INITIALISE writes all 16. The clear decision is set for exactly the words
+INITIALISE writes all 16. At 12 banks (section 13) each mask word's bank is
+taken from its own 5-bit distance above the retire point of the map's
+source, so the two banks are adjacent for every word inside the window, and
+for a word outside it the high bank may differ from the bank after the low
+one where that distance is 31. The clear decision is set for exactly the words
 passed since the stored retire point (section 4.5). Every slot writes each
 context memory once, at its connection, in AG.
 
