@@ -83,6 +83,28 @@ include eco/eco.mk
 include eco/limit3/layout.mk
 
 # ----------------------------------------------------------------------------
+# 768-segment part
+# ----------------------------------------------------------------------------
+# The part runs the base's flow targets with its own settings
+# (flow/sack_768.mk) in build/768, and the same own checks on its layout.
+PART_768_TARGETS := synth place placed-timing ci-place check-floorplan-test spare-check-test place-image \
+                    cts route eco finish views layout-image spare-image
+PART_768_OUT     := $(CURDIR)/build/768
+PART_768_CHECKS  := CHECK_RESULTS=$(PART_768_OUT)/results CLK_PERIOD_PS=1176 CHECKS_OUT=$(PART_768_OUT)/checks \
+                    CHECK_VARS=$(PART_768_OUT)/orfs/objects/asap7/sack/base/vars.tcl CHECK_DESIGN=$(CURDIR)/design_768.json
+
+.PHONY: $(addsuffix -768,$(PART_768_TARGETS)) own-checks-768
+
+$(addsuffix -768,$(PART_768_TARGETS)): %-768:
+	@$(MAKE) --no-print-directory $* SACK_PART=sack_768
+
+own-checks-768:
+	@$(MAKE) --no-print-directory -f flow/checks.mk own-checks $(PART_768_CHECKS)
+	@$(MAKE) --no-print-directory -f flow/checks.mk worst-paths $(PART_768_CHECKS) \
+	    PATHS_SPEF='$(CURDIR)/build/signoff/sack_768/parasitics/{corner}.spef' \
+	    PATHS_REPORT=$(CURDIR)/build/signoff/sack_768/report.json > $(PART_768_OUT)/checks/worst-paths.log 2>&1
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

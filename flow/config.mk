@@ -9,6 +9,9 @@ export DESIGN_NICKNAME  = sack
 export PLATFORM         = asap7
 
 export VERILOG_FILES    = $(SACK_SOURCES)
+ifneq ($(SACK_DEFINES),)
+export VERILOG_DEFINES  = $(SACK_DEFINES)
+endif
 export SDC_FILE         = $(SACK_ROOT)/constraints/sack_func.sdc
 # The SDC takes the core period from a variable, which the platform's own
 # extraction of the period cannot read.

@@ -36,14 +36,16 @@ export ORFS_VARS NUM_CORES
 # Own stages (OpenROAD)
 # ------------------------------------------------------------------------------
 # $(call flow_stage,OUTPUT,SCRIPT,INPUT,MORE_INPUTS)
-flow_stage = $(FLOW_STAGE) $(1) $(FLOW_RESULTS)/$(1).odb $(3) $(FLOW_SCRIPTS)/$(2).tcl $(FLOW_SCRIPTS)/load.tcl $(4) -- \
+# A derivative's settings file is an input of every stage.
+flow_stage = $(FLOW_STAGE) $(1) $(FLOW_RESULTS)/$(1).odb $(3) $(FLOW_SCRIPTS)/$(2).tcl $(FLOW_SCRIPTS)/load.tcl $(4) $(SACK_PART_FILE) -- \
              env STAGE_IN=$(3) STAGE_OUT=$(FLOW_RESULTS)/$(1).odb openroad -exit -no_init $(FLOW_SCRIPTS)/$(2).tcl
 
 .PHONY: synth floorplan place ci-place check-floorplan-test spare-check-test place-image
 
 synth:
 	@mkdir -p $(FLOW_RESULTS)
-	@$(FLOW_STAGE) 1_synth $(FLOW_RESULTS)/1_synth.odb $(SACK_SOURCES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/sources.mk $(FLOW_DIR)/grade.mk $(FLOW_SDC) -- \
+	@$(FLOW_STAGE) 1_synth $(FLOW_RESULTS)/1_synth.odb $(SACK_SOURCES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/sources.mk $(FLOW_DIR)/grade.mk $(FLOW_SDC) \
+	    $(if $(SACK_PART),$(SACK_PART_FILE) $(SACK_DESIGN_JSON)) -- \
 	    sh -c "$(ORFS) clean_synth && $(ORFS) synth vars && cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_RESULTS)/ \
 	           && cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v"
 

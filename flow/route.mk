@@ -32,7 +32,7 @@ route: cts
 # again.
 eco: route
 	@$(FLOW_STAGE) 5_3_eco $(FLOW_RESULTS)/5_3_eco.odb $(FLOW_RESULTS)/5_2_route.odb $(FLOW_SCRIPTS)/eco.tcl \
-	    $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_retry.sh $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(ROUTE_COMMON) -- \
+	    $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_retry.sh $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(ROUTE_COMMON) $(SACK_PART_FILE) -- \
 	    env STAGE_IN=$(FLOW_RESULTS)/5_2_route.odb STAGE_OUT=$(FLOW_RESULTS)/5_3_eco.odb \
 	    $(FLOW_SCRIPTS)/eco_retry.sh $(FLOW_SCRIPTS)/eco.tcl
 	@$(route_table)
@@ -84,7 +84,7 @@ views-only:
 	@mkdir -p $(ROUTE_VIEWS)
 	@for corner in ss tt ff; do \
 	    $(FLOW_STAGE) views_$$corner $(ROUTE_VIEWS)/sack_$$corner.lib $(ROUTE_FINAL) $(FLOW_SCRIPTS)/views_timing.tcl \
-	        $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) -- \
+	        $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(SACK_PART_FILE) -- \
 	        env STAGE_IN=$(ROUTE_FINAL) VIEW_CORNER=$$corner VIEW_DIR=$(ROUTE_VIEWS) \
 	        openroad -exit -no_init $(FLOW_SCRIPTS)/views_timing.tcl || exit 1; \
 	done

@@ -3,7 +3,9 @@
 # ==============================================================================
 #
 # openroad -exit -no_init scripts/check_floorplan.tcl, with CHECK_ODB naming the
-# database. Exits with status 1 on any violation.
+# database. A derivative part's flow settings give its bank count, die cap and
+# the context memories that stand on a bank column. Exits with status 1 on any
+# violation.
 
 if {![info exists ::env(CHECK_ODB)] || ![file exists $::env(CHECK_ODB)]} {
     puts "check_floorplan: set CHECK_ODB to an existing database"
@@ -45,6 +47,17 @@ set halo               2.0
 set channel            {10.0 14.0}
 set clock_chains       8
 
+proc setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+set bank_count       [setting SACK_BANKS 16]
+set context_count    5
+set die_limit        [setting SACK_DIE_LIMIT_UM2 22170.0]
+set stacked_contexts [setting SACK_CONTEXT_ON_BANKS {}]
+
 # ------------------------------------------------------------------------------
 # Outline and utilisation
 # ------------------------------------------------------------------------------
@@ -65,10 +78,22 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
 } else {
     set synthesised [expr {[$cell_property getValue] + [$macro_property getValue]}]
     set utilisation [expr {100.0 * $synthesised / $core_area}]
-    if {abs($utilisation - $target_utilisation) > $utilisation_margin} {
-        fail [format "utilisation of the synthesised netlist %.2f %%, target %.1f %%" $utilisation $target_utilisation]
-    } else {
+    # Where the die cap binds, the core is the largest on the grid at the
+    # target aspect ratio whose die stays within the cap, so the next column
+    # of sites would take the die over it.
+    set margin_x [um [expr {[$core xMin] - [$die xMin]}]]
+    set margin_y [um [expr {[$core yMin] - [$die yMin]}]]
+    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+    set wider    [expr {$core_width + 0.054}]
+    set wider_die [expr {($wider + 2 * $margin_x) * (ceil($target_aspect * $wider / 0.27) * 0.27 + 2 * $margin_y)}]
+    if {abs($utilisation - $target_utilisation) <= $utilisation_margin} {
         pass [format "utilisation of the synthesised netlist %.2f %%" $utilisation]
+    } elseif {$utilisation > $target_utilisation && $die_area <= $die_limit && $wider_die > $die_limit} {
+        pass [format "utilisation of the synthesised netlist %.2f %%, outline capped at a die of %.1f um2 (cap %.0f um2)" \
+            $utilisation $die_area $die_limit]
+    } else {
+        fail [format "utilisation of the synthesised netlist %.2f %%, target %.1f %%, die %.1f um2 against a cap of %.0f um2" \
+            $utilisation $target_utilisation $die_area $die_limit]
     }
 }
 
@@ -89,8 +114,8 @@ foreach inst [$block getInsts] {
         lappend macros $inst
     }
 }
-if {[llength $macros] != 21} {
-    fail "[llength $macros] macros, expected 21"
+if {[llength $macros] != $bank_count + $context_count} {
+    fail "[llength $macros] macros, expected [expr {$bank_count + $context_count}]"
 }
 
 set m4_pitch [expr {round(0.048 * $dbu)}]
@@ -140,8 +165,9 @@ for {set i 0} {$i < [llength $macros]} {incr i} {
     }
 }
 
-# Context memories face west with no macro in front; each bitmap bank faces
-# another bank across a channel of about 12 um, pin edge to pin edge.
+# Context memories face west with no macro in front, or east where they stand
+# on a bank column; each bitmap bank faces another bank across a channel of
+# about 12 um, pin edge to pin edge.
 set contexts 0
 set banks 0
 foreach inst $macros {
@@ -163,8 +189,10 @@ foreach inst $macros {
     }
     if {[regexp -nocase {context|ctx} $name]} {
         incr contexts
-        if {$side ne "west" || $facing ne ""} {
-            fail "context memory $name does not face the west band with its pins"
+        regexp {[0-9]+} $name index
+        set wanted [expr {$index in $stacked_contexts ? "east" : "west"}]
+        if {$side ne $wanted || $facing ne ""} {
+            fail "context memory $name does not face $wanted with its pins, or a macro stands in front of them"
         }
     } elseif {[regexp -nocase {bank} $name]} {
         incr banks
@@ -175,10 +203,14 @@ foreach inst $macros {
         fail "macro $name is neither a context memory nor a bitmap bank"
     }
 }
-if {$contexts == 5 && $banks == 16} {
-    pass "5 context memories face west, 16 banks face each other in pairs of columns"
+if {$contexts == $context_count && $banks == $bank_count} {
+    if {[llength $stacked_contexts]} {
+        pass "$contexts context memories face the band or the first channel, $banks banks face each other in pairs of columns"
+    } else {
+        pass "$contexts context memories face west, $banks banks face each other in pairs of columns"
+    }
 } else {
-    fail "$contexts context memories and $banks banks, expected 5 and 16"
+    fail "$contexts context memories and $banks banks, expected $context_count and $bank_count"
 }
 
 # Keep-outs: no cell inside a halo

@@ -34,13 +34,17 @@ for file in sim/fakeregfile_128x64.v sim/icg_model.v tb/sack_xcheck_tb.sv; do
     [ -f "$root/$file" ] || fail "missing $file"
     sources+=("$root/$file")
 done
+# Defines of the design file, such as a derivative's bank count
+defines_text=$(python3 -c 'import json, sys; print(" ".join(f"-D{name}={value}" for name, value in json.load(open(sys.argv[1])).get("defines", {}).items()))' "$design") \
+    || fail "cannot read the defines of $design"
+read -r -a defines <<< "$defines_text"
 
 # Build and run
 mkdir -p "$out"
 rm -f "$out/xcheck.vvp" "$out/simulation.log"
 # Icarus warns that it cannot narrow the sensitivity of some always_comb
 # blocks. That only costs speed, so those lines are dropped from the log.
-if ! iverilog -g2012 -o "$out/xcheck.vvp" -s sack_xcheck_tb "${sources[@]}" > "$out/compile.log" 2>&1; then
+if ! iverilog -g2012 "${defines[@]}" -o "$out/xcheck.vvp" -s sack_xcheck_tb "${sources[@]}" > "$out/compile.log" 2>&1; then
     grep -v "sorry: constant selects" "$out/compile.log" | tail -n 20
     fail "iverilog stopped, log in $out/compile.log"
 fi

@@ -40,7 +40,7 @@ proc um {value} {
 # ------------------------------------------------------------------------------
 # Macro columns from west to east, halos included: the context column first,
 # then the bitmap block's columns, with a slice channel wherever two of them
-# stand apart.
+# stand apart. The strips begin at the shortest bank column, as in the flow.
 set columns {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
@@ -65,8 +65,8 @@ set columns [lmap x [lsort -integer [dict keys $columns]] {dict get $columns $x}
 lassign [lindex $columns 0] context_west context_south context_east context_north
 set bitmap [lrange $columns 1 end]
 set bitmap_west  [lindex $bitmap 0 0]
-set bitmap_south [tcl::mathfunc::min {*}[lmap column $bitmap {lindex $column 1}]]
-set bitmap_north [tcl::mathfunc::max {*}[lmap column $bitmap {lindex $column 3}]]
+set bitmap_south [tcl::mathfunc::max {*}[lmap column $bitmap {lindex $column 1}]]
+set bitmap_north [tcl::mathfunc::min {*}[lmap column $bitmap {lindex $column 3}]]
 set channels {}
 foreach west [lrange $bitmap 0 end-1] east [lrange $bitmap 1 end] {
     if {[lindex $east 0] > [lindex $west 2]} {

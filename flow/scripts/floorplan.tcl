@@ -40,10 +40,11 @@ set height    [expr {$aspect * $width}]
 set width     [expr {ceil($width / $x_step) * $x_step}]
 set height    [expr {ceil($height / $y_step) * $y_step}]
 
-# The specification caps the die at 22,170 um2. The netlist restructured for
-# the 1 GHz grade would exceed it at 48 %, so the core is then the largest on
-# the grid, at the same aspect ratio, whose die stays within the cap.
-set die_limit 22170.0
+# The specification caps the die at 22,170 um2 (18,560 um2 for the 768-segment
+# part). The netlist restructured for the 1 GHz grade would exceed it at 48 %,
+# so the core is then the largest on the grid, at the same aspect ratio, whose
+# die stays within the cap.
+set die_limit [flow_setting SACK_DIE_LIMIT_UM2 22170.0]
 while {($width + 2 * $margin) * ($height + 2 * $margin) > $die_limit} {
     set width  [expr {$width - $x_step}]
     set height [expr {ceil($aspect * $width / $y_step) * $y_step}]

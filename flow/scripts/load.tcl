@@ -8,6 +8,14 @@ source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
 set threads [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 4}]
 set_thread_count $threads
 
+# Setting of a derivative part from its flow settings, or the base's value
+proc flow_setting {name default} {
+    if {[info exists ::env($name)]} {
+        return $::env($name)
+    }
+    return $default
+}
+
 proc load_stage {{timing 1}} {
     if {$timing} {
         foreach lib $::env(LIB_FILES) {

@@ -14,35 +14,47 @@ set x1    [expr {double([$core xMax]) / $dbu}]
 set y1    [expr {double([$core yMax]) / $dbu}]
 
 # ------------------------------------------------------------------------------
+# Arrangement of the part
+# ------------------------------------------------------------------------------
+# The context column lists its memories from the top down. A context memory
+# that the column cannot hold stands on top of the westmost bank column and
+# faces the first channel with its pins.
+set bank_count       [flow_setting SACK_BANKS 16]
+set column_contexts  [flow_setting SACK_CONTEXT_COLUMN {0 1 2 3 4}]
+set stacked_contexts [flow_setting SACK_CONTEXT_ON_BANKS {}]
+set context_count    5
+
+# ------------------------------------------------------------------------------
 # Macros by role
 # ------------------------------------------------------------------------------
-set banks    {}
+set banks {}
+foreach cell [get_cells -quiet {pipeline.slice*.bitmap.bank.register_file}] {
+    regexp {slice\[([0-9]+)\]} [get_full_name $cell] -> index
+    dict set banks $index [sta::sta_to_db_inst $cell]
+}
 set contexts {}
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {![$master isBlock]} {
-        continue
-    }
-    # The first number in the name is the bank or context index.
-    set name [string map {\\ {}} [$inst getName]]
-    if {![regexp {[0-9]+} $name index]} {
-        utl::error FLW 101 "macro $name has no index in its name"
-    }
-    if {[regexp -nocase {context|ctx} $name]} {
-        lappend contexts [list $index $inst]
-    } elseif {[regexp -nocase {bank|slice|bitmap} $name]} {
-        lappend banks [list $index $inst]
-    } else {
-        utl::error FLW 101 "macro $name is neither a bitmap bank nor a context memory"
-    }
-    set width  [expr {double([$master getWidth]) / $dbu}]
-    set height [expr {double([$master getHeight]) / $dbu}]
+foreach cell [get_cells -quiet {pipeline.context*.register_file}] {
+    regexp {context([0-9]+)} [get_full_name $cell] -> index
+    dict set contexts $index [sta::sta_to_db_inst $cell]
 }
-if {[llength $banks] != 16 || [llength $contexts] != 5} {
-    utl::error FLW 102 "found [llength $banks] bitmap banks and [llength $contexts] context memories, expected 16 and 5"
+foreach cell [get_cells -quiet -filter "ref_name == fakeregfile_128x64" *] {
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst ni [concat [dict values $banks] [dict values $contexts]]} {
+        utl::error FLW 101 "macro [get_full_name $cell] is neither a bitmap bank nor a context memory"
+    }
 }
-set banks    [lsort -integer -index 0 $banks]
-set contexts [lsort -integer -index 0 $contexts]
+set banks    [lsort -integer -stride 2 -index 0 $banks]
+set contexts [lsort -integer -stride 2 -index 0 $contexts]
+if {[dict size $banks] != $bank_count || [dict size $contexts] != $context_count} {
+    utl::error FLW 102 "found [dict size $banks] bitmap banks and [dict size $contexts] context memories, expected $bank_count and $context_count"
+}
+if {[lsort -integer [concat $column_contexts $stacked_contexts]] ne [lsort -integer [dict keys $contexts]]} {
+    utl::error FLW 105 "the context column ($column_contexts) and the bank column ($stacked_contexts) must hold each context memory once"
+}
+
+set master [[dict get $banks 0] getMaster]
+set width  [expr {double([$master getWidth]) / $dbu}]
+set height [expr {double([$master getHeight]) / $dbu}]
 
 # ------------------------------------------------------------------------------
 # Columns, east to west
@@ -69,45 +81,62 @@ set band [expr {$column_x - $x0}]
 if {$band < 20.0} {
     utl::error FLW 103 [format "only %.1f um left west of the context column" $band]
 }
-if {$y1 - $y0 < 5 * $height + 2 * $halo} {
-    utl::error FLW 104 [format "core height %.2f um is below the context column's %.2f um" [expr {$y1 - $y0}] [expr {5 * $height + 2 * $halo}]]
+
+set bank_rows  [expr {$bank_count / 4}]
+set block_rows [expr {$bank_rows + [llength $stacked_contexts]}]
+set tallest    [expr {max([llength $column_contexts], $block_rows) * $height + 2 * $halo}]
+if {$bank_count % 4 || $y1 - $y0 < $tallest} {
+    utl::error FLW 104 [format "%d banks in four columns and %d context memories in a column need %.2f um, the core is %.2f um high" \
+        $bank_count [llength $column_contexts] $tallest [expr {$y1 - $y0}]]
 }
 
-# Bitmap block: banks 4c..4c+3 form column c, lowest bank at the bottom. Columns
-# a and c are mirrored, so the pin edges of a and b, and of c and d, face each other.
-set block_y [expr {$y0 + [snap_down [expr {($y1 - $y0 - 4 * $height) / 2}] $y_step]}]
+# Bitmap block: banks r c .. r c + r - 1 form column c, with r banks to a
+# column and the lowest bank at the bottom. Columns a and c are mirrored, so
+# the pin edges of a and b, and of c and d, face each other. The stacked
+# context memories continue column a upwards.
+set block_y [expr {$y0 + [snap_down [expr {($y1 - $y0 - $block_rows * $height) / 2}] $y_step]}]
 set columns [list [list $column_a MY] [list $column_b R0] [list $column_c MY] [list $column_d R0]]
-foreach entry $banks {
-    lassign $entry index inst
-    lassign [lindex $columns [expr {$index / 4}]] x orient
-    set y [expr {$block_y + ($index % 4) * $height}]
+dict for {index inst} $banks {
+    lassign [lindex $columns [expr {$index / $bank_rows}]] x orient
+    set y [expr {$block_y + ($index % $bank_rows) * $height}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
 }
+set row $bank_rows
+foreach index $stacked_contexts {
+    set y [expr {$block_y + $row * $height}]
+    place_macro -macro_name [[dict get $contexts $index] getName] -location [list $column_a $y] -orientation MY -exact
+    incr row
+}
 
-# Context column, memory 0 at the top, pins facing west
-set column_y [expr {$y0 + [snap_down [expr {($y1 - $y0 - 5 * $height) / 2}] $y_step]}]
-foreach entry $contexts {
-    lassign $entry index inst
-    set y [expr {$column_y + (4 - $index) * $height}]
-    place_macro -macro_name [$inst getName] -location [list $column_x $y] -orientation R0 -exact
+# Context column, first listed memory at the top, pins facing west
+set column_rows [llength $column_contexts]
+set column_y [expr {$y0 + [snap_down [expr {($y1 - $y0 - $column_rows * $height) / 2}] $y_step]}]
+set row [expr {$column_rows - 1}]
+foreach index $column_contexts {
+    set y [expr {$column_y + $row * $height}]
+    place_macro -macro_name [[dict get $contexts $index] getName] -location [list $column_x $y] -orientation R0 -exact
+    incr row -1
 }
 
 # ------------------------------------------------------------------------------
 # Halos and channels
 # ------------------------------------------------------------------------------
 set halo_dbu [expr {round($halo * $dbu)}]
-foreach entry [concat $banks $contexts] {
-    set inst [lindex $entry 1]
+foreach inst [concat [dict values $banks] [dict values $contexts]] {
     $inst setHalo $halo_dbu $halo_dbu $halo_dbu $halo_dbu 0
     $inst setPlacementStatus FIRM
 }
 
-# The pins of eight banks land in each channel, and their slices belong there.
+# The pins of two bank columns land in each channel, and their slices belong there.
 # The channels carry no blockage: with one at half density the placer moved
 # slices into the band, and their read and write data then crossed the context
 # column and a bank column, where only M6 runs horizontally, and global routing
 # overflowed there.
 utl::report [format "context column at x %.3f, bitmap columns at %.3f %.3f %.3f %.3f, band %.2f um" \
     $column_x $column_a $column_b $column_c $column_d $band]
+if {[llength $stacked_contexts]} {
+    utl::report [format "bank rows from y %.3f, context memories %s on column a from y %.3f, context column from y %.3f" \
+        $block_y [join $stacked_contexts ", "] [expr {$block_y + $bank_rows * $height}] $column_y]
+}
 
 save_stage

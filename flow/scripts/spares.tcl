@@ -44,11 +44,13 @@ foreach x [lsort -integer [dict keys $columns]] {
 }
 set context_west [lindex $edges 0 0]
 set bitmap       [lrange $edges 1 end]
-set bitmap_south [tcl::mathfunc::min {*}[lmap column $bitmap {lindex $column 1}]]
-set bitmap_north [tcl::mathfunc::max {*}[lmap column $bitmap {lindex $column 3}]]
+set bitmap_south [tcl::mathfunc::max {*}[lmap column $bitmap {lindex $column 1}]]
+set bitmap_north [tcl::mathfunc::min {*}[lmap column $bitmap {lindex $column 3}]]
 
 # Outer bounds of each region, with the strips running the whole width east
-# of the band, over the ends of the context column too
+# of the band, over the ends of the context column too. The strips begin at
+# the shortest bank column, so a strip also holds the area beside a context
+# memory that stands on top of a bank column.
 set bounds [list \
     band          [list [$core xMin] [$core yMin] $context_west [$core yMax]] \
     "north strip" [list $context_west $bitmap_north [$core xMax] [$core yMax]] \
