@@ -9,7 +9,7 @@ THREADS ?= 4
 # Extra flags for the full sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=
 
-.PHONY: test ci model-test function function-1ghz function-dsack function-limit3 proofs trace trace-dsack trace-limit3 model signoff
+.PHONY: test ci model-test function function-1ghz function-768 function-dsack function-limit3 proofs trace trace-dsack trace-limit3 trace-depth16 model signoff
 
 # ----------------------------------------------------------------------------
 # Continuous integration
@@ -17,7 +17,7 @@ SIGNOFF_ARGS ?=
 
 test: ci
 
-ci: model-test function function-1ghz function-dsack function-limit3 proofs ci-place
+ci: model-test function function-1ghz function-768 function-dsack function-limit3 proofs ci-place
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -30,6 +30,10 @@ function-1ghz:
 	$(PYTHON) scripts/grade_design.py --check
 	signoff run signoff/sack_1ghz.toml --only lock,design,bench --out build/signoff/function_1ghz -j $(THREADS)
 
+# The 768-segment derivative runs the same bench at 12 banks.
+function-768:
+	signoff run signoff/sack_768.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_768 -j $(THREADS)
+
 function-dsack: eco-tree
 	signoff run signoff/sack_dsack.toml --only lock,design,bench,coverage,mutants --out build/signoff/function_dsack -j $(THREADS)
 
@@ -39,7 +43,7 @@ function-limit3: limit3-tree
 # Proofs of the mutants that no test can catch and of the cycle-exact changes
 # The proofs run side by side, each into its own log, which is printed once
 # all have ended.
-PROOFS := start_word mutant_proofs bank_write ageing counter_wrap first_offset lost_reset segment_count bubble_forward
+PROOFS := start_word mutant_proofs bank_write ageing counter_wrap first_offset lost_reset segment_count bubble_forward depth16 offset_passed
 
 proofs: eco-tree limit3-tree
 	@mkdir -p build/logs
@@ -67,6 +71,13 @@ trace-dsack: eco-tree
 trace-limit3: limit3-tree
 	scripts/trace.sh build/eco/limit3
 
+# The 16-bank RTL of this checkout against release 1.5's, whose tree is taken
+# from its commit
+trace-depth16:
+	@rm -rf build/release15 && mkdir -p build/release15
+	git archive 5587d4e rtl sim design.json | tar -x -C build/release15
+	scripts/trace.sh build/release15 build/trace-depth16
+
 model:
 	model/murphi/run.sh
 
@@ -86,12 +97,12 @@ include eco/limit3/layout.mk
 # 768-segment part
 # ----------------------------------------------------------------------------
 # The part runs the base's flow targets with its own settings
-# (flow/sack_768.mk) in build/768, and the same own checks on its layout.
+# (flow/sack_768.mk) in build/768/flow, and the same own checks on its layout.
 PART_768_TARGETS := synth place placed-timing ci-place check-floorplan-test spare-check-test place-image \
                     cts route eco finish views layout-image spare-image
 PART_768_OUT     := $(CURDIR)/build/768
-PART_768_CHECKS  := CHECK_RESULTS=$(PART_768_OUT)/results CLK_PERIOD_PS=1176 CHECKS_OUT=$(PART_768_OUT)/checks \
-                    CHECK_VARS=$(PART_768_OUT)/orfs/objects/asap7/sack/base/vars.tcl CHECK_DESIGN=$(CURDIR)/design_768.json
+PART_768_CHECKS  := CHECK_RESULTS=$(PART_768_OUT)/flow/results CLK_PERIOD_PS=1176 CHECKS_OUT=$(PART_768_OUT)/checks \
+                    CHECK_VARS=$(PART_768_OUT)/flow/orfs/objects/asap7/sack/base/vars.tcl CHECK_DESIGN=$(CURDIR)/design_768.json
 
 .PHONY: $(addsuffix -768,$(PART_768_TARGETS)) own-checks-768
 

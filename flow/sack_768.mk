@@ -6,7 +6,7 @@
 # Design and build folder
 # ------------------------------------------------------------------------------
 export SACK_DESIGN_JSON := $(SACK_ROOT)/design_768.json
-FLOW_OUT                := $(SACK_ROOT)/build/768
+FLOW_OUT                := $(SACK_ROOT)/build/768/flow
 SIGNOFF_TOML            := signoff/sack_768.toml
 
 # The part is sold at 850 MHz only, so its layout is closed at that period.

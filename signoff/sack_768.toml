@@ -1,5 +1,5 @@
 # ------------------------------------------------------------------------------
-# sack_768.toml : sign-off configuration of the 768-segment part
+# sack_768.toml : sign-off configuration of the 768-segment derivative
 # ------------------------------------------------------------------------------
 
 include = "signoff/sack_768.limits.toml"
@@ -7,9 +7,9 @@ design  = "design_768.json"
 patience = 4
 
 [files]
-synth = "build/768/results/1_synth.v"
-odb   = "build/768/results/final.odb"
-gds   = "build/768/results/final.gds"
+synth = "build/768/flow/results/1_synth.v"
+odb   = "build/768/flow/results/final.odb"
+gds   = "build/768/flow/results/final.gds"
 
 # ------------------------------------------------------------------------------
 # Macros
@@ -76,7 +76,7 @@ reason = "the payload is loaded only on accept and held while the request is hig
 [[allow]]
 what   = "constant_output"
 names  = ["ack_data[7]", "ack_data[11]", "ack_data[12]", "ack_data[13]", "ack_data[14]", "ack_data[15]", "ack_data[48]", "ack_data[49]", "ack_data[50]", "ack_data[51]", "ack_data[52]", "ack_data[53]", "ack_data[54]", "ack_data[55]", "ack_data[56]", "ack_data[57]", "ack_data[58]", "ack_data[59]", "ack_data[60]", "ack_data[61]", "ack_data[62]", "ack_data[63]"]
-reason = "reserved ACK bits and the D-SACK flag, which the interface specification fixes at 0 in this part, since it has no D-SACK"
+reason = "reserved ACK bits and the D-SACK flag, which the interface specification fixes at 0 in this part"
 
 [[allow]]
 what   = "unread_input"
@@ -100,8 +100,3 @@ to_ns    = "steady_end_ns"
 module = "sack_control"
 text   = ["default: begin"]
 reason = "the state register is loaded only with the six declared codes, so no input reaches codes 6 and 7"
-
-[[coverage.exclude]]
-module = "sack_run_search"
-text   = ["2'b11: left_group = first_group_after"]
-reason = "the left edge carries into the next group only for a zero at bit 63 of bank 15 below the start bank, which would be the start bank itself, whose bits from the range start upward are excluded"
