@@ -17,7 +17,7 @@ SIGNOFF_ARGS ?=
 
 test: ci
 
-ci: model-test function function-1ghz function-768 function-dsack function-limit3 proofs ci-place
+ci: model-test function function-1ghz function-768 function-dsack function-limit3 proofs ci-place ci-place-768
 
 model-test:
 	$(PYTHON) -m pytest -q model

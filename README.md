@@ -353,9 +353,9 @@ nine scripts of `tests/cases/README.rst`, sections 5 and 6, side by side,
 each task with its expected verdict and each proof with a seeded fault that
 must be found), and the flow through detailed placement with its
 constraint, placement and supply checks, the floorplan check, the spare
-check and `signoff run --early` on the placed database. `.ci/run` calls it
-step by step, with the proofs started first and run beside the simulation
-steps.
+check and `signoff run --early` on the placed database, for the base and for
+the 768-segment part (`make ci-place-768`). `.ci/run` calls it step by step,
+with the proofs started first and run beside the simulation steps.
 
 `make signoff` rebuilds the three revisions from a clean checkout: the base
 to GDS and the hand-off views at the 1 GHz period (`flow/grade.mk`), then the
@@ -398,7 +398,12 @@ database), `make dsack-views` and `make limit3-views` (the same views in
 (the layers whose shapes differ from the base's), `make spare-check-test`
 (the spare check on the database before any spare, which must fail), `make
 place-image`, `make layout-image`, `make spare-image`, `make dsack-image` and
-`make limit3-image`. `scripts/path_classes.tcl` and `scripts/path_classes.py`
+`make limit3-image`. The 768-segment part has the same flow targets with the
+suffix `-768` (`make place-768`, `make placed-timing-768`, `make route-768`,
+`make finish-768`, `make views-768` and the others), which run the same
+stage scripts with the part's settings from `flow/sack_768.mk` in
+`build/768/flow`, and `make own-checks-768` runs the own checks on its final
+database. `scripts/path_classes.tcl` and `scripts/path_classes.py`
 sort the setup endpoints below a bound into the closure classes of the design
 plan, section 14. `scripts/power_breakdown.py` and `scripts/bank_writes.py`
 split a sign-off run's power into parts and count the memory clocks per
