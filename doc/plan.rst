@@ -1314,6 +1314,80 @@ only a precomputed distance per bank. *A'* is formed as at 16 banks: the low
 four bits of *R* plus the distance found give the word's low bits and a carry,
 and the carry selects the registered group of *R* or that group plus one.
 
+13.3 Floorplan of sack_768
+--------------------------
+
+The part is built by the base's stage scripts, with the settings of
+``flow/sack_768.mk`` (design file, period, bank count, die cap and context
+arrangement), in ``build/768/flow``. At 16 banks the scripts read the base's
+values, and the base's databases up to detailed placement are unchanged byte
+for byte. The outline follows section 9.1 from the 12-bank netlist, as the
+following table shows. The rule's die exceeds the specification's cap of
+18,560 um2, so the core is the largest on the grid at 1.5:1 whose die stays
+within it.
+
+================================ ==========================================
+Item                             Figure
+================================ ==========================================
+Standard cells, synthesised      29,938 cells, 3,610.2 um2
+Macros, 17 x 8.36 x 33.6 um      4,775.2 um2
+Core area, sum / 0.48            17,469.6 um2
+Rule's core and die              107.946 x 162.000 um, die 18,672 um2
+Core at the cap                  107.622 x 161.460 um, 48.26 % used
+Die, core and margins            111.942 x 165.780 um, 18,557.7 um2
+================================ ==========================================
+
+A column of five context memories takes 168 um and its halos 4 um more, so
+it does not fit the core. The twelve banks stand in four columns of three,
+which keeps the base's two facing pairs of columns and their 12 um channels,
+with six slices in each channel at the base's 16.8 um of channel per slice.
+Contexts 0 to 3 form the context column with their pins facing the band, as
+in the base, and context 4 stands on top of bank column a with its pins in
+the first channel. The columns and strips are given below, east of the core's
+west edge at x = 2.16 um.
+
+=================== =============== ======= =========================================
+Column or region    x (um)          Facing  Contents
+=================== =============== ======= =========================================
+Band                2.16 to 42.34   \-      I/O and control, the window and search
+                                            logic, list ageing and the output buffer
+Context column      42.336          West    Contexts 0 (top) to 3, y 15.12 to 149.52
+Bank column a       50.976          East    Banks 0 to 2 from y 15.12, context 4 at
+                                            y 115.92 to 149.52
+Channel 1           59.34 to 71.71  \-      Slices 0 to 5
+Bank column b       71.712          West    Banks 3 to 5
+Bank column c       80.352          East    Banks 6 to 8
+Channel 2           88.71 to 101.09 \-      Slices 6 to 11
+Bank column d       101.088         West    Banks 9 to 11
+North strip         From 42.34      \-      47.7 um above columns b to d, 14.1 um
+                                            above the context column
+South strip         From 42.34      \-      12.96 um below every column
+=================== =============== ======= =========================================
+
+Context 0 is read in RD for the window logic, whose other inputs are the slot
+registers in the band, and for the bank slices. With context 0 on column a
+and contexts 1 to 4 in the column (attempt A1), placement kept the window
+logic in the band, so the read ran about 33 um west across the context column
+and back east to the channels. Context 4 holds only counters 2 and 3, whose
+update takes a few control bits from AG and is not near the period. The table
+compares the two attempts at detailed placement, at SS with placement
+parasitics and ideal clocks; both lie within the placement bar of -58.8 ps.
+
+======= ===================== ============ ============================================
+Attempt On bank column a      Worst setup  Endpoints within 25, 50 and 100 ps
+======= ===================== ============ ============================================
+A1      Context 0             +5.9 ps      147, 513, 1,627
+A2      Context 4             +4.3 ps      40, 354, 1,414
+======= ===================== ============ ============================================
+
+The slices of the top and bottom banks spread from the channels' ends into
+the strips. The worst path in both attempts is the context 0 read into a
+slice's row word or bank write data (class C2 of section 14.1). A2 is the part's floorplan. Its
+placed database holds 31,182 cells and 3,498 taps (51.39 % of the core with
+the macros), 36 spare modules and 61 spare flops, with every logic cell
+within 19.56 um of a module. Global routing ends without overflow, with
++31.9 ps of setup at SS and +14.9 ps of hold at FF on its estimates.
+
 14 Closure at 1 GHz
 ===================
 
