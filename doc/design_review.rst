@@ -431,3 +431,96 @@ The review did not cover the D-SACK and limit revisions' runs and their own
 case counters, the mutant draws (record T04 gives them), the 1 GHz grade,
 the other case classifiers beyond a reading, and the bank write and ageing
 proofs beyond their verdicts.
+
+5 The 768-segment derivative
+============================
+
+The derivative's plan (design plan, section 13, and interface specification,
+section 4.6) was reviewed before its RTL was written by a reviewer with no
+part in it, who got only the specification and the plan. The reviewer hunted
+faults across the bank map at the word wrap, window jumps, the reset sweep,
+mode changes, the floorplan and the budgets, and worked each case with
+concrete words, banks and offsets. A Python enumeration of all 12 offsets
+across the 2^26 word wrap found no bank shared by two words of a window, and
+an INITIALISE directly ahead of a range, or two to four slots ahead, broke
+nothing in the cases worked. No fault was shown in the timing, the static
+drop, the area or the pins. The findings are listed below in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - Context column. Five upright context macros need 172 um with their
+       halos, and the largest 1.5:1 core whose die stays within the
+       specification's 18,560 um2 is 107.6 x 161.5 um. A column holds at
+       most four macros, so the five-macro column of the base cannot stand.
+     - High
+     - The twelve banks stand in four columns of three with the base's two
+       channels. Contexts 0 to 3 form the context column facing the band,
+       and context 4, which holds only counters 2 and 3, stands on top of
+       bank column a (design plan 13.3). The core is the largest at 1.5:1
+       within the cap, 107.622 x 161.460 um
+     - Floorplan check in CI (``make ci-place-768``) and the placement
+       attempts A1 and A2 of design plan 13.3
+   * - R16
+     - Band width. Five macro columns, two channels and the halos take
+       69.3 um as in the base, which leaves 37.7 um of a 107 um core for the
+       band. Its row area falls from about 8,466 um2 to 6,070 um2 while
+       most of its cells do not depend on the bank count, so its local
+       density would rise from 58 % to between 72 % and 81 %.
+     - Medium
+     - No change of the band. It is 40.2 um wide, because only the context
+       column stands west of the bitmap block, and the placed band holds
+       16,696 cells of 2,319.6 um2 in 6,486.8 um2, 35.8 % of its rows,
+       against 31.3 % in the base's band (R20). The 58 % of the plan was an
+       estimate made before the first synthesis
+     - Placement attempt A2, its density read from its placed database, and
+       global route without overflow (design plan 13.3)
+   * - R17
+     - Offset beside the retire point. The plan called the first open bank of
+       the acknowledgment search "the new *O*", while context 0 and the
+       stage registers hold *O* as the bank of the *R* beside it. With
+       *R* = 100, *O* = 4 and *A'* in word 103, carrying *O* = 7 beside
+       *R* = 100 would make a range two slots behind clear banks 7 to 9 in
+       place of 4 to 6 and put its word 103 in bank 10.
+     - Medium
+     - Each register and context 0 carry the *O* of their own *R*. The slot
+       directly behind takes the word of *A'* as its *R* and the first open
+       bank as its *O*, or the slot's own *O* when all 12 words are full.
+       The stored and forwarded sources give (*O* + *Wb*\ (*A*) - *R*)
+       mod 12 (design plan 13.2)
+     - Bench runs depth and random at 12 banks, with the register file write
+       check on the bank map; proof ``bubble_forward`` at 12 banks
+   * - R18
+     - No verification of the derivative. Every run, proof and trace was at
+       16 banks. The examples of interface specification 4.3 fail at 768
+       ([1000, 1030) lies beyond the window), the write check needs the bank
+       map, which the reference model did not hold (after an INITIALISE to
+       64, [64, 74) writes banks 0 and 1, not 1 and 2), and no case counted
+       each offset at the word wrap.
+     - Medium
+     - ``signoff/sack_768.toml`` with its own bench runs: the vector files at
+       768 segments, the write check with the map counted from each
+       connection's last INITIALISE, and the run ``depth`` (design review
+       R14 at each of the 12 offsets, the top at each distance from the
+       wrap, a far jump and back, a burst across the wrap). The case table
+       counts each offset at the wrap. The 16-bank RTL is proved equal to
+       release 1.5's
+     - ``make function-768`` in CI, proofs ``depth16`` and ``counter_wrap``,
+       ``make trace-depth16``
+   * - R19
+     - Offset at 16 banks. The plan said that at 16 banks the rule gives
+       *O* = *R* mod 16 at every step, but the rule sets *O* to 0 at an
+       INITIALISE. With ``BASE`` = 1,000,005, *R* mod 16 is 9, and a 16-bank
+       design that reset *O* would give *A'* = 1,000,000 for
+       [1,000,005, 1,000,010) in place of 1,000,010.
+     - Low
+     - At 16 banks the offset is not stored and an INITIALISE does not reset
+       it. The 16-bank RTL is the released one (design plan 13.1)
+     - Proof ``depth16``, ``make trace-depth16`` and the base bench
