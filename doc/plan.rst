@@ -420,7 +420,8 @@ the grid at 1.5:1 whose die stays within it. For that netlist the core is
 of the core taken by the synthesised cells and the macros. The netlist of
 release 1.4 (section 15) has 4,074.4 um2 of cells, so the outline follows it
 at 48 % below the cap: core 117.720 x 176.580 um, die 122.040 x 180.900 um
-(22,077 um2, run R19).
+(22,077 um2, run R19). The 768-segment part follows the same rule from its
+own netlist, and the specification's cap binds there (section 13.3).
 
 The first outline had been worked out from an estimate of 6,000 um2 of cells,
 which gave a core of 128.6 x 192.8 um. The specification plans about 50,000
@@ -1387,6 +1388,19 @@ placed database holds 31,182 cells and 3,498 taps (51.39 % of the core with
 the macros), 36 spare modules and 61 spare flops, with every logic cell
 within 19.56 um of a module. Global routing ends without overflow, with
 +31.9 ps of setup at SS and +14.9 ps of hold at FF on its estimates.
+
+13.4 Size of sack_768
+---------------------
+
+The specification puts the part at about 33,000 placed cells. The first
+synthesis of the 12-bank RTL (commit 28b9ce5, ``make synth`` with the part's
+design file) gave 29,955 cells of 3,610.2 um2, against 34,008 cells and
+4,074.4 um2 at 16 banks. The 12 slices and their part of the window, search
+and write logic account for the difference, and the band's logic is the
+same at both depths. The placed database of attempt A2 holds 31,182 cells
+with the scan flip-flops, the spares, the clock gates' trees and the repair
+buffers, so the planned size of the part is corrected to about 31,000 placed
+cells. Nothing is added to reach the specification's figure.
 
 14 Closure at 1 GHz
 ===================
