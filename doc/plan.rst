@@ -1395,9 +1395,7 @@ within 19.56 um of a module. Global routing ends without overflow, with
 The specification puts the part at about 33,000 placed cells. The first
 synthesis of the 12-bank RTL (commit 28b9ce5, ``make synth`` with the part's
 design file) gave 29,955 cells of 3,610.2 um2, against 34,008 cells and
-4,074.4 um2 at 16 banks. The 12 slices and their part of the window, search
-and write logic account for the difference, and the band's logic is the
-same at both depths. The placed database of attempt A2 holds 31,182 cells
+4,074.4 um2 at 16 banks. The placed database of attempt A2 holds 31,182 cells
 with the scan flip-flops, the spares, the clock gates' trees and the repair
 buffers, so the planned size of the part is corrected to about 31,000 placed
 cells. Nothing is added to reach the specification's figure.
