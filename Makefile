@@ -120,17 +120,25 @@ own-checks-768:
 # ----------------------------------------------------------------------------
 
 # The whole sign-off: the three revisions to GDS and views, the base first and
-# its D-SACK ECO and metal-only limit change after it, then the sign-off
-# command on each and on the base at 1 GHz, the four side by side with half
-# the threads each, then the project's own checks on the three revisions side
-# by side, which run even when sign-off reports a miss. The base's worst paths
-# are listed at both grades against the sign-off report of each. Each run's
-# output goes to build/logs and is printed once all have ended.
+# its D-SACK ECO and metal-only limit change after it, with the 768-segment
+# part beside them, then the sign-off command on each, on the base at 1 GHz
+# and on the part, the five side by side with half the threads each, then the
+# project's own checks on the three revisions and the part side by side, which
+# run even when sign-off reports a miss. The base's worst paths are listed at
+# both grades against the sign-off report of each. Each run's output goes to
+# build/logs and is printed once all have ended.
 SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
-SIGNOFF_CONFIGS := sack sack_1ghz sack_dsack sack_limit3
+SIGNOFF_CONFIGS := sack sack_1ghz sack_dsack sack_limit3 sack_768
 
-signoff: views dsack-views limit3-views
+# The 768-segment part's layout and views are built beside the base's chain,
+# in its own folder, and both must end before the sign-off runs start.
+signoff:
 	@mkdir -p build/logs build/checks
+	@$(MAKE) --no-print-directory views-768 > build/logs/views_768.log 2>&1 & part=$$!; \
+	$(MAKE) --no-print-directory views dsack-views limit3-views; base=$$?; \
+	wait $$part; status=$$?; \
+	[ $$status -eq 0 ] || { tail -n 30 build/logs/views_768.log; echo "[signoff] views-768 failed, log in build/logs/views_768.log"; }; \
+	[ $$base -eq 0 ] && [ $$status -eq 0 ]
 	@status=0; pids=""; \
 	for config in $(SIGNOFF_CONFIGS); do \
 	    signoff run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) > build/logs/signoff_$$config.log 2>&1 & \
@@ -149,6 +157,7 @@ signoff: views dsack-views limit3-views
 	) > build/logs/checks_sack.log 2>&1 & base=$$!; \
 	$(MAKE) --no-print-directory dsack-checks > build/logs/checks_dsack.log 2>&1 & dsack=$$!; \
 	$(MAKE) --no-print-directory limit3-checks > build/logs/checks_limit3.log 2>&1 & limit3=$$!; \
-	for pid in $$base $$dsack $$limit3; do wait $$pid || status=1; done; \
-	for name in sack dsack limit3; do echo "== own checks, $$name"; cat build/logs/checks_$$name.log; done; \
+	$(MAKE) --no-print-directory own-checks-768 > build/logs/checks_768.log 2>&1 & part=$$!; \
+	for pid in $$base $$dsack $$limit3 $$part; do wait $$pid || status=1; done; \
+	for name in sack dsack limit3 768; do echo "== own checks, $$name"; cat build/logs/checks_$$name.log; done; \
 	exit $$status
