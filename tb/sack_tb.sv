@@ -4093,6 +4093,58 @@ module sack_tb;
       read_connection(c);
     endtask
 
+    // Bank position of a word above the retire point r, counted from the
+    // bank of r. At 12 banks the pipeline takes it from five bits of the
+    // distance, also for a word outside the window.
+    function int bank_step(bit [25:0] word, bit [25:0] r);
+      if (BANKS == 16) return int'(4'(word - r));
+      return int'(5'(word - r)) % BANKS;
+    endfunction
+
+    // A duplicate range right behind the range that moves the window, with
+    // its words in banks that the move passed. Those banks then stand for
+    // the words one window higher, and a range beside each image in the new
+    // window shows that no segment of the duplicate was set there. The low
+    // four index bits of each word are below those of the retire point r,
+    // so a 16-word group boundary lies between them. The words lie near r,
+    // far below it or far beyond the top, and the range either runs into
+    // its high word or stays in its low one.
+    task duplicate_behind_move(bit [6:0] c);
+      int       low_bits [9] = '{14, 14, 14, 14, 14, 14, 9, 15, 15};
+      int       start [9]    = '{108, 133, -1620, -1595, 2156, 2181, 428, 44, 69};
+      bit [6:0] length [9]   = '{40, 20, 40, 20, 40, 20, 40, 40, 20};
+
+      for (int k = 0; k < 9; k++) begin
+        bit [31:0] a          = 32'h2468_1000 + 32'(64 * low_bits[k]);
+        bit [25:0] r          = a[31:6];
+        bit [31:0] first      = a + 32'(start[k]);
+        bit [31:0] last       = first + 32'(length[k]) - 1;
+        int        step_low   = bank_step(first[31:6], r);
+        int        step_high  = bank_step(last[31:6], r);
+        int        passed     = (step_low > step_high ? step_low : step_high) + 1;
+        bit [31:0] moved      = a + 32'(64 * passed);
+        bit [31:0] image_low  = {r + 26'(BANKS + step_low), first[5:0]};
+        bit [31:0] image_high = {r + 26'(BANKS + step_high), 6'd0} + 32'(last[5:0]) + 1;
+        string     what       = $sformatf("duplicate [%0d, %0d) behind a move of %0d words from word %0d",
+                                          first, last + 1, passed, r);
+
+        advance_to(c, a, 3 + 5 * k);
+        clear_logs();
+        send_span(c, a + 64, moved);
+        send(c, a, 64);
+        send(c, first, length[k]);
+        send(c, image_low - 4, 4, 6);
+        send(c, image_high, 4);
+        drain();
+        expect_back_to_back(passed - 1, passed, what);
+        expect_logged(passed - 1, c, moved, '{}, {what, ", move"});
+        expect_logged(passed, c, moved, '{}, {what, ", duplicate"});
+        expect_logged(passed + 1, c, moved, '{image_low - 4, image_low}, {what, ", below the image of its start"});
+        expect_logged(passed + 2, c, moved, '{image_high, image_high + 4, image_low - 4, image_low},
+                      {what, ", above the image of its end"});
+      end
+    endtask
+
     task test_depth();
       start_up();
       enable();
@@ -4100,6 +4152,7 @@ module sack_tb;
       top_at_wrap(40);
       far_jump(60);
       burst_across_wrap(61);
+      duplicate_behind_move(62);
       expect_counters_exact();
     endtask
 
