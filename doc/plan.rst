@@ -1211,6 +1211,44 @@ at 1.176 ns) simulates 0.386 ms. The proof ``counter_wrap`` covers it. The
 speed grades of section 8 run the same testbench at 1.0 ns with
 ``signoff/sack_1ghz.toml``, which reaches the same cases.
 
+The 768-segment part runs the same testbench at 12 banks with
+``signoff/sack_768.toml``, whose twelfth run, ``depth``, holds the part's
+directed cases. Its table, from the bench logs of ``signoff run
+signoff/sack_768.toml --only bench -j 4`` on commit 99a85d5, has 191 cases
+from 12 runs. The 15 D-SACK and limit cases are not reached, since the part
+has neither revision, and ``range_held_otherwise`` stays at 0. Three base
+cases follow the depth (the window's last bank and the words retired), and
+section 4.6 of the interface specification adds the cases below. An offset at
+the wrap is the bank offset of section 13.1 when the window's words cross 2^26,
+as the testbench's model of the bank map gives it.
+
+======= =========================================== ======================================================== =======
+Section Case                                        Runs                                                     Count
+======= =========================================== ======================================================== =======
+4.2     ``accepted_across_bank_11_to_0``            edges, burst, resets_port and 8 more                     1,061
+4.2     ``words_retired_5_to_11``                   random (seed 2), resets_port, random (seed 1) and 7 more 369
+4.2     ``words_retired_12``                        edges, review, vectors                                   43
+4.6     ``window_across_2_32_offset_0``             vectors, depth, random (seed 2) and 2 more               414
+4.6     ``window_across_2_32_offset_1``             vectors, depth, random (seed 2) and 1 more               182
+4.6     ``window_across_2_32_offset_2``             vectors, depth, random (seed 2) and 2 more               127
+4.6     ``window_across_2_32_offset_3``             depth, vectors, random (seed 2) and 1 more               63
+4.6     ``window_across_2_32_offset_4``             depth, vectors, random (seed 2) and 1 more               77
+4.6     ``window_across_2_32_offset_5``             depth, vectors, burst                                    53
+4.6     ``window_across_2_32_offset_6``             depth, vectors, burst                                    44
+4.6     ``window_across_2_32_offset_7``             depth, burst, vectors and 1 more                         36
+4.6     ``window_across_2_32_offset_8``             depth, burst, random (seed 2) and 2 more                 32
+4.6     ``window_across_2_32_offset_9``             depth, random (seed 2), vectors and 2 more               43
+4.6     ``window_across_2_32_offset_10``            depth, random (seed 2), burst and 2 more                 46
+4.6     ``window_across_2_32_offset_11``            depth, random (seed 2), review and 1 more                65
+4.6     ``range_ends_at_top``                       edges, vectors, depth and 1 more                         214
+4.6     ``range_starts_below_top``                  depth, vectors, edges and 2 more                         32
+4.6     ``range_across_top``                        vectors, review, depth and 3 more                        371
+4.6     ``range_starts_at_top``                     depth, edges, vectors                                    23
+4.6     ``range_far_beyond_top``                    vectors, review, random (seed 1) and 8 more              13,216
+4.6     ``initialise_far_jump``                     vectors, edges, review and 8 more                        350
+4.6     ``window_moved_back_to_back_across_2_32``   depth, burst, vectors and 4 more                         272
+======= =========================================== ======================================================== =======
+
 13 Window depth
 ===============
 

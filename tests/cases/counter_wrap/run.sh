@@ -69,13 +69,13 @@ one_counter_mutant mutant_27 1 2 30 invert
 # adder before the proof, as in the ageing miter. The register files' read
 # data become free inputs, since SAT would take undriven read data as 0. The
 # counters do not depend on the depth, and the design and the default draw's
-# mutants 0 and 2 are proved again at 12 banks, where both survive too (default
-# draw 0 and seed 32's 1 there).
+# mutants 0, 2 and 6 are proved again at 12 banks, where they survive too
+# (default draw 0, seed 32's 1 and seed 51's 5 there).
 units16="clock_gate hazard window bank_slice ack_search run_search segment_count ageing format"
 units12="clock_gate hazard offset_window bank_slice offset_ack_search offset_run_search segment_count ageing format"
 status=0
 for proof in design:PASS:16 fault:FAIL:16 mutant_0:FAIL:16 mutant_2:FAIL:16 mutant_6:FAIL:16 mutant_27:FAIL:16 \
-             design:PASS:12 mutant_0:FAIL:12 mutant_2:FAIL:12; do
+             design:PASS:12 mutant_0:FAIL:12 mutant_2:FAIL:12 mutant_6:FAIL:12; do
     IFS=: read -r name want banks <<< "$proof"
     if [ "$banks" = 16 ]; then
         units=$units16
