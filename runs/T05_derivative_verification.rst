@@ -1,0 +1,163 @@
+=============================================
+T05: verification of the 768-segment part
+=============================================
+
+The 768-segment part ``sack_768`` is the RTL with ``SACK_BANKS`` set to 12
+(design plan, section 13). This record gives what was run to show that the
+16-bank RTL is still release 1.5's, that the testbench checks the part at
+its own depth, and how sign-off's mutant draws on the part were answered.
+
+1 The 16-bank RTL
+=================
+
+At 16 banks every new line of the RTL lies in an ``ifdef SACK_BANKS`` block,
+so the preprocessed source is release 1.5's. Three runs show it.
+
+======================================= ===========================================================
+Run                                     Result
+======================================= ===========================================================
+``make synth`` at 16 banks, compared    Netlist equal to R20's line for line once attributes and
+with R20's ``1_synth.v``                the checkout path are left out (commits 28b9ce5, 3f57053)
+Proof ``depth16``                       The flattened RTL equals release 1.5's (5587d4e): 30,955
+                                        ``$equiv`` cells proved; a seeded fault (end bank from the
+                                        start word) leaves 32 unproven
+``make trace-depth16``                  Workload: 6,596 cycles, 5,251 ranges, 0 differing lines.
+                                        Burst: 6,596 cycles, 6,000 ranges, 0 differing lines
+======================================= ===========================================================
+
+The revision patches ``eco/dsack/rtl.patch`` and ``eco/limit3/rtl.patch``
+were rebased by a three-way merge. Only their line numbers and the context
+line of the segment count's window constant changed, and both apply with no
+fuzz or offset. The proofs that check the pipeline's source text read it at
+16 banks through ``tests/cases/depth_source.py``. Two of them had stopped on
+the new lines before that (``start_word`` on a register load written in both
+branches, and the reader counts of ``mutant_proofs``), and all 11 proofs pass
+now.
+
+2 Testbench at both depths
+==========================
+
+The reference model (``model/sack_model.py``) and the testbench take the
+depth from the same define. The base's 11 runs print at 16 banks exactly what
+they printed before, and the revisions' runs print what they printed with
+the old patches. The part's design file adds the run ``depth`` and reads
+vector files generated at 768 segments (``tests/cases/*_768.hex``). The
+register file write check follows the bank map from each connection's last
+INITIALISE.
+
+The run times are those of ``signoff run ... --only lock,design,bench -j 4``
+at commit 0046ed5, and of the part at 99a85d5 after the mutant tests.
+
+=================== ================ ===============
+Configuration       Bench items      rtl_simulation_s
+=================== ================ ===============
+``sack``            15 of 15         10.0 s
+``sack_768``        16 of 16         10.6 s
+``sack_dsack``      16 of 16         12.8 s
+``sack_limit3``     16 of 16         13.4 s
+=================== ================ ===============
+
+Each new check was seen to fail once on a seeded fault in a scratch copy
+outside the repository, as the following table shows.
+
+============================================== ==============================================================
+Seeded fault (12-bank RTL of 28b9ce5)          Check that failed
+============================================== ==============================================================
+High mask bank set to the bank after the low   Register file write check, 11 of 12 runs
+one, in the write enables only
+Offset advanced mod 16 in place of mod 12      ACK and READ compares and the 768-segment vectors, 11 of 12
+                                               runs
+Group increment not wrapping at 2^26           Depth run, "R14 at bank offset 0, word 0 beside the first
+                                               word" (model compare and write check off)
+Acknowledgment search distance mod 16          Depth run, "R14 ... window filled to its top"
+Window one word short                          Depth run, top 11 words above the wrap; edges example
+                                               [768, 780); review R1i [774, 832)
+INITIALISE not clearing the window             Depth run, "back from the far jump, old segments cleared"
+Model depth one word too large                 25 model tests
+============================================== ==============================================================
+
+Coverage on the part: 670 of 670 lines and 231 of 231 branches, with the
+one exclusion of ``signoff/sack_768.toml``.
+
+3 Mutant draws
+==============
+
+Each draw ran with its own ``--out``, on the part's configuration. CI's draw
+and seeds 31 and 32 ran first on the testbench of commit 69a466a merged with
+the RTL of that time, in a scratch merge, and again on commit a929089, after
+the test of section 4. Seeds 51 and 52 ran once, on a929089. The scores
+below are a929089's, with the first run's in parentheses where they differ.
+
+=========== ============ ============ ======================================================
+Draw        All (of 30)  Control (20) Survivors
+=========== ============ ============ ======================================================
+CI's draw   28           20           0, 26
+Seed 31     29 (28       20           15 (2 before the test of section 4)
+            before)
+Seed 32     29           19 (18       1, 99 (111 before the test); 93 set aside by rule
+                         before)
+Seed 51     28           20           5, 10
+Seed 52     25 (below    19           4, 16, 18, 22, 24, 90
+            the bar)
+=========== ============ ============ ======================================================
+
+4 Answers
+=========
+
+Every survivor of CI's draw and of seeds 31 and 32 has a test or a proof.
+
+========== ============================================== =====================================================
+Survivor   Change                                         Answer
+========== ============================================== =====================================================
+CI 0       Increment prefix of ``ag_count3`` inverted     Proof ``counter_wrap``, task ``mutant_0`` at 12
+                                                          banks. The note equals the base's default mutant 0;
+                                                          the bit was taken from the base's census (record
+                                                          T04, S1), not traced in the part's netlist
+CI 26      Bit 1 of ``4'(BANKS)`` inverted in the passed  Proof ``offset_passed``: the span order is kept for
+           span test's distance                           every offset that is a bank number (seeded fault,
+                                                          the constant less 2, fails)
+31:2,      ``word_high_group_two_below`` compare          Test: the depth run's duplicate range right behind
+32:111     inverted in ``high_beyond``                    the range that moves the window, with its words in
+                                                          passed banks, near the retire point, far below it
+                                                          and far beyond the top; ranges at the images one
+                                                          window higher. Caught in both draws; the low-word
+                                                          twin in ``low_beyond`` fails the run as well
+31:15      ``ageing_valid`` stuck at 1 in the hazard      Proof ``bubble_forward`` at 12 banks, with the
+                                                          forwarded offset tracked (control mutant and an
+                                                          offset write fault fail)
+32:1       Increment prefix of ``ag_count0`` inverted     Proof ``counter_wrap``, task ``mutant_2`` at 12
+                                                          banks (the base's seed 32 mutant 2, S4)
+32:99      ``!acknowledge_sync`` stuck at 1               Proof ``mutant_proofs`` ``registered_host``; the
+                                                          register port is the same module at both depths
+                                                          (the base's seed 32 mutant 102, S20)
+========== ============================================== =====================================================
+
+Seeds 51 and 52 are reported as found. Seed 51's mutant 5 is the base's
+51:6 by a trace of the mutated netlist, and ``counter_wrap`` now proves it
+at 12 banks too (task ``mutant_6``, added after the draw). The others have
+no answer yet:
+
+* 51:10, ``~match[1]`` stuck at 1 in the hazard's second slot, the base's
+  51:10. The proof ``hazard_ahead`` covers the 16-bank window only.
+* 52:4, bit 9 of ``~(left ^ right)`` stuck at 1 in the ageing's keep test.
+* 52:16, the write gate enable of slice 1 stuck at 1, the base's 52:16. The
+  proof ``write_gate`` covers the wrapper, which is the same module.
+* 52:18 and 52:90, the constants and the compare of ``high_next`` in the
+  offset window. A scratch bench outside the repository catches both: a
+  duplicate whose high word lies 9 words above the retire point right behind
+  a move of 10 words, and an accepted range crossing into the word 16 above
+  it right behind a move of 5 words, followed by a range beside it.
+* 52:22, ``distance[14]`` inverted in the right-edge select of the offset run
+  search.
+* 52:24, bit 5 after the second subtraction in ``bank_at`` stuck at 1. The
+  sum that the function reduces stays at or below 23 for a stored offset, so
+  only the first subtraction can be taken. This is an argument, not a proof.
+
+Seed 52's 25 of 30 lies below the bar of 26 for all mutants.
+
+5 Not run
+=========
+
+Gate-level simulation and the full sign-off of the part are in the part's
+flow record. The bench was not run at 1.0 ns at 12 banks, since the part is
+an 850 MHz part only.
