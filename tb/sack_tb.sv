@@ -4108,13 +4108,14 @@ module sack_tb;
     // four index bits of each word are below those of the retire point r,
     // so a 16-word group boundary lies between them. The words lie near r,
     // far below it or far beyond the top, and the range either runs into
-    // its high word or stays in its low one.
+    // its high word or stays in its low one. The last two reach the words
+    // 8 to 11 above r, which the move passes at 12 banks.
     task duplicate_behind_move(bit [6:0] c);
-      int       low_bits [9] = '{14, 14, 14, 14, 14, 14, 9, 15, 15};
-      int       start [9]    = '{108, 133, -1620, -1595, 2156, 2181, 428, 44, 69};
-      bit [6:0] length [9]   = '{40, 20, 40, 20, 40, 20, 40, 40, 20};
+      int       low_bits [11] = '{14, 14, 14, 14, 14, 14, 9, 15, 15, 14, 14};
+      int       start [11]    = '{108, 133, -1620, -1595, 2156, 2181, 428, 44, 69, 556, 700};
+      bit [6:0] length [11]   = '{40, 20, 40, 20, 40, 20, 40, 40, 20, 40, 40};
 
-      for (int k = 0; k < 9; k++) begin
+      for (int k = 0; k < 11; k++) begin
         bit [31:0] a          = 32'h2468_1000 + 32'(64 * low_bits[k]);
         bit [25:0] r          = a[31:6];
         bit [31:0] first      = a + 32'(start[k]);
@@ -4145,6 +4146,98 @@ module sack_tb;
       end
     endtask
 
+    // An accepted range right behind the range that moves the window by 5 to
+    // 12 words, crossing into the new top word, then a range beside its end.
+    // At 12 banks the top word sits in a bank that the move passed, 16 to 23
+    // words above the old retire point.
+    task range_behind_move(bit [6:0] c);
+      for (int k = 0; k < 8; k++) begin
+        int        passed = 5 + k;
+        bit [31:0] a      = 32'h1357_9000 + 32'(64 * ((5 * k) % 16));
+        bit [31:0] moved  = a + 32'(64 * passed);
+        bit [31:0] first  = moved + 32'(WINDOW) - 84;
+        string     what   = $sformatf("range [%0d, %0d) behind a move of %0d words from word %0d",
+                                      first, first + 30, passed, a[31:6]);
+
+        advance_to(c, a, 7 * k + 1);
+        clear_logs();
+        send_span(c, a + 64, moved);
+        send(c, a, 64);
+        send(c, first, 30);
+        send(c, first + 30, 4);
+        drain();
+        expect_back_to_back(passed - 1, passed, what);
+        expect_logged(passed - 1, c, moved, '{}, {what, ", move"});
+        expect_logged(passed, c, moved, '{first, first + 30}, {what, ", range"});
+        expect_logged(passed + 1, c, moved, '{first, first + 34}, {what, ", beside its end"});
+      end
+    endtask
+
+    // Right edge search at every bank offset, from an end word in bank 3 (11
+    // for offsets 4 to 7) with the three words after it full and every later
+    // word open. The block must end at the nearest zero, in the end word, in
+    // the word after it or after the full words.
+    task nearest_zero(bit [6:0] c);
+      for (int k = 0; k < 12; k++) begin
+        int        end_bank = (k >= 4 && k < 8) ? 11 : 3;
+        int        distance = (end_bank + 12 - k) % 12;
+        bit [31:0] a        = 32'h0ACE_4000 + 32'(64 * ((3 * k) % 8));
+        bit [31:0] w        = a + 32'(64 * distance);
+        string     what     = $sformatf("nearest zero, end word %0d words above %0d", distance, a);
+
+        advance_to(c, a, k);
+        clear_logs();
+        send_span(c, w + 64, w + 256);
+        send(c, w + 256, 10);
+        send(c, w + 20, 20);
+        if (distance > 0) send(c, w - 20, 20);
+        send(c, w + 40, 24);
+        drain();
+        expect_logged(3, c, a, '{w + 64, w + 266}, {what, ", after the full words"});
+        expect_logged(4, c, a, '{w + 20, w + 40, w + 64, w + 266}, {what, ", in the end word"});
+        if (distance > 0) begin
+          expect_logged(5, c, a, '{w - 20, w, w + 20, w + 40, w + 64, w + 266}, {what, ", in the word after"});
+          expect_logged(6, c, a, '{w + 20, w + 266, w - 20, w}, {what, ", joined"});
+        end else begin
+          expect_logged(5, c, a, '{w + 20, w + 266}, {what, ", joined"});
+        end
+      end
+    endtask
+
+    // A full list whose oldest block starts 505 to 511 segments above A. A
+    // has bit 2 set and bit 9 clear, the left edge the reverse, and bits 3 to
+    // 8 are equal. A duplicate range and a range that takes in the newest
+    // block must both keep the oldest one.
+    task oldest_block_kept(bit [6:0] c);
+      int ack_low [3] = '{4, 39, 60};
+      int above [3]   = '{508, 505, 511};
+
+      for (int k = 0; k < 3; k++) begin
+        bit [31:0] a      = 32'h3579_0000 + 32'(64 * (3 * k + 1));
+        bit [31:0] ack    = a + 32'(ack_low[k]);
+        bit [31:0] oldest = ack + 32'(above[k]);
+        string     what   = $sformatf("oldest block [%0d, %0d) above A %0d", oldest, oldest + 6, ack);
+
+        advance_to(c, a, 2 * k);
+        send(c, a, 7'(ack_low[k]));
+        drain();
+        clear_logs();
+        send(c, oldest, 6);
+        send(c, ack + 100, 10);
+        send(c, ack + 600, 10);
+        send(c, ack + 300, 20);
+        send(c, ack - 40, 10);
+        send(c, ack + 310, 20);
+        drain();
+        expect_logged(3, c, ack, '{ack + 300, ack + 320, ack + 600, ack + 610, ack + 100, ack + 110, oldest, oldest + 6},
+                      {what, ", full list"});
+        expect_logged(4, c, ack, '{ack + 300, ack + 320, ack + 600, ack + 610, ack + 100, ack + 110, oldest, oldest + 6},
+                      {what, ", duplicate"});
+        expect_logged(5, c, ack, '{ack + 300, ack + 330, ack + 600, ack + 610, ack + 100, ack + 110, oldest, oldest + 6},
+                      {what, ", newest block taken in"});
+      end
+    endtask
+
     task test_depth();
       start_up();
       enable();
@@ -4153,6 +4246,9 @@ module sack_tb;
       far_jump(60);
       burst_across_wrap(61);
       duplicate_behind_move(62);
+      range_behind_move(63);
+      nearest_zero(64);
+      oldest_block_kept(65);
       expect_counters_exact();
     endtask
 
