@@ -1214,7 +1214,7 @@ speed grades of section 8 run the same testbench at 1.0 ns with
 The 768-segment part runs the same testbench at 12 banks with
 ``signoff/sack_768.toml``, whose twelfth run, ``depth``, holds the part's
 directed cases. Its table, from the bench logs of ``signoff run
-signoff/sack_768.toml --only bench -j 4`` on commit 99a85d5, has 191 cases
+signoff/sack_768.toml --only bench -j 4`` on commit 7daf842, has 191 cases
 from 12 runs. The 15 D-SACK and limit cases are not reached, since the part
 has neither revision, and ``range_held_otherwise`` stays at 0. Three base
 cases follow the depth (the window's last bank and the words retired), and
@@ -1225,9 +1225,9 @@ as the testbench's model of the bank map gives it.
 ======= =========================================== ======================================================== =======
 Section Case                                        Runs                                                     Count
 ======= =========================================== ======================================================== =======
-4.2     ``accepted_across_bank_11_to_0``            edges, burst, resets_port and 8 more                     1,061
-4.2     ``words_retired_5_to_11``                   random (seed 2), resets_port, random (seed 1) and 7 more 369
-4.2     ``words_retired_12``                        edges, review, vectors                                   43
+4.2     ``accepted_across_bank_11_to_0``            edges, burst, resets_port and 8 more                     1,062
+4.2     ``words_retired_5_to_11``                   random (seed 2), resets_port, random (seed 1) and 7 more 377
+4.2     ``words_retired_12``                        edges, review, vectors and 1 more                        45
 4.6     ``window_across_2_32_offset_0``             vectors, depth, random (seed 2) and 2 more               414
 4.6     ``window_across_2_32_offset_1``             vectors, depth, random (seed 2) and 1 more               182
 4.6     ``window_across_2_32_offset_2``             vectors, depth, random (seed 2) and 2 more               127
@@ -1240,12 +1240,12 @@ Section Case                                        Runs                        
 4.6     ``window_across_2_32_offset_9``             depth, random (seed 2), vectors and 2 more               43
 4.6     ``window_across_2_32_offset_10``            depth, random (seed 2), burst and 2 more                 46
 4.6     ``window_across_2_32_offset_11``            depth, random (seed 2), review and 1 more                65
-4.6     ``range_ends_at_top``                       edges, vectors, depth and 1 more                         214
+4.6     ``range_ends_at_top``                       edges, vectors, depth and 1 more                         216
 4.6     ``range_starts_below_top``                  depth, vectors, edges and 2 more                         32
 4.6     ``range_across_top``                        vectors, review, depth and 3 more                        371
 4.6     ``range_starts_at_top``                     depth, edges, vectors                                    23
 4.6     ``range_far_beyond_top``                    vectors, review, random (seed 1) and 8 more              13,216
-4.6     ``initialise_far_jump``                     vectors, edges, review and 8 more                        350
+4.6     ``initialise_far_jump``                     vectors, edges, review and 8 more                        360
 4.6     ``window_moved_back_to_back_across_2_32``   depth, burst, vectors and 4 more                         272
 ======= =========================================== ======================================================== =======
 

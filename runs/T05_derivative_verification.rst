@@ -132,27 +132,42 @@ CI 26      Bit 1 of ``4'(BANKS)`` inverted in the passed  Proof ``offset_passed`
                                                           (the base's seed 32 mutant 102, S20)
 ========== ============================================== =====================================================
 
-Seeds 51 and 52 are reported as found. Seed 51's mutant 5 is the base's
-51:6 by a trace of the mutated netlist, and ``counter_wrap`` now proves it
-at 12 banks too (task ``mutant_6``, added after the draw). The others have
-no answer yet:
+Seeds 51 and 52 are reported as found, and their scores above stand as
+drawn. After the draws, tests and a proof were added for five of their eight
+survivors, each seen to fail the part's bench (or its proof task) with the
+mutant applied by hand to a scratch copy of the RTL. Where a survivor's note
+did not tell which wire it changes, the wire was read from the mutated
+netlist of the seed 52 draw.
+
+========== ============================================== =====================================================
+Survivor   Change                                         Answer, added after the draw
+========== ============================================== =====================================================
+51:5       Prefix AND of bits 16 to 19 of ``ag_count0``   Proof ``counter_wrap``, task ``mutant_6`` at 12
+           stuck at 0 (the base's 51:6)                   banks
+52:18      Bit 2 of the constant in ``ahead_high_distance Depth run: duplicates whose high word lies 9 and 11
+           >= 4'(BANKS)`` inverted (12 taken as 8)        words above the retire point, behind moves of 10
+                                                          and 12 words
+52:90      ``ahead_high_distance < 4'(2 * BANKS - 16)``   Depth run: an accepted range crossing into the new
+           stuck at 0                                     top word behind a move of 5 to 12 words, then a
+                                                          range beside its end
+52:22      Bit 2 of ``distance[3]`` inverted in the       Depth run: the right edge's nearest zero at all 12
+           compare of banks 7 and 3 in ``right_select``   offsets, the full words across banks 11 to 0
+52:4       Bit 9 of the keep test of the oldest block     Depth run: a full list whose oldest block starts
+           against *A* stuck at 1                         505 to 511 segments above *A*, at three values of *A*
+========== ============================================== =====================================================
+
+Three have no answer yet:
 
 * 51:10, ``~match[1]`` stuck at 1 in the hazard's second slot, the base's
   51:10. The proof ``hazard_ahead`` covers the 16-bank window only.
-* 52:4, bit 9 of ``~(left ^ right)`` stuck at 1 in the ageing's keep test.
 * 52:16, the write gate enable of slice 1 stuck at 1, the base's 52:16. The
-  proof ``write_gate`` covers the wrapper, which is the same module.
-* 52:18 and 52:90, the constants and the compare of ``high_next`` in the
-  offset window. A scratch bench outside the repository catches both: a
-  duplicate whose high word lies 9 words above the retire point right behind
-  a move of 10 words, and an accepted range crossing into the word 16 above
-  it right behind a move of 5 words, followed by a range beside it.
-* 52:22, ``distance[14]`` inverted in the right-edge select of the offset run
-  search.
+  proof ``write_gate`` covers the wrapper, which is the same module at both
+  depths, but it was not run against this draw's mutant.
 * 52:24, bit 5 after the second subtraction in ``bank_at`` stuck at 1. The
   sum that the function reduces stays at or below 23 for a stored offset, so
   only the first subtraction can be taken. This is an argument, not a proof.
 
+No draw was run again with these tests.
 Seed 52's 25 of 30 lies below the bar of 26 for all mutants.
 
 5 Not run
