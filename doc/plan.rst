@@ -1365,16 +1365,16 @@ following table shows. The rule's die exceeds the specification's cap of
 18,560 um2, so the core is the largest on the grid at 1.5:1 whose die stays
 within it.
 
-================================ ==========================================
+================================ ===================================================
 Item                             Figure
-================================ ==========================================
-Standard cells, synthesised      29,938 cells, 3,610.2 um2
+================================ ===================================================
+Standard cells, synthesised      29,938 cells (29,955 with the macros), 3,610.2 um2
 Macros, 17 x 8.36 x 33.6 um      4,775.2 um2
 Core area, sum / 0.48            17,469.6 um2
 Rule's core and die              107.946 x 162.000 um, die 18,672 um2
 Core at the cap                  107.622 x 161.460 um, 48.26 % used
 Die, core and margins            111.942 x 165.780 um, 18,557.7 um2
-================================ ==========================================
+================================ ===================================================
 
 A column of five context memories takes 168 um and its halos 4 um more, so
 it does not fit the core. The twelve banks stand in four columns of three,
@@ -1426,6 +1426,28 @@ placed database holds 31,182 cells and 3,498 taps (51.39 % of the core with
 the macros), 36 spare modules and 61 spare flops, with every logic cell
 within 19.56 um of a module. Global routing ends without overflow, with
 +31.9 ps of setup at SS and +14.9 ps of hold at FF on its estimates.
+
+Detailed routing of A2 ends with no violation, and the post-route stage
+leaves the database unchanged, since every corner keeps its floors. The
+following table gives sign-off's figures on the final database (its layout,
+timing, power and IR checks, without DRC, LVS, equivalence and the function
+checks) and the own checks' figures.
+
+================================= ==================================
+Item                              Figure
+================================= ==================================
+Setup at SS, hold at FF           +37.0 ps, +5.8 ps
+Clock insertion and skew at SS    286.5 ps, 50.3 ps
+Router violations                 0, 378,478 um of signal wire
+Utilisation after routing         53.68 %
+Power on the workload at TT       100.79 mW
+Static IR drop at TT              1.23 % (8.59 mV), 1.5 mW per macro
+Idle power, SLVT share            6.56 % of full load, 12.61 %
+Scan chains                       9 of 9, 3,680 of 3,684 flops
+================================= ==================================
+
+Hold at FF keeps 5.8 ps against the base's 10.2 ps, because the post-route
+stage repairs hold only below its floor of 6 ps on its own extraction.
 
 13.4 Size of sack_768
 ---------------------
