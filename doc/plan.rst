@@ -1436,7 +1436,7 @@ checks) and the own checks' figures.
 ================================= ==================================
 Item                              Figure
 ================================= ==================================
-Setup at SS, hold at FF           +37.0 ps, +5.8 ps
+Setup at SS, hold at FF           +37.0 ps, +7.7 ps (shift +5.8 ps)
 Clock insertion and skew at SS    286.5 ps, 50.3 ps
 Router violations                 0, 378,478 um of signal wire
 Utilisation after routing         53.68 %
@@ -1446,8 +1446,9 @@ Idle power, SLVT share            6.56 % of full load, 12.61 %
 Scan chains                       9 of 9, 3,680 of 3,684 flops
 ================================= ==================================
 
-Hold at FF keeps 5.8 ps against the base's 10.2 ps, because the post-route
-stage repairs hold only below its floor of 6 ps on its own extraction.
+Hold at FF keeps 7.7 ps in ``func`` and 5.8 ps in ``shift`` against the base's
+10.2 ps, because the post-route stage repairs hold only below its floor of
+6 ps on its own extraction.
 
 13.4 Size of sack_768
 ---------------------
