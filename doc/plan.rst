@@ -1447,8 +1447,8 @@ Scan chains                       9 of 9, 3,680 of 3,684 flops
 ================================= ==================================
 
 Hold at FF keeps 7.7 ps in ``func`` and 5.8 ps in ``shift`` against the base's
-10.2 ps, because the post-route stage repairs hold only below its floor of
-6 ps on its own extraction.
+10.2 ps. The post-route stage times the functional constraints only, and
+repairs hold only below its floor of 6 ps.
 
 13.4 Size of sack_768
 ---------------------
