@@ -17,7 +17,8 @@ and one set of masks, sorted by the core clock: 850 MHz (``clk`` at
 hold at FF, under the same clock uncertainties and the same absolute port
 budgets, and the latency is exactly 8 ``clk`` cycles at both (interface
 specification, section 8). The D-SACK and limit revisions are 850 MHz parts
-only.
+only. The 768-segment part ``sack_768`` is a block of its own with a smaller
+window and outline (section 12).
 
 Three revisions are delivered, each with its own set of views (section 2): the
 base revision, the D-SACK revision (section 8) and the limit revision (section
@@ -739,3 +740,47 @@ them.
      - The register file cell is empty in the block's GDS. The block's
        sign-off DRC ran in R19 on draws of 50 of the die's 247 windows of
        every revision, so the chip DRC is the first to cover all of it.
+
+12 The 768-segment part
+=======================
+
+``sack_768`` is the block with a 768-segment window (interface
+specification, section 4.6). It has the base revision's ports, clocks,
+modes, port budgets, register map, resets, scan chains and pin edges, and is
+an 850 MHz part with no D-SACK or limit revision and no 1 GHz grade. It has
+17 register files, 12 bitmap banks and the five context memories, on its
+own outline. ``make views-768`` builds it in ``build/768/flow`` and writes
+the same set of views as section 2 into ``build/768/flow/views``, with the
+same names and the same Liberty library names. The GDS holds an empty cell
+``fakeregfile_128x64`` for its 17 instances. The figures below are those of
+run R21a, the part's first layout, which is not a release build.
+
+The differences from the base are listed below.
+
+====================== ==================================== ==========================================
+Item                   Base (R19, R20)                      ``sack_768`` (R21a)
+====================== ==================================== ==========================================
+Window, bitmap banks   1,024 segments, 16 banks             768 segments, 12 banks
+Register files         21                                   17
+Die                    122.040 x 180.900 um (22,077.0 um2)  111.942 x 165.780 um (18,557.7 um2)
+Core                   117.720 x 176.580 um                 107.622 x 161.460 um
+Utilisation            47.98 % synthesised, 54.08 % final   48.26 % synthesised, 53.68 % final
+West pins, M4          y = 176.700 to 8.652 um, 0.432 um    y = 161.580 to 12.204 um, 0.384 um
+North pins, M5         x = 4.188 to 47.964 um, 0.576 um     x = 4.188 to 37.020 um, 0.432 um
+South pins, M5         x = 4.188 to 117.276 um, 5.952 um    x = 4.188 to 107.244 um, 5.424 um
+M9 straps, each net    11, 10.8 um pitch                    10, 10.8 um pitch, y = 2.151 to 163.629 um
+Setup at SS, hold      +179.3 ps, +10.2 ps                  +37.0 ps, +5.8 ps
+Clock tree at SS       264.9 ps, skew 34.3 ps               286.5 ps, skew 50.3 ps
+Power on the workload  118.96 mW at TT                      100.79 mW at TT
+Static drop at TT      1.31 % (9.14 mV)                     1.23 % (8.59 mV)
+====================== ==================================== ==========================================
+
+The pins of each edge keep the base's order and spacing rule (section 3.2)
+and move with the smaller outline. The first M9 straps of ``VSS`` and ``VDD``
+lie at x = 5.36 and 8.96 um, as in the base. The part's hold margin is
+thinner than the base's, and the setup margin of +37.0 ps rests, like the
+base's, on the register file's typical-only timing model.
+
+A host that serves both parts must not assume the base's window. A range up
+to 1,024 segments above *A* that the base accepts can lie beyond the part's
+window and then counts in counter 2 (interface specification, section 4.6).

@@ -1,0 +1,110 @@
+==============================================
+R21a First layout of the 768-segment part
+==============================================
+
+Run R21a takes the 768-segment part ``sack_768`` from its first synthesis to
+its final database and views, with the base's stage scripts and the part's
+settings (``flow/sack_768.mk``, ``make *-768``), in a development build
+folder, on 8 threads pinned to CPUs 0 to 7. It decided the part's floorplan
+(design plan, section 13.3). The release build of the part is run R21, which
+has not been made yet.
+
+1 Base unchanged
+================
+
+The settings are read by the scripts only where ``SACK_PART`` names the
+part. A reference base build through detailed placement at f395d91 and the
+same targets with the new scripts gave byte-identical databases from
+``1_synth`` to ``3_3_place_dp``, and the same ORFS ``vars.tcl``. After the
+12-bank RTL landed, the base's ``1_synth.v`` differs from R20's only in
+source-line attributes (record T05, section 1).
+
+2 Floorplan attempts
+====================
+
+The first synthesis of the 12-bank netlist gave 29,938 standard cells
+(29,955 with the macros) and 3,610.2 um2 of cells. At 48 % the rule's die
+would be 18,672 um2, above the specification's 18,560 um2, so the core is the
+largest at 1.5:1 within the cap, 107.622 x 161.460 um (die 111.942 x
+165.780 um, 18,557.7 um2). A column of five context memories (172 um with its
+halos) does not fit, so the banks stand in four columns of three and one
+context memory stands on bank column a. Two attempts were placed and judged
+with ``make placed-timing-768`` (SS, placement parasitics, ideal clocks,
+bar -58.8 ps).
+
+======= ===================== ============ ============================================
+Attempt On bank column a      Worst setup  Endpoints within 25, 50 and 100 ps
+======= ===================== ============ ============================================
+A1      Context 0             +5.9 ps      147, 513, 1,627
+A2      Context 4             +4.3 ps      40, 354, 1,414
+======= ===================== ============ ============================================
+
+In A1 placement kept the window logic in the band, so the context 0 read ran
+about 33 um west across the context column and back east to the channels.
+Repair brings both attempts to about zero, so the counts of endpoints near
+zero decided. A2 is the part's floorplan. Its placed database holds 31,182
+cells and 3,498 taps (51.39 % of the core with the macros), 36 spare modules
+and 61 spare flops, every logic cell within 19.56 um of a module, and 9 scan
+chains of 3,680 flops. ``make ci-place-768`` passed on it.
+
+3 Stages
+========
+
+The stage times and figures of A2 are given below. Setup is at SS and hold
+at FF, from the flow's own timing at each stage.
+
+================ ======== ========== ========= ======== ====== ======== ==========
+Stage            Time     Setup, ps  Hold, ps  Overflow DRC    Cells    Area, um2
+================ ======== ========== ========= ======== ====== ======== ==========
+Synthesis        122 s                                         29,938   3,610.2
+Placement        200 s    +4.3                                 31,182
+Clock tree       532 s    +0.2       +9.9                      33,864   4,389.2
+Global route     426 s    +31.9      +14.9     0               34,512   4,450.1
+Detailed route   2,053 s  +37.0      +6.5               0      34,512   4,450.1
+Post-route       63 s     +37.0      +6.5                      34,512   4,450.1
+================ ======== ========== ========= ======== ====== ======== ==========
+
+Global routing ended without overflow after two more iterations, with M3 at
+47 % and M6 at 16 %, and its worst endpoint was ``ag_new_left``. Detailed
+routing ended with no violation after 7 iterations and 378,478 um of wire.
+The post-route stage left the database unchanged.
+
+4 Sign-off and own checks
+=========================
+
+``signoff run signoff/sack_768.toml --only`` with the lock, design, bench,
+structure, crossings, layout, timing, power and goal groups passed every one
+of the 21 checks that it ran. Its main figures are given below.
+
+=========================================== =============================
+Figure                                      R21a
+=========================================== =============================
+Setup at SS, func                           +37.0 ps
+Hold at FF, func and shift                  +7.7 ps, +5.8 ps
+Shift setup at SS                           +418.9 ps
+Clock arrival at SS, skew                   247.3 ps, 34.8 ps
+Static IR drop at TT, 1.5 mW per macro      1.23 % (8.59 mV)
+Power on the workload at TT                 100.79 mW (83.87 mW macros)
+Placed cells, cell area                     34,512, 4,450.1 um2
+Utilisation                                 53.68 %
+Router violations                           0
+=========================================== =============================
+
+The own checks (``make own-checks-768``) all passed: 9 of 9 chains shift
+(3,680 of 3,684 flops, the four reset synchroniser flops outside), no
+unknown control output after reset, clock insertion 286.5 ps and skew
+50.3 ps at SS with a clock slew of 91.6 ps, SLVT share 12.61 %, utilisation
+53.68 %, idle power 6.56 % of full load, 0 route read-back violations and
+every logic cell within 19.55 um of a spare module. The worst-path lists
+equal sign-off's figures.
+
+5 Open
+======
+
+The hold margin, 5.8 ps in shift and 7.7 ps in func, is below the base's
+10.2 ps, since the post-route stage times only the functional constraints
+with a 6 ps floor. The outline is at the cap, so netlist growth moves the
+53.68 % towards the limit of 55 %. The floorplan check's branch for a binding
+cap was exercised only on a scratch netlist, since the part's netlist lands
+within 48 % +/- 0.5 at the cap. DRC, LVS, equivalence, gate simulation and
+the full sign-off were not part of this run (section 6).
