@@ -8,6 +8,8 @@ acknowledgment and up to four SACK blocks (RFC 2018). It is one flat level,
 `sack`, in ASAP7, with 21 `fakeregfile_128x64` macros. The base revision is
 sold in two speed grades of one die, 850 MHz and 1 GHz (interface
 specification, section 8); the D-SACK and limit revisions are 850 MHz parts.
+The derivative `sack_768` keeps a 768-segment window in 12 bitmap banks, with
+17 macros on its own outline, from the same RTL (`SACK_BANKS=12`).
 
 <img src="doc/images/routed.png" width="300" alt="Routed layout: signal and clock wiring over the I/O and control band in the west, the context column and four bitmap bank columns">
 
@@ -17,10 +19,16 @@ fill hidden. Run R20 rebuilt the same layout for release 1.5. The register port
 pins are on the north edge, the scan pins on the south edge and the range and
 ACK pins on the west edge.
 
+<img src="doc/images/routed_768.png" width="276" alt="Routed 768-segment part: the band in the west, the context column, and four bitmap bank columns of three with context 4 on the first">
+
+The second picture is the routed 768-segment part of run R21a, its first
+layout (`make layout-image-768`, reduced the same way), drawn at the same
+scale as the base.
+
 <img src="doc/images/spares.png" width="300" alt="Base revision of release 1.2: cells and macros without wiring, the 42 spare modules cyan, the 62 spare flops magenta and the D-SACK spares yellow">
 <img src="doc/images/limit3_eco.png" width="300" alt="Limit revision of release 1.2: the 24 spares that the metal-only change uses marked red and its 52 changed nets cyan, in the west band">
 
-The second and third pictures are of release 1.2 (run R17): the base's spare
+The last two pictures are of release 1.2 (run R17): the base's spare
 cells (`make spare-image`), 42 modules of small gates (cyan), 62 spare flops
 on the clock branches (magenta) and the D-SACK revision's spares (yellow),
 and the limit revision (`make limit3-image`) with the 24 spares that its
@@ -28,6 +36,14 @@ metal-only change wires up (red) and the nets that it changes (cyan). The
 D-SACK revision's picture is `doc/images/dsack_eco.png`.
 
 ## Status
+
+Release 1.6, which adds the 768-segment part `sack_768`, is not made yet. Its
+RTL, testbench, floorplan and first layout have landed, and the part's first
+layout (run R21a) passes every sign-off check that has been run on it
+(section The 768-segment part). The release build (run R21), in which all five
+configurations are built from one commit and signed off with `--release`,
+and the part's DRC draws with seeds 151 to 153 have not been run. Release 1.5
+below is the latest release.
 
 Release 1.5 is made from run R20 (section Release 1.5). The base revision is
 **signed off at both speed grades**, 850 MHz (`signoff/sack.toml`) and
@@ -62,6 +78,48 @@ Release 1.4 recovers power and area on the same two grades.
 * The shift constraints bound the crossings by one core cycle at the grade's
   period, as the functional ones do. CI now runs the proofs (`make proofs`).
 * The RTL freeze moves to commit b18eefc.
+
+## The 768-segment part
+
+`sack_768` is the base function with a 768-segment window, the low end that
+the specification accepts (interface specification, section 4.6). It has the
+base's ports, clocks (`clk`, `reg_clk`), modes (`func`, `shift`), register
+map, latency of 8 cycles and pin edges, and no D-SACK, limit or 1 GHz
+variant. Its design file `design_768.json` sets `SACK_BANKS=12`, and its
+sign-off configuration is `signoff/sack_768.toml` with the specification's
+limits `signoff/sack_768.limits.toml`.
+
+* **Bank map.** 2^26 words do not divide by 12, so a word's bank is not its
+  index mod 12. Each connection keeps the bank offset of its retire point in
+  context 0, advanced mod 12 with the window and set to 0 by an
+  INITIALISE, and each source of the window in the merge stage decodes the
+  banks from its own retire point and offset (design plan, section 13). The
+  12-bank units are `rtl/sack_offset_window.sv`, `sack_offset_ack_search.sv`
+  and `sack_offset_run_search.sv`; every other unit is shared.
+* **Base unchanged.** At 16 banks every new line lies in an
+  `ifdef SACK_BANKS` block. The base's synthesised netlist equals R20's line
+  for line, once attributes and the checkout path are left out, the proof
+  `depth16` shows the flattened RTL equal to release 1.5's, and
+  `make trace-depth16` gives 0 differing lines over the workload and the
+  same-connection burst (record T05, section 1). The revision patches rebase
+  with line numbers and one context line changed.
+* **Verification.** The model and the testbench take the depth from the same
+  define. Every base run prints at 16 banks what it printed before, and the
+  part adds the run `depth` (design review R14 at every bank offset across
+  the 2^26 word wrap, a far jump, the top edge, bursts across the wrap).
+  Coverage is 670 of 670 lines and 231 of 231 branches. CI's mutant draw
+  catches 28 of 30 and 20 of 20, seed 31 29 and 20, seed 32 29 and 19, and
+  every survivor of the three has a test or a proof; seeds 51 and 52, run
+  once at the end, gave 28 and 20, and 25 and 19, which is below the bar of
+  26 for seed 52 (record T05).
+* **Floorplan.** The specification's die cap of 18,560 um2 binds: the core is
+  107.622 x 161.460 um (die 18,557.7 um2). A column of five context memories
+  does not fit, so the 12 banks stand in four columns of three and context 4
+  stands on the first bank column (design plan, section 13.3). Design review
+  section 5 lists the five findings on the plan and their fixes.
+* **First layout (R21a).** Setup +37.0 ps at SS, hold +5.8 ps at FF, no
+  overflow and no router violation, 34,512 placed cells, utilisation
+  53.68 %, static drop 1.23 % at TT, all own checks passed (record R21a).
 
 ## Release 1.5
 
