@@ -2457,8 +2457,8 @@ module sack_tb;
       read_connection(14);
 
       // run up to the top from each end word, with every word before it open,
-      // for every base bank and in windows across the sequence wrap. At 12
-      // banks A is first moved up to the base bank by whole words.
+      // for every base bank, with a third of the windows just below 2^32. At
+      // 12 banks A is first moved up to the base bank by whole words.
       for (int bank = 0; bank < BANKS; bank++)
         for (int offset = 1; offset < BANKS; offset++) begin
           bit [6:0]  c      = 7'(110 + bank);
