@@ -395,6 +395,23 @@ every one of these figures again (record R20, section 3).
 * The limit revision's bench cannot tell at which stage `LIMIT3` is sampled
   inside the window that the rule of section 4.4 leaves free.
 
+* The 768-segment part's seed 52 draw catches 25 of 30 mutants, below the
+  bar of 26; four of its survivors and one of seed 51's have tests or a proof
+  added after the draws, which were not run again. Seed 51's mutant 10 (the
+  hazard's second slot, proved only for the 16-bank window), seed 52's
+  mutant 16 (a write gate enable, whose proof covers the shared wrapper but
+  was not run against that draw) and seed 52's mutant 24 (a subtraction in
+  the bank map that no stored offset reaches, by argument) have no answer of
+  their own (record T05, section 4).
+* The part's mutant 0 of CI's draw was matched to the base's census bit by
+  its note, not traced in the part's mutated netlist (record T05).
+* The part's hold margin is 5.8 ps in shift and 7.7 ps in func, against the
+  base's 10.2 ps, because its post-route stage times only the functional
+  constraints, and its utilisation of 53.68 % sits at the cap-bound outline,
+  1.3 points below the limit (record R21a).
+* The floorplan check's branch for a binding die cap was exercised only on a
+  scratch netlist, since the part lands within 48 % +/- 0.5 at the cap.
+
 ## Test command
 
 ```
