@@ -38,12 +38,13 @@ D-SACK revision's picture is `doc/images/dsack_eco.png`.
 ## Status
 
 Release 1.6, which adds the 768-segment part `sack_768`, is not made yet. Its
-RTL, testbench, floorplan and first layout have landed, and the part's first
-layout (run R21a) passes every sign-off check that has been run on it
-(section The 768-segment part). The release build (run R21), in which all five
-configurations are built from one commit and signed off with `--release`,
-and the part's DRC draws with seeds 151 to 153 have not been run. Release 1.5
-below is the latest release.
+RTL, testbench, floorplan and first layout have landed, and `signoff run
+signoff/sack_768.toml --record` on the part's first layout (run R21a, a
+development build) gave **SIGNOFF PASS, 28 passed** (section The 768-segment
+part). The release build (run R21), in which all five configurations are
+built from one commit in one make and signed off with `--release`, has not
+been run, so the part is not released. Release 1.5 below is the latest
+release, and the base's layout inputs are unchanged since it.
 
 Release 1.5 is made from run R20 (section Release 1.5). The base revision is
 **signed off at both speed grades**, 850 MHz (`signoff/sack.toml`) and
@@ -119,7 +120,11 @@ limits `signoff/sack_768.limits.toml`.
   section 5 lists the five findings on the plan and their fixes.
 * **First layout (R21a).** Setup +37.0 ps at SS, hold +5.8 ps at FF, no
   overflow and no router violation, 34,512 placed cells, utilisation
-  53.68 %, static drop 1.23 % at TT, all own checks passed (record R21a).
+  53.68 %, static drop 1.23 % at TT, all own checks passed, and sign-off
+  with `--record` on it: SIGNOFF PASS, 28 passed, with DRC, LVS,
+  equivalence, gate simulation, coverage and mutants (record R21a). The
+  part's views are built by `make views-768`, and its integration notes are
+  section 12 of `doc/integration.rst`.
 
 ## Release 1.5
 
@@ -287,30 +292,34 @@ and the D-SACK and limit revisions at 850 MHz. Runs are listed in
 Timing, slew, drop and power are the recorded sign-off runs of R19 (record
 R19, section 7), and the own checks are those of its record make at commit
 a275075. Run R20 rebuilt the same layout from the release 1.5 commit and gave
-every one of these figures again (record R20, section 3).
+every one of these figures again (record R20, section 3). The 768-segment
+part's column is its first layout, run R21a, with sign-off's figures from
+its `--record` run on that layout (SIGNOFF PASS, 28 passed) and its own
+checks; the part has not had a release build yet, and its DRC ran on the
+41 of 204 windows of the default draw.
 
-| Target | Limit | Base, 850 MHz | Base, 1 GHz | D-SACK revision, 850 MHz | Limit revision, 850 MHz | Run |
-|---|---|---|---|---|---|---|
-| Core clock, setup at SS, extracted | 1.176 ns or 1.0 ns, slack >= 0 | +179.3 ps | +3.3 ps | +178.5 ps | +179.2 ps | R19 |
-| Hold at FF, extracted | >= 0 | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | R19 |
-| Shift mode, setup at SS and hold at FF | >= 0 | +387.0 ps, +10.2 ps | +211.0 ps, +10.2 ps | +328.5 ps, +10.2 ps | +208.2 ps, +10.2 ps | R19 |
-| Slew at SS, both modes | <= 320 ps | 289.1 ps | 289.1 ps | 289.1 ps | 289.1 ps | R19 |
-| Throughput (bench workload) | >= 850 or 1,000 Mranges/s | 850.3 | 1000 | 850.3 | 850.3 | R19 |
-| Latency, range to ACK | <= 12 cycles, 8 by design | 8 | 8 | 8 | 8 | R19 |
-| Outline | 1.5:1, 48 % of the frozen netlist, at most 22,170 um2 | 122.040 x 180.900 um, 22,077 um2, 48.0 % of the core | the same die | the same outline | the same outline | R19 |
-| Utilisation after routing | at most 7 points above 48 % | 54.08 % | 54.08 % | 54.27 % | 54.08 % | R19, own check |
-| Cells | about 39,400 at the 1,024-segment window (design plan, section 9.1) | 33,987 synthesised, 40,658 placed | the same | 33,852 synthesised (own synthesis), 41,043 placed | 34,008 synthesised (own synthesis), 40,658 placed | R19 |
-| ECO instances (added and moved) | <= 500 | not applicable | not applicable | 391 | 0 (a metal-only change) | R19 |
-| SLVT share | <= 32 % | 13.2 % | 13.2 % | 14.0 % | 13.2 % | R19, own check |
-| Clock insertion, skew | <= 350 ps, <= 80 ps | 264.9 ps, 34.3 ps | the same tree | 265.6 ps, 34.3 ps | 264.9 ps, 34.3 ps | R19, own check (final SPEF) |
-| Router violations, read-back, DRC, LVS | 0 | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | R19 |
-| Equivalence, final to synthesised netlist | proved | proved | proved | proved against the revision's own synthesis | proved against the revision's own synthesis | R19 |
-| Static IR drop at TT | <= 3 % | 1.31 % (9.14 mV), 1.5 mW per macro | 1.54 % (10.76 mV), 1.8 mW per macro | 1.31 % | 1.31 % | R19 |
-| Power on the workload at TT | | 118.96 mW | 140.14 mW | 119.05 mW | 118.96 mW | R19 |
-| Idle power | <= 15 % of full load | 7.66 % | 7.54 % | 7.65 % | 7.65 % | R19, own check |
-| Scan chains | every chain shifts | 9 of 9, 4,070 of 4,074 flops | the same | 9 of 9, 4,070 of 4,074 flops | 9 of 9, 4,070 of 4,074 flops | R19, own check |
-| Spares | a module within 22 um of every logic cell (design plan, section 9.7) | 19.30 um | the same | 19.30 um | 19.30 um, 23 gates and 1 flop in use | R19, own check |
-| Layers | signals M2-M7, power M8-M9 | routing check passed | routing check passed | routing check passed | routing check passed | R19 |
+| Target | Limit | Base, 850 MHz | Base, 1 GHz | D-SACK revision, 850 MHz | Limit revision, 850 MHz | Run | 768-segment part, 850 MHz (R21a) |
+|---|---|---|---|---|---|---|---|
+| Core clock, setup at SS, extracted | 1.176 ns or 1.0 ns, slack >= 0 | +179.3 ps | +3.3 ps | +178.5 ps | +179.2 ps | R19 | +37.0 ps |
+| Hold at FF, extracted | >= 0 | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | R19 | +7.7 ps |
+| Shift mode, setup at SS and hold at FF | >= 0 | +387.0 ps, +10.2 ps | +211.0 ps, +10.2 ps | +328.5 ps, +10.2 ps | +208.2 ps, +10.2 ps | R19 | +418.9 ps, +5.8 ps |
+| Slew at SS, both modes | <= 320 ps | 289.1 ps | 289.1 ps | 289.1 ps | 289.1 ps | R19 | 307.9 ps |
+| Throughput (bench workload) | >= 850 or 1,000 Mranges/s | 850.3 | 1000 | 850.3 | 850.3 | R19 | 850.3 |
+| Latency, range to ACK | <= 12 cycles, 8 by design | 8 | 8 | 8 | 8 | R19 | 8 |
+| Outline | 1.5:1, 48 % of the frozen netlist, at most 22,170 um2 | 122.040 x 180.900 um, 22,077 um2, 48.0 % of the core | the same die | the same outline | the same outline | R19 | 111.942 x 165.780 um, 18,557.7 um2, 48.26 % of the core (the part's cap of 18,560 um2 binds) |
+| Utilisation after routing | at most 7 points above 48 % | 54.08 % | 54.08 % | 54.27 % | 54.08 % | R19, own check | 53.68 % |
+| Cells | about 39,400 at the 1,024-segment window (design plan, section 9.1) | 33,987 synthesised, 40,658 placed | the same | 33,852 synthesised (own synthesis), 41,043 placed | 34,008 synthesised (own synthesis), 40,658 placed | R19 | 29,938 synthesised, 34,512 placed (about 31,000 planned, design plan, section 13.4) |
+| ECO instances (added and moved) | <= 500 | not applicable | not applicable | 391 | 0 (a metal-only change) | R19 | not applicable |
+| SLVT share | <= 32 % | 13.2 % | 13.2 % | 14.0 % | 13.2 % | R19, own check | 12.61 % |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 264.9 ps, 34.3 ps | the same tree | 265.6 ps, 34.3 ps | 264.9 ps, 34.3 ps | R19, own check (final SPEF) | 286.5 ps, 50.3 ps |
+| Router violations, read-back, DRC, LVS | 0 | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | R19 | 0, 0, 0, pass |
+| Equivalence, final to synthesised netlist | proved | proved | proved | proved against the revision's own synthesis | proved against the revision's own synthesis | R19 | proved |
+| Static IR drop at TT | <= 3 % | 1.31 % (9.14 mV), 1.5 mW per macro | 1.54 % (10.76 mV), 1.8 mW per macro | 1.31 % | 1.31 % | R19 | 1.23 % (8.59 mV), 1.5 mW per macro |
+| Power on the workload at TT | | 118.96 mW | 140.14 mW | 119.05 mW | 118.96 mW | R19 | 100.79 mW |
+| Idle power | <= 15 % of full load | 7.66 % | 7.54 % | 7.65 % | 7.65 % | R19, own check | 6.56 % |
+| Scan chains | every chain shifts | 9 of 9, 4,070 of 4,074 flops | the same | 9 of 9, 4,070 of 4,074 flops | 9 of 9, 4,070 of 4,074 flops | R19, own check | 9 of 9, 3,680 of 3,684 flops |
+| Spares | a module within 22 um of every logic cell (design plan, section 9.7) | 19.30 um | the same | 19.30 um | 19.30 um, 23 gates and 1 flop in use | R19, own check | 19.55 um |
+| Layers | signals M2-M7, power M8-M9 | routing check passed | routing check passed | routing check passed | routing check passed | R19 | routing check passed |
 
 ## Known weaknesses
 
