@@ -107,4 +107,31 @@ with a 6 ps floor. The outline is at the cap, so netlist growth moves the
 53.68 % towards the limit of 55 %. The floorplan check's branch for a binding
 cap was exercised only on a scratch netlist, since the part's netlist lands
 within 48 % +/- 0.5 at the cap. DRC, LVS, equivalence, gate simulation and
-the full sign-off were not part of this run (section 6).
+the full sign-off were run afterwards on the same database (section 6).
+
+6 Full sign-off
+===============
+
+With the checkout at commit 5fb751b, every stage of the part's flow was up
+to date, and ``signoff run signoff/sack_768.toml -j 8`` ran every check on
+the final database. It passed 28 checks and failed one, ``record``, since
+``runs/signoff.csv`` had no row for the part::
+
+    ERROR record       0 of 1 items passed, 0 s
+            error run: runs/signoff.csv has no row for sack_768: run once with --record, and commit it
+
+The same command with ``--record`` then gave (9 min 40 s)::
+
+    SIGNOFF PASS sack_768: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+and wrote the part's 17 figures to ``runs/signoff.csv``. Among its items:
+equivalence proved 355 of 355 outputs and 3,647 of 3,647 register next
+states against the synthesised netlist; LVS found no short and 0 of 34,957
+nets open; the DRC deck ran 258 rules on 41 of the die's 204 windows, with
+the 16 rules that stock blocks break too not judged; gate-level simulation
+passed every run on the synthesised and the final netlist from three random
+starts and all ones; the worst slew is 307.9 ps at SS (limit 320 ps); the
+port skew of ``clk`` is 13.1 ps at SS (limit 58.8 ps); and the drop is
+1.228 % on ``VDD`` at context 1 and 1.226 % on ``VSS`` at bank 11. Coverage
+was 670 of 670 lines and 231 of 231 branches, and CI's mutant draw caught
+28 of 30 and 20 of 20 (record T05).
