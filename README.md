@@ -431,9 +431,10 @@ It runs the reference model's tests, `signoff run signoff/sack.toml --only
 lock,design,bench,coverage,mutants`, the 1 GHz grade's bench (`signoff run
 signoff/sack_1ghz.toml --only lock,design,bench`, after checking that
 `design_1ghz.json` is what `scripts/grade_design.py` gives), the same checks
-as the base on the D-SACK revision (`signoff/sack_dsack.toml`) and on the
-limit revision (`signoff/sack_limit3.toml`), the proofs (`make proofs`: the
-nine scripts of `tests/cases/README.rst`, sections 5 and 6, side by side,
+as the base on the D-SACK revision (`signoff/sack_dsack.toml`), on the
+limit revision (`signoff/sack_limit3.toml`) and on the 768-segment part
+(`make function-768`, `signoff/sack_768.toml`), the proofs (`make proofs`:
+the scripts of `tests/cases/README.rst`, sections 5 and 6, side by side,
 each task with its expected verdict and each proof with a seeded fault that
 must be found), and the flow through detailed placement with its
 constraint, placement and supply checks, the floorplan check, the spare
@@ -441,15 +442,18 @@ check and `signoff run --early` on the placed database, for the base and for
 the 768-segment part (`make ci-place-768`). `.ci/run` calls it step by step,
 with the proofs started first and run beside the simulation steps.
 
-`make signoff` rebuilds the three revisions from a clean checkout: the base
-to GDS and the hand-off views at the 1 GHz period (`flow/grade.mk`), then the
-D-SACK ECO and the limit revision's metal-only change on the base's final
-database, each with its own GDS and views and timed at 850 MHz. It then runs
-`signoff run` on `signoff/sack.toml`, `signoff/sack_1ghz.toml`,
-`signoff/sack_dsack.toml` and `signoff/sack_limit3.toml` side by side, and
-the project's own checks on each revision (`make own-checks`, `make
-dsack-checks`, `make limit3-checks`) side by side, with idle power and the
-worst-path lists of the base at both grades, and fails if any fails. The
+`make signoff` rebuilds the three revisions and the 768-segment part from a
+clean checkout: the base to GDS and the hand-off views at the 1 GHz period
+(`flow/grade.mk`), then the D-SACK ECO and the limit revision's metal-only
+change on the base's final database, each with its own GDS and views and
+timed at 850 MHz, and beside that chain the part to its views (`make
+views-768`). It then runs `signoff run` on `signoff/sack.toml`,
+`signoff/sack_1ghz.toml`, `signoff/sack_dsack.toml`,
+`signoff/sack_limit3.toml` and `signoff/sack_768.toml` side by side, and the
+project's own checks on each revision and on the part (`make own-checks`,
+`make dsack-checks`, `make limit3-checks`, `make own-checks-768`) side by
+side, with idle power and the worst-path lists of the base at both grades,
+and fails if any fails. The part in this make has not been run yet. The
 outputs are in `build/logs`. In R20 (`THREADS=8`, no `-j`) the whole make
 took 2 h 55 min from an empty build folder: 78 minutes to the base's views
 with other runs beside its first hour, 22 for the D-SACK revision and 20 for
@@ -469,7 +473,8 @@ each mode and fails where a scene's worst slack differs from the sign-off
 report's (`PATHS_REPORT`).
 
 Other targets: `make trace` (port-trace comparison of the current RTL with the
-RTL before restructuring, commit c17f430), `make trace-dsack` and `make
+RTL before restructuring, commit c17f430), `make trace-depth16` (the 16-bank
+RTL against release 1.5's, commit 5587d4e), `make trace-dsack` and `make
 trace-limit3` (the same for each revision with its bit clear against the
 base), `make eco-tree` and `make limit3-tree` (the revisions' source trees in
 `build/eco/dsack` and `build/eco/limit3`), `make model` (Murphi models, outside
