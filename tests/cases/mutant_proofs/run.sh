@@ -32,36 +32,62 @@ grep -q '^    assign ahead\[2\] = ~match\[1\];$' "$work/sack_hazard_forced.sv"
 
 # Bits 2 and 3 reach only the window, which the proof covers, and the memory
 # acknowledgment. WB reads that acknowledgment only when the slot had bit 1
-# set in MG, so the pipeline must read as below in every revision, at the 16
-# banks that the proof covers.
-for pipeline in "$root/rtl" "$root/build/eco/dsack/rtl" "$root/build/eco/limit3/rtl"; do
+# set in MG, so the pipeline must read as below in every revision at 16 banks,
+# and in the base at the 12 banks of the offset window.
+for pipeline in "$root/rtl:16 12" "$root/build/eco/dsack/rtl:16" "$root/build/eco/limit3/rtl:16"; do
+    banks=${pipeline#*:}
+    pipeline=${pipeline%%:*}
     [ -f "$pipeline/sack_pipeline.sv" ] || { echo "hazard_ahead: $pipeline is missing (make eco-tree limit3-tree)"; exit 1; }
     cmp -s "$root/rtl/sack_hazard.sv" "$pipeline/sack_hazard.sv"
     cmp -s "$root/rtl/sack_window.sv" "$pipeline/sack_window.sv"
-    python3 - "$here/.." "$pipeline/sack_pipeline.sv" <<'PYTHON'
+    python3 - "$here/.." "$pipeline/sack_pipeline.sv" $banks <<'PYTHON'
 import re, sys
 
 sys.path.insert(0, sys.argv.pop(1))
 from depth_source import resolve
-lines = [
+common = [
     "    assign mg_forwarded = mg_ahead[2] | mg_ahead[3] | mg_ahead[4];",
     "    assign mg_memory_ack = mg_forwarded ? mg_forward_ack : context0_read[31:0];",
-    "        .take_ahead     (mg_ahead[1]),",
-    "        .forwarded      (mg_forwarded),",
-    "        .forward_ack    (mg_forward_ack),",
-    "        .forward_base   (mg_forward_base),",
     "        wb_ack_memory <= mg_memory_ack;\n        wb_after_ahead <= mg_ahead[1];",
     "    assign wb_ack_before = wb_after_ahead ? rb_ack : wb_ack_memory;",
 ]
-uses = {"mg_ahead": 9, "mg_forwarded": 4, "mg_forward_ack": 6, "mg_forward_base": 5,
-        "mg_memory_ack": 3, "wb_ack_memory": 3, "wb_after_ahead": 3}
-text = resolve(sys.argv[1], open(sys.argv[1]).read(), 16)
-bad = [line for line in lines if text.count(line + "\n") != 1]
-bad += [name for name, count in uses.items() if len(re.findall(rf"\b{name}\b", text)) != count]
-if bad:
-    sys.exit(f"{sys.argv[1]}: the hazard select readers differ from the proof: {bad}")
+ports = {
+    16: [
+        "        .take_ahead     (mg_ahead[1]),",
+        "        .forwarded      (mg_forwarded),",
+        "        .forward_ack    (mg_forward_ack),",
+        "        .forward_base   (mg_forward_base),",
+    ],
+    12: [
+        "        .take_ahead           (mg_ahead[1]),",
+        "        .forwarded            (mg_forwarded),",
+        "        .forward_ack          (mg_forward_ack),",
+        "        .forward_base         (mg_forward_base),",
+        "        .forward_offset       (mg_forward_offset),",
+    ],
+}
+uses = {
+    16: {"mg_ahead": 9, "mg_forwarded": 4, "mg_forward_ack": 6, "mg_forward_base": 5, "mg_forward_offset": 0,
+         "mg_memory_ack": 3, "wb_ack_memory": 3, "wb_after_ahead": 3},
+    12: {"mg_ahead": 11, "mg_forwarded": 4, "mg_forward_ack": 6, "mg_forward_base": 5, "mg_forward_offset": 5,
+         "mg_memory_ack": 3, "wb_ack_memory": 3, "wb_after_ahead": 3},
+}
+path = sys.argv[1]
+source = open(path).read()
+for banks in map(int, sys.argv[2:]):
+    text = resolve(path, source, banks)
+    bad = [line for line in common + ports[banks] if text.count(line + "\n") != 1]
+    bad += [name for name, count in uses[banks].items() if len(re.findall(rf"\b{name}\b", text)) != count]
+    if bad:
+        sys.exit(f"{path}: the hazard select readers at {banks} banks differ from the proof: {bad}")
 PYTHON
 done
+
+# Seeded fault for the macro task: the write clock gated by the read enable
+line='        .enable      (write_enable),'
+[ "$(grep -c "^$line\$" "$root/rtl/sram_1r1w_128x64.sv")" = 1 ]
+sed -e "s/^$line\$/        .enable      (read_enable),/" "$root/rtl/sram_1r1w_128x64.sv" > "$work/sram_read_gate.sv"
+[ "$(grep -c '^        .enable      (read_enable),$' "$work/sram_read_gate.sv")" = 2 ]
 
 # Register port accept and acknowledge hold. The proof reads the port as
 # written and checks where each term decides, so the lines must read as proved.
@@ -71,8 +97,10 @@ grep -q '^            else if (!request_in && !acknowledge_sync)$' "$root/rtl/sa
 # Each task must end as listed
 status=0
 for proof in write_gate:scan_low:PASS write_gate:scan_free:FAIL \
+             write_gate:wrapper:PASS write_gate:wrapper_scan_free:FAIL write_gate:wrapper_fault:FAIL \
              hazard_ahead:take_ahead:PASS hazard_ahead:any_slot:FAIL hazard_ahead:other_mutant:FAIL \
              hazard_ahead:second_slot:PASS hazard_ahead:second_forced:FAIL \
+             hazard_ahead:second_slot_12:PASS hazard_ahead:any_slot_12:FAIL hazard_ahead:second_forced_12:FAIL \
              reg_port:mutant:PASS reg_port:short_reset:FAIL reg_port:other_mutant:FAIL \
              reg_port:acknowledge_hold:FAIL reg_port:registered_host:PASS; do
     IFS=: read -r name task want <<< "$proof"
