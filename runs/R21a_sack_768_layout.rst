@@ -135,3 +135,14 @@ port skew of ``clk`` is 13.1 ps at SS (limit 58.8 ps); and the drop is
 1.228 % on ``VDD`` at context 1 and 1.226 % on ``VSS`` at bank 11. Coverage
 was 670 of 670 lines and 231 of 231 branches, and CI's mutant draw caught
 28 of 30 and 20 of 20 (record T05).
+
+7 DRC draws
+===========
+
+After the full sign-off, the DRC check ran with three more draws of 41 of
+the die's 204 windows, ``signoff run signoff/sack_768.toml --only drc
+--seed N`` with its own ``--out`` for N of 151, 152 and 153, three at a time
+and with nothing else beside them but a CI run. Each passed 3 of 3 items
+(516, 549 and 554 s), with 23,614 to 25,288 markers in the 17 rules that
+stock blocks break too, which are not judged.
+

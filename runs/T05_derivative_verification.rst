@@ -156,16 +156,29 @@ Survivor   Change                                         Answer, added after th
            against *A* stuck at 1                         505 to 511 segments above *A*, at three values of *A*
 ========== ============================================== =====================================================
 
-Three have no answer yet:
+Three more got proofs after that, with these results.
 
-* 51:10, ``~match[1]`` stuck at 1 in the hazard's second slot, the base's
-  51:10. The proof ``hazard_ahead`` covers the 16-bank window only.
-* 52:16, the write gate enable of slice 1 stuck at 1, the base's 52:16. The
-  proof ``write_gate`` covers the wrapper, which is the same module at both
-  depths, but it was not run against this draw's mutant.
+* 51:10, ``~match[1]`` stuck at 1 in the hazard's second slot (the base's
+  51:10): ``mutant_proofs`` task ``second_slot_12`` passes with two copies of
+  the offset window, whose every output is compared, and its control tasks
+  ``any_slot_12`` and ``second_forced_12`` fail as expected. It assumes
+  nothing of the offsets, because the window reads neither while the slot
+  directly ahead is taken.
+* 52:16, slice 1's write gate enable stuck at 1 at ``wen_in``. The existing
+  ``write_gate`` proof modelled only the clock gate and did not cover it. Its
+  new task ``wrapper`` reads the wrapper as written and shows that with
+  ``scan_en`` low ``wen_in`` is high at every write clock edge, so the
+  mutant changes no write; ``wrapper_scan_free`` and a seeded fault fail. It
+  assumes that the macro samples ``wen_in`` only at that edge, as its model
+  does.
 * 52:24, bit 5 after the second subtraction in ``bank_at`` stuck at 1. The
-  sum that the function reduces stays at or below 23 for a stored offset, so
-  only the first subtraction can be taken. This is an argument, not a proof.
+  earlier argument that no stored offset reaches that subtraction was wrong:
+  the sum is the offset (0 to 11) and a 5-bit distance, up to 42, and the
+  second subtraction is taken from 24. The proof ``bank_at`` shows that the
+  mutant changes an output of the window unit at every one of its eight
+  calls, under the assumption that every offset is a bank number, and that
+  the two calls that form a new offset are safe only under a further
+  assumption that is not proved. So 52:24 is reachable and needs a test.
 
 No draw was run again with these tests.
 Seed 52's 25 of 30 lies below the bar of 26 for all mutants.

@@ -41,9 +41,10 @@ Release 1.6, which adds the 768-segment part `sack_768`, is not made yet. Its
 RTL, testbench, floorplan and first layout have landed, and `signoff run
 signoff/sack_768.toml --record` on the part's first layout (run R21a, a
 development build) gave **SIGNOFF PASS, 28 passed** (section The 768-segment
-part). The release build (run R21), in which all five configurations are
-built from one commit in one make and signed off with `--release`, has not
-been run, so the part is not released. Release 1.5 below is the latest
+part), and its DRC draws with seeds 151, 152 and 153 passed. The release
+build (run R21), in which all five configurations are built from one commit
+in one make and signed off with `--release`, has not been run, so the part
+is not released. Release 1.5 below is the latest
 release, and the base's layout inputs are unchanged since it.
 
 Release 1.5 is made from run R20 (section Release 1.5). The base revision is
@@ -405,13 +406,10 @@ checks; the part has not had a release build yet, and its DRC ran on the
   inside the window that the rule of section 4.4 leaves free.
 
 * The 768-segment part's seed 52 draw catches 25 of 30 mutants, below the
-  bar of 26; four of its survivors and one of seed 51's have tests or a proof
-  added after the draws, which were not run again. Seed 51's mutant 10 (the
-  hazard's second slot, proved only for the 16-bank window), seed 52's
-  mutant 16 (a write gate enable, whose proof covers the shared wrapper but
-  was not run against that draw) and seed 52's mutant 24 (a subtraction in
-  the bank map that no stored offset reaches, by argument) have no answer of
-  their own (record T05, section 4).
+  bar of 26. Tests or proofs were added after the draws of seeds 51 and 52,
+  which were not run again, for seven of their eight survivors. Seed 52's
+  mutant 24 (the bank map's second subtraction) is reachable, as the proof
+  `bank_at` shows, and has no test yet (record T05, section 4).
 * The part's mutant 0 of CI's draw was matched to the base's census bit by
   its note, not traced in the part's mutated netlist (record T05).
 * The part's hold margin is 5.8 ps in shift and 7.7 ps in func, against the
