@@ -296,8 +296,9 @@ a275075. Run R20 rebuilt the same layout from the release 1.5 commit and gave
 every one of these figures again (record R20, section 3). The 768-segment
 part's column is its first layout, run R21a, with sign-off's figures from
 its `--record` run on that layout (SIGNOFF PASS, 28 passed) and its own
-checks; the part has not had a release build yet, and its DRC ran on the
-41 of 204 windows of the default draw.
+checks; the part has not had a release build yet, and its DRC ran on 41 of
+the die's 204 windows in each of four draws (the default and seeds 151 to
+153).
 
 | Target | Limit | Base, 850 MHz | Base, 1 GHz | D-SACK revision, 850 MHz | Limit revision, 850 MHz | Run | 768-segment part, 850 MHz (R21a) |
 |---|---|---|---|---|---|---|---|
@@ -364,8 +365,9 @@ checks; the part has not had a release build yet, and its DRC ran on the
   spacing, not to `CLOCK_TRUNK`'s. The router's read-back (`make
   route-readback`) is what checks the rule, on its first pass only.
 * The sign-off DRC runs on 50 of the die's 247 windows per draw (four draws
-  on each configuration in R19), and the register file has no layout, so DRC
-  sees it as its LEF pins.
+  on each configuration in R19), and on 41 of 204 on the 768-segment part
+  (four draws in R21a), and the register file has no layout, so DRC sees it
+  as its LEF pins.
 * The static drop rests on the macro model's Liberty power and on the 1.5 mW
   (850 MHz) or 1.8 mW (1 GHz) that the specification adds for each macro.
   Both are estimates.
