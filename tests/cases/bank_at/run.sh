@@ -106,8 +106,8 @@ for proof in $proofs; do
     fi
     IFS=: read -r name want <<< "$proof"
     log=$work/${label%%:*}.log
-    timeout 600 yosys -p "read_slang $defines $root/rtl/sack_offset_window.sv $work/window_$name.sv $here/bank_at_check.sv --top bank_at_check;
-                          hierarchy -top bank_at_check; proc; flatten; chformal -lower; opt -fast;
+    timeout 600 yosys -p "read_slang $defines $root/rtl/sack_offset_window.sv $work/window_$name.sv $here/../offset_window_check.sv --top offset_window_check;
+                          hierarchy -top offset_window_check; proc; flatten; chformal -lower; opt -fast;
                           select -assert-count 1 t:\$assert; select -assert-count $assumes t:\$assume; sat -prove-asserts -set-assumes -show-inputs -verify" > "$log" 2>&1 || true
     proof_expect "bank_at ${label%%:*}" "$log" "$want" || status=1
 done

@@ -36,10 +36,10 @@ for name, constant in (("mutant", "(4'(BANKS) ^ 4'd2)"), ("fault", "(4'(BANKS) -
 PYTHON
 
 # Each check must end as listed: the design, its mutant and the fault against
-# the design, over every input of the window unit at 12 banks, with the ahead
-# offset a bank number. Every offset in the pipeline is one, since each comes
-# from a bank index, a sum reduced below 12, or 0 at an INITIALISE and the
-# reset sweep.
+# the design, over every input of the window unit at 12 banks, with every
+# offset input a bank number. Every offset in the pipeline is one, since each
+# comes from a bank index, a sum reduced below 12, or 0 at an INITIALISE and
+# the reset sweep.
 status=0
 for proof in design:PASS mutant:PASS fault:FAIL; do
     IFS=: read -r name want <<< "$proof"
@@ -49,9 +49,9 @@ for proof in design:PASS mutant:PASS fault:FAIL; do
             "$root/rtl/sack_offset_window.sv" > "$work/window_design.sv"
     fi
     yosys -p "read_slang -DSACK_BANKS=12 $root/rtl/sack_offset_window.sv $work/window_$name.sv \
-                  $here/offset_passed_check.sv --top offset_passed_check;
-              hierarchy -top offset_passed_check; proc; flatten; chformal -lower; opt -fast;
-              select -assert-count 1 t:\$assert; select -assert-count 1 t:\$assume;
+                  $here/../offset_window_check.sv --top offset_window_check;
+              hierarchy -top offset_window_check; proc; flatten; chformal -lower; opt -fast;
+              select -assert-count 1 t:\$assert; select -assert-count 4 t:\$assume;
               sat -prove-asserts -set-assumes -verify" > "$log" 2>&1 || true
     proof_expect "offset passed $name" "$log" "$want" || status=1
 done

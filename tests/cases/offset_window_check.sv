@@ -1,8 +1,8 @@
 // -----------------------------------------------------------------------------
-// offset_passed_check.sv : window unit against its altered copy, 12 banks
+// offset_window_check.sv : offset window against its altered copy, 12 banks
 // -----------------------------------------------------------------------------
 
-module offset_passed_check #(
+module offset_window_check #(
     parameter int BANKS = 12
 ) (
     input  logic              initialise,
@@ -128,9 +128,17 @@ module offset_passed_check #(
         .new_offset                 (altered_new_offset)
     );
 
-    // Every offset that the pipeline holds is a bank number
+    // Every offset that the pipeline holds is a bank number. With WINDOW_NEAR
+    // every stored window also lies 0 to 12 words above its retire point.
     always_comb begin
         assume (ahead_offset < 4'(BANKS));
+        assume (ahead_ack_offset < 4'(BANKS));
+        assume (forward_offset < 4'(BANKS));
+        assume (stored_offset < 4'(BANKS));
+`ifdef WINDOW_NEAR
+        assume (forward_ack[31:6] - forward_base <= 26'd12);
+        assume (stored_ack[31:6] - stored_base <= 26'd12);
+`endif
         assert ({original_ahead_passed, original_clear_word, original_set_low, original_set_high, original_low_bank, original_high_bank, original_start_bank, original_end_bank, original_new_base, original_new_base_group_next, original_new_offset} ==
                 {altered_ahead_passed, altered_clear_word, altered_set_low, altered_set_high, altered_low_bank, altered_high_bank, altered_start_bank, altered_end_bank, altered_new_base, altered_new_base_group_next, altered_new_offset});
     end
