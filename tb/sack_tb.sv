@@ -4238,6 +4238,45 @@ module sack_tb;
       end
     endtask
 
+    // A range two to seven slots behind the range that moves the window, so
+    // that it takes the window from a slot in flight (2 to 4 behind) or from
+    // context 0 (5 to 7), with the retire point R of the move. Its low word,
+    // or in the second half of the table its high word, lies 15 to 24 words
+    // above R, and at 12 banks the bank offset of R plus that distance is 24
+    // to 35. A range just below it shows that its segments were set in the
+    // right words.
+    task word_far_above_retire(bit [6:0] c);
+      int offset [23] = '{ 7,  2, 11,  5,  9, 11,  8, 10,  9, 11, 11,  6,  4, 10,  7, 11,  8, 10,  9, 11, 10, 11, 11};
+      int move [23]   = '{ 8, 12,  5, 11, 10,  7, 12, 11, 12, 12, 12,  7, 12,  6,  9,  8, 11,  9, 11, 10, 12, 12, 12};
+      int above [23]  = '{ 9, 11, 10, 11,  9, 11, 10, 10, 11, 10, 11, 10,  8,  9, 10,  8,  9, 10, 10, 10, 10, 10, 11};
+
+      for (int k = 0; k < 46; k++) begin
+        int        n      = k % 23;
+        bit        high   = n >= 11;
+        int        gap    = k < 23 ? 4 + n % 3 : 1 + n % 3;
+        bit [31:0] a      = 32'h2A5C_0000 + 32'(64 * ((5 * k) % 16));
+        bit [31:0] moved  = a + 32'(64 * move[n]);
+        bit [31:0] first  = moved + 32'(64 * above[n] + (high ? 40 : 20));
+        bit [6:0]  length = high ? 40 : 30;
+        bit [31:0] right  = first + 32'(length) - moved > 32'(WINDOW) ? moved + 32'(WINDOW) : first + 32'(length);
+        string     what   = $sformatf("range [%0d, %0d) %0d slots behind a move of %0d words from word %0d at bank offset %0d",
+                                      first, first + 32'(length), gap + 1, move[n], a[31:6], offset[n]);
+
+        advance_to(c, a, offset[n]);
+        clear_logs();
+        send_span(c, a + 64, moved);
+        send(c, a, 64);
+        send(c, first, length, gap);
+        send(c, first - 4, 4);
+        drain();
+        if (take_log[move[n]] - take_log[move[n] - 1] != gap + 1)
+          fail($sformatf("%s: taken %0d cycles after the move", what, take_log[move[n]] - take_log[move[n] - 1]));
+        expect_logged(move[n] - 1, c, moved, '{}, {what, ", move"});
+        expect_logged(move[n], c, moved, '{first, right}, {what, ", range"});
+        expect_logged(move[n] + 1, c, moved, '{first - 4, right}, {what, ", below its start"});
+      end
+    endtask
+
     task test_depth();
       start_up();
       enable();
@@ -4249,6 +4288,7 @@ module sack_tb;
       range_behind_move(63);
       nearest_zero(64);
       oldest_block_kept(65);
+      word_far_above_retire(66);
       expect_counters_exact();
     endtask
 
