@@ -384,7 +384,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -4252,11 +4337,273 @@
+@@ -4292,11 +4377,273 @@
        expect_counters_exact();
      endtask
  
@@ -658,7 +658,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -4293,6 +4640,11 @@
+@@ -4333,6 +4680,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -670,7 +670,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -4329,26 +4681,51 @@
+@@ -4369,26 +4721,51 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -737,7 +737,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -4462,6 +4839,7 @@
+@@ -4502,6 +4879,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
