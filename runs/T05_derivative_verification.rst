@@ -178,7 +178,17 @@ Three more got proofs after that, with these results.
   mutant changes an output of the window unit at every one of its eight
   calls, under the assumption that every offset is a bank number, and that
   the two calls that form a new offset are safe only under a further
-  assumption that is not proved. So 52:24 is reachable and needs a test.
+  assumption that is not proved: that each stored or forwarded window lies
+  0 to 12 words above its retire point, the invariant of design plan 4.5 at
+  12 banks. In scratch copies of the RTL with the mutant in each of the six
+  calls that place mask words, one at a time, the bench failed 5 to 11 of
+  its 12 runs, mostly in the register file write check, and the depth run's
+  new case ``word_far_above_retire`` (the mask word 15 to 24 words above the
+  retire point, with offset and distance summing to 24 to 35, from context 0
+  and from a forwarded slot) fails on each of the four calls that it can
+  reach through the ACKs alone. Which call the draw mutated was not read
+  from its netlist. If it is one of the two new-offset calls, the answer is
+  the proof under that invariant.
 
 No draw was run again with these tests.
 Seed 52's 25 of 30 lies below the bar of 26 for all mutants.

@@ -410,8 +410,11 @@ the die's 204 windows in each of four draws (the default and seeds 151 to
 * The 768-segment part's seed 52 draw catches 25 of 30 mutants, below the
   bar of 26. Tests or proofs were added after the draws of seeds 51 and 52,
   which were not run again, for seven of their eight survivors. Seed 52's
-  mutant 24 (the bank map's second subtraction) is reachable, as the proof
-  `bank_at` shows, and has no test yet (record T05, section 4).
+  mutant 24 (the bank map's second subtraction) is caught by the bench in
+  each call that places a mask word; in the two calls that form a new
+  offset it is harmless only under the unproved invariant that a stored
+  window lies 0 to 12 words above its retire point (proof `bank_at`), and
+  which call the draw took was not read (record T05, section 4).
 * The part's mutant 0 of CI's draw was matched to the base's census bit by
   its note, not traced in the part's mutated netlist (record T05).
 * The part's hold margin is 5.8 ps in shift and 7.7 ps in func, against the
