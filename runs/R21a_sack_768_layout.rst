@@ -146,3 +146,15 @@ and with nothing else beside them but a CI run. Each passed 3 of 3 items
 (516, 549 and 554 s), with 23,614 to 25,288 markers in the 17 rules that
 stock blocks break too, which are not judged.
 
+8 Release bars
+==============
+
+With the part's row in ``runs/signoff.csv`` committed, ``signoff run
+signoff/sack_768.toml -j 4 --release`` on the same database, with the
+checkout at commit a01d569 (every stage up to date), gave in 16 min 13 s::
+
+    SIGNOFF PASS sack_768: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing 19 of 19 items against the row. This is a
+development build, not the release build of run R21.
+
