@@ -125,7 +125,12 @@ limits `signoff/sack_768.limits.toml`.
   53.68 %, static drop 1.23 % at TT, all own checks passed, and sign-off
   with `--record` on it: SIGNOFF PASS, 28 passed, with DRC, LVS,
   equivalence, gate simulation, coverage and mutants, then with `--release`:
-  SIGNOFF PASS, 29 passed (record R21a, sections 6 to 8). The
+  SIGNOFF PASS, 29 passed (record R21a, sections 6 to 8).
+* **CI.** `make test` adds the part's bench, coverage and mutants
+  (`make function-768`) and its placement check (`make ci-place-768`, in the
+  background from the start). `.ci/run` on a clean clone with an empty HOME
+  passed all 9 steps at dcfb423 in 19 min 10 s, with a build of the part
+  beside it. The
   part's views are built by `make views-768`, and its integration notes are
   section 12 of `doc/integration.rst`.
 
