@@ -158,3 +158,29 @@ checkout at commit a01d569 (every stage up to date), gave in 16 min 13 s::
 with ``record`` passing 19 of 19 items against the row. This is a
 development build, not the release build of run R21.
 
+9 Second build from an empty folder
+===================================
+
+A fresh clone at commit a01d569 with ``build/`` linked to an empty folder ran
+``make views-768 THREADS=8`` in 54 min 36 s, with a CI run and a sign-off
+run beside it, not pinned to CPUs. Its stage table (``flow/stages.txt``)
+equals R21a's through global routing, and its detailed routing differs, as
+the following table shows (setup at SS and hold at FF, in ps, from the flow's
+own extraction).
+
+=============== ============== ============== ================
+Stage           R21a setup     Second setup   Hold, R21a and
+                                              second
+=============== ============== ============== ================
+Clock tree      +0.2           +0.2           +9.9, +9.9
+Global route    +31.9          +31.9          +14.9, +14.9
+Detailed route  +37.0          +40.8          +6.5, +6.3
+=============== ============== ============== ================
+
+The cell counts and areas are equal, and the final DEF differs in its
+wiring. The databases also differ in the net names that carry the checkout
+path (record R20, section 3). The cause of the different routing was not
+found; the base's routing had repeated across checkout paths in R20. The
+release build will be the part's own figures, and its record check allows
+2 % of the period on the slacks.
+

@@ -430,6 +430,10 @@ the die's 204 windows in each of four draws (the default and seeds 151 to
   1.3 points below the limit (record R21a).
 * The floorplan check's branch for a binding die cap was exercised only on a
   scratch netlist, since the part lands within 48 % +/- 0.5 at the cap.
+* A second build of the part from an empty folder repeated every stage
+  figure through global routing, but its detailed routing differed (+40.8 ps
+  of setup in place of +37.0, hold +6.3 ps in place of +6.5), for a cause
+  not found (record R21a, section 9).
 * The 12-bank units repeat parts of the 16-bank ones (the stored-window
   tests, the group increments and the acknowledgment's carry select), and
   the 12-bank proof checkers repeat the window's port list (`duplicates`),
