@@ -40,9 +40,10 @@ D-SACK revision's picture is `doc/images/dsack_eco.png`.
 Release 1.6, which adds the 768-segment part `sack_768`, is not made yet. Its
 RTL, testbench, floorplan and first layout have landed, and `signoff run
 signoff/sack_768.toml --record` on the part's first layout (run R21a, a
-development build) gave **SIGNOFF PASS, 28 passed**, and then `--release` on
-the same build **SIGNOFF PASS, 29 passed** (section The 768-segment part);
-its DRC draws with seeds 151, 152 and 153 passed. The release
+development build, at commit 5fb751b) gave **SIGNOFF PASS, 28 passed**, and
+then `--release` on the same build at a01d569 **SIGNOFF PASS, 29 passed**
+(section The 768-segment part); its DRC draws with seeds 151, 152 and 153
+passed, and `signoff/pending` stays empty. The release
 build (run R21), in which all five configurations are built from one commit
 in one make and signed off with `--release`, has not been run, so the part
 is not released. Release 1.5 below is the latest
@@ -125,14 +126,14 @@ limits `signoff/sack_768.limits.toml`.
   53.68 %, static drop 1.23 % at TT, all own checks passed, and sign-off
   with `--record` on it: SIGNOFF PASS, 28 passed, with DRC, LVS,
   equivalence, gate simulation, coverage and mutants, then with `--release`:
-  SIGNOFF PASS, 29 passed (record R21a, sections 6 to 8).
+  SIGNOFF PASS, 29 passed (record R21a, sections 6 to 8). The part's views
+  are built by `make views-768`, and its integration notes are section 12 of
+  `doc/integration.rst`.
 * **CI.** `make test` adds the part's bench, coverage and mutants
   (`make function-768`) and its placement check (`make ci-place-768`, in the
   background from the start). `.ci/run` on a clean clone with an empty HOME
   passed all 9 steps at dcfb423 in 19 min 10 s, with a build of the part
-  beside it. The
-  part's views are built by `make views-768`, and its integration notes are
-  section 12 of `doc/integration.rst`.
+  beside it.
 
 ## Release 1.5
 
