@@ -133,7 +133,7 @@ limits `signoff/sack_768.limits.toml`.
   (`make function-768`) and its placement check (`make ci-place-768`, in the
   background from the start). `.ci/run` on a clean clone with an empty HOME
   passed all 9 steps at dcfb423 in 19 min 10 s, with a build of the part
-  beside it.
+  beside it, and at e5f2c45, alone, in 17 min 18 s.
 
 ## Release 1.5
 
