@@ -190,8 +190,36 @@ Three more got proofs after that, with these results.
   from its netlist. If it is one of the two new-offset calls, the answer is
   the proof under that invariant.
 
-No draw was run again with these tests.
+No draw was run again with these tests at that time.
 Seed 52's 25 of 30 lies below the bar of 26 for all mutants.
+
+Seeds 51 and 52 were then drawn again on commit 7b70a3a, the commit from
+which release 1.6 is built, with the tests and proofs above in place, each
+with its own ``--out`` (``signoff run signoff/sack_768.toml --only mutants
+--seed N -j 3``, 138 s and 158 s, beside the release build's early
+stages):
+
+=========== ============ ============ ======================================================
+Draw        All (of 30)  Control (20) Survivors
+=========== ============ ============ ======================================================
+Seed 51     28           20           5, 10 (proved, as above)
+Seed 52     28           20           16 (proved, as above), 24
+=========== ============ ============ ======================================================
+
+Both draws now lie above the bars. The seed 52 draw's note places mutant 24
+in ``pipeline.window.source_new_offset``, one of the two calls that form a
+new offset, where ``bank_at`` shows it harmless only if each stored or
+forwarded window lies 0 to 12 words above its retire point. A later proof,
+``window_near`` (``tests/cases/window_near``), shows that invariant by
+induction over the slots in WB: a SAT task over the window unit and the
+acknowledgment search connected as in the pipeline, with the stored and
+forwarded rows free, and a source check of the pipeline's registers and
+connections at 12 banks. Three seeded faults fail it. It leaves three
+statements read from the source or the model and not proved: the control
+takes no command or range before the reset sweep has written all 128 rows,
+the hazard unit forwards only from valid slots, and the register file
+returns the last row written to an address. The draws were not run again
+after the proof, which changes no check that a draw runs.
 
 5 Not run
 =========

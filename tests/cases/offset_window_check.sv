@@ -130,6 +130,7 @@ module offset_window_check #(
 
     // Every offset that the pipeline holds is a bank number. With WINDOW_NEAR
     // every stored window also lies 0 to 12 words above its retire point.
+    // The proof window_near shows both of the pipeline.
     always_comb begin
         assume (ahead_offset < 4'(BANKS));
         assume (ahead_ack_offset < 4'(BANKS));

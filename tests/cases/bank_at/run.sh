@@ -90,7 +90,8 @@ PYTHON
 # unit at 12 banks with every offset input a bank number, which each offset in
 # the pipeline is, since it comes from a bank index, a sum reduced below 12,
 # or 0 at an INITIALISE and the reset sweep. The near tasks also take each
-# stored window 0 to 12 words above its retire point.
+# stored window 0 to 12 words above its retire point. The proof window_near
+# shows both of the pipeline.
 status=0
 proofs="design:PASS"
 for name in ahead_low ahead_high forward_next forward_low forward_high stored_next stored_low stored_high; do

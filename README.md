@@ -415,14 +415,16 @@ the die's 204 windows in each of four draws (the default and seeds 151 to
 * The limit revision's bench cannot tell at which stage `LIMIT3` is sampled
   inside the window that the rule of section 4.4 leaves free.
 
-* The 768-segment part's seed 52 draw catches 25 of 30 mutants, below the
-  bar of 26. Tests or proofs were added after the draws of seeds 51 and 52,
-  which were not run again, for seven of their eight survivors. Seed 52's
-  mutant 24 (the bank map's second subtraction) is caught by the bench in
-  each call that places a mask word; in the two calls that form a new
-  offset it is harmless only under the unproved invariant that a stored
-  window lies 0 to 12 words above its retire point (proof `bank_at`), and
-  which call the draw took was not read (record T05, section 4).
+* The 768-segment part's seed 52 draw first caught 25 of 30 mutants, below
+  the bar of 26. Drawn again on the release commit 7b70a3a, after the tests
+  and proofs for seven of the eight survivors of seeds 51 and 52, both catch
+  28 of 30 and 20 of 20. Seed 52's remaining survivor, mutant 24, lies in
+  `source_new_offset`, a call that forms a new offset, where it is harmless
+  if each stored window lies 0 to 12 words above its retire point (proof
+  `bank_at`). The proof `window_near` shows that invariant, but rests on
+  three statements read and not proved: no command or range before the
+  reset sweep ends, forwarding only from valid slots, and a register file
+  that returns the last row written (record T05, section 4).
 * The part's mutant 0 of CI's draw was matched to the base's census bit by
   its note, not traced in the part's mutated netlist (record T05).
 * The part's hold margin is 5.8 ps in shift and 7.7 ps in func, against the
