@@ -6,8 +6,8 @@ Run R21a takes the 768-segment part ``sack_768`` from its first synthesis to
 its final database and views, with the base's stage scripts and the part's
 settings (``flow/sack_768.mk``, ``make *-768``), in a development build
 folder, on 8 threads pinned to CPUs 0 to 7. It decided the part's floorplan
-(design plan, section 13.3). The release build of the part is run R21, which
-has not been made yet.
+(design plan, section 13.3). The release build of the part is run R21
+(record R21), made after this record's sections 1 to 9.
 
 1 Base unchanged
 ================

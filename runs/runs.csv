@@ -26,3 +26,4 @@ R19a,2026-12-26,6213607,global route (enable-only build b1),-44.6,-2.34,14.4,0,,
 R19,2026-12-26,a275075,release 1.4 (attempt A4; base at two grades and both revisions),3.3,0,10.2,0,0,40658,5223,"bank write enable, list ageing by compares, one tie per register file, BUFx12f tree, BUFx2 scan enable leaves; placed -1.5, tree -2.2, global route +6.4, routed +4.5, post-route +3.3 ps at 1.0 ns; sign-off +3.3 / +179.3 ps, hold +10.2; power 118.96 / 140.14 mW; utilisation 54.08 % (D-SACK 54.27 %); all four --record runs SIGNOFF PASS"
 R20,2026-12-27,5587d4e,release 1.5 (base at two grades and both revisions; one make from an empty build folder),3.3,0,10.2,0,0,40658,5223,"make signoff THREADS=8 SIGNOFF_ARGS=--record in a fresh clone of the release commit, 2 h 55 min, exit 0; all four --record runs SIGNOFF PASS; runs/signoff.csv, every stage table, own check figure and worst-path list equal to R19; final DEF and SPEF equal but for 89 net names that carry the checkout path"
 R21a,2026-12-27,5fb751b,sack_768 first layout (development build; attempt A2),37.0,0,5.8,0,0,34512,4450,"768-segment part: capped outline 111.942 x 165.780 um; banks in four columns of three, context 4 on bank column a; placed +4.3, tree +0.2, global route +31.9, routed +37.0 ps at SS; hold +7.7 func, +5.8 shift; utilisation 53.68 %; 100.79 mW; drop 1.23 %; signoff --record SIGNOFF PASS, 28 passed"
+R21,2026-12-27,7b70a3a,release 1.6 (base at two grades and both revisions with sack_768; one make from an empty build folder),3.3,0,10.2,0,0,40658,5223,"make signoff THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record in a fresh clone of 7b70a3a, 2 h 23 min, exit 0, all five --record runs SIGNOFF PASS; --release at d89c312 all five SIGNOFF PASS; base and revisions equal to R20 (signoff.csv, stage tables, own checks, final DEF and SPEF but for 89 net names with the checkout path); sack_768: setup +40.8 ps SS, hold +9.1 func / +7.1 shift FF, 34,512 placed cells, 4,450.1 um2, utilisation 53.68 %, 100.79 mW, drop 1.23 %, same placement as R21a, other wiring"

@@ -21,9 +21,9 @@ ACK pins on the west edge.
 
 <img src="doc/images/routed_768.png" width="276" alt="Routed 768-segment part: the band in the west, the context column, and four bitmap bank columns of three with context 4 on the first">
 
-The second picture is the routed 768-segment part of run R21a, its first
-layout (`make layout-image-768`, reduced the same way), drawn at the same
-scale as the base.
+The second picture is the routed 768-segment part of run R21, release 1.6
+(`make layout-image-768`, reduced the same way), drawn at the same scale as
+the base.
 
 <img src="doc/images/spares.png" width="300" alt="Base revision of release 1.2: cells and macros without wiring, the 42 spare modules cyan, the 62 spare flops magenta and the D-SACK spares yellow">
 <img src="doc/images/limit3_eco.png" width="300" alt="Limit revision of release 1.2: the 24 spares that the metal-only change uses marked red and its 52 changed nets cyan, in the west band">
@@ -37,19 +37,20 @@ D-SACK revision's picture is `doc/images/dsack_eco.png`.
 
 ## Status
 
-Release 1.6, which adds the 768-segment part `sack_768`, is not made yet. Its
-RTL, testbench, floorplan and first layout have landed, and `signoff run
-signoff/sack_768.toml --record` on the part's first layout (run R21a, a
-development build, at commit 5fb751b) gave **SIGNOFF PASS, 28 passed**, and
-then `--release` on the same build at a01d569 **SIGNOFF PASS, 29 passed**
-(section The 768-segment part); its DRC draws with seeds 151, 152 and 153
-passed, and `signoff/pending` stays empty. The release
-build (run R21), in which all five configurations are built from one commit
-in one make and signed off with `--release`, has not been run, so the part
-is not released. Release 1.5 below is the latest
-release, and the base's layout inputs are unchanged since it.
+Release 1.6 is made from run R21 (section Release 1.6). It adds the
+768-segment part `sack_768`, which is **signed off at 850 MHz**
+(`signoff/sack_768.toml`) on its own outline, beside the base revision at
+both speed grades and the D-SACK and limit revisions, whose layouts are
+those of release 1.5. R21 built all five configurations from commit 7b70a3a
+in one make from an empty build folder (`--record`, 2 h 23 min), and the
+same build then passed with `--release` at the release commit d89c312, which
+adds the part's recorded figures, a proof and documents only; every own
+check passed in both makes. The records are `runs/R21_release.rst` for the
+build, `runs/R21a_sack_768_layout.rst` for the part's floorplan and first
+layout and `runs/T05_derivative_verification.rst` for its verification.
+`signoff/pending` is empty.
 
-Release 1.5 is made from run R20 (section Release 1.5). The base revision is
+Release 1.5 was made from run R20 (section Release 1.5). The base revision is
 **signed off at both speed grades**, 850 MHz (`signoff/sack.toml`) and
 1 GHz (`signoff/sack_1ghz.toml`), on one final database, and the D-SACK and
 limit revisions are **signed off at 850 MHz** on their own databases built on
@@ -57,10 +58,8 @@ that base. R20 built every result from the release commit 5587d4e in one
 make from an empty build folder; every own check passed, both makes ended
 with exit status 0, and the layout and its figures equal those of release
 1.4. The records are `runs/R20_release.rst` for the build and
-`runs/T04_mutant_census.rst` for the verification. `signoff/pending` is
-empty. The commits after the release commit change documents, records, the
-proofs under `tests/cases`, the `proofs` target and `.ci/run` only, none of
-which is an input of the layout or of a sign-off check.
+`runs/T04_mutant_census.rst` for the verification. R21 rebuilt those three
+layouts for release 1.6 and gave the same DEF, SPEF and figures again.
 
 Release 1.4 recovers power and area on the same two grades.
 
@@ -113,27 +112,77 @@ limits `signoff/sack_768.limits.toml`.
   the 2^26 word wrap, a far jump, the top edge, bursts across the wrap).
   Coverage is 670 of 670 lines and 231 of 231 branches. CI's mutant draw
   catches 28 of 30 and 20 of 20, seed 31 29 and 20, seed 32 29 and 19, and
-  every survivor of the three has a test or a proof; seeds 51 and 52, run
-  once at the end, gave 28 and 20, and 25 and 19, which is below the bar of
-  26 for seed 52 (record T05).
+  every survivor of the three has a test or a proof; seeds 51 and 52 first
+  gave 28 and 20, and 25 and 19 (below the bar of 26), and drawn again on
+  7b70a3a after the new tests and proofs, 28 and 20 each (record T05).
 * **Floorplan.** The specification's die cap of 18,560 um2 binds: the core is
   107.622 x 161.460 um (die 18,557.7 um2). A column of five context memories
   does not fit, so the 12 banks stand in four columns of three and context 4
   stands on the first bank column (design plan, section 13.3). Design review
   section 5 lists the five findings on the plan and their fixes.
-* **First layout (R21a).** Setup +37.0 ps at SS, hold +5.8 ps at FF, no
-  overflow and no router violation, 34,512 placed cells, utilisation
-  53.68 %, static drop 1.23 % at TT, all own checks passed, and sign-off
-  with `--record` on it: SIGNOFF PASS, 28 passed, with DRC, LVS,
-  equivalence, gate simulation, coverage and mutants, then with `--release`:
-  SIGNOFF PASS, 29 passed (record R21a, sections 6 to 8). The part's views
-  are built by `make views-768`, and its integration notes are section 12 of
-  `doc/integration.rst`.
+* **Layout (R21, release 1.6).** Setup +40.8 ps at SS, hold +9.1 ps at FF
+  in func and +7.1 ps in shift, no overflow and no router violation, 34,512
+  placed cells, utilisation 53.68 %, static drop 1.23 % at TT, all own
+  checks passed, and sign-off with `--release`: SIGNOFF PASS, 29 passed,
+  with DRC, LVS, equivalence, gate simulation, coverage and mutants (record
+  R21, sections 2 and 3). Its first layout, R21a, placed every cell, pin and
+  supply shape alike and was wired slightly differently (+37.0 ps, record
+  R21a). The part's views are built by `make views-768`, and its
+  integration notes are section 12 of `doc/integration.rst`.
 * **CI.** `make test` adds the part's bench, coverage and mutants
   (`make function-768`) and its placement check (`make ci-place-768`, in the
   background from the start). `.ci/run` on a clean clone with an empty HOME
   passed all 9 steps at dcfb423 in 19 min 10 s, with a build of the part
   beside it, and at e5f2c45, alone, in 17 min 18 s.
+
+## Release 1.6
+
+Release 1.6 is commit d89c312 with the build of run R21. It adds the
+768-segment part `sack_768` (section The 768-segment part) and changes no
+input of the base's or the revisions' layouts in effect. A fresh clone of
+commit 7b70a3a with an empty build folder ran
+`make signoff THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record` once, without
+interruption (2 h 23 min, exit status 0), which builds the base and its two
+revisions and, beside them, the part, and signs off the five configurations
+side by side. The clone was then brought to d89c312, which commits the
+part's recorded figures, the proof `window_near` and documents, and
+`make signoff THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--release` found every
+stage up to date and gave:
+
+```
+SIGNOFF PASS sack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_dsack: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_limit3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_768: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+Every own check of the three revisions and of the part passed in both makes.
+The base's, 1 GHz and revisions' 70 figures in `runs/signoff.csv`, their
+stage tables and own check logs, and their final DEF and SPEF equal R20's,
+apart from the checkout path in 89 net names (record R21, section 3). The
+part's figures from the release build, beside its first layout R21a:
+
+| Figure | R21a (development build) | R21 (release) |
+|---|---|---|
+| Setup at SS, func | +37.0 ps | +40.8 ps |
+| Hold at FF, func and shift | +7.7 ps, +5.8 ps | +9.1 ps, +7.1 ps |
+| Clock insertion and skew (own check, SS) | 286.5 ps, 50.3 ps | 287.1 ps, 51.1 ps |
+| Worst slew at SS | 307.9 ps | 309.7 ps |
+| Power on the workload at TT | 100.79 mW | 100.79 mW |
+| Static drop at TT | 1.23 % | 1.23 % |
+| Cells, synthesised and placed | 29,938, 34,512 | 29,938, 34,512 |
+| Utilisation | 53.68 % | 53.68 % |
+
+The part's frozen netlist, the 12-bank synthesis of 7b70a3a, has 29,938
+standard cells and 3,610.2 um2 of cell area; its outline is the largest
+1.5:1 core within the specification's die cap of 18,560 um2, a core of
+107.622 x 161.460 um in a die of 111.942 x 165.780 um (18,557.7 um2), at
+48.26 % with the macros. Three more DRC draws on the part's release layout
+(`--only drc --seed` 161, 162 and 163, each with its own `--out`) passed,
+three of three. The part's mutant scores and the answers to every survivor
+are in record T05; CI's draw catches 28 of 30 and 20 of 20, and so did the
+release runs.
 
 ## Release 1.5
 
@@ -279,7 +328,8 @@ Release 1.2 is commit d8d7ee8 with the build of run R17
 ## Building the earlier releases
 
 Releases 1.0 (commit 9dca812, run R15), 1.1 (8117aab, R16), 1.2 (d8d7ee8,
-R17), 1.3 (2525c45, R18) and 1.4 (3b05ba9, R19) stay buildable from their
+R17), 1.3 (2525c45, R18), 1.4 (3b05ba9, R19) and 1.5 (5587d4e, R20) stay
+buildable from their
 commits: in a clean clone, `git checkout` the commit, make `build/` an empty
 folder (or a link to one), and run `make signoff THREADS=8
 SIGNOFF_ARGS=--release`, which builds that release's revisions and applies
@@ -289,8 +339,8 @@ limits (`signoff/sack.limits.toml` and `signoff/sack_1ghz.limits.toml`) and
 no longer the testbench. Releases 1.0 to 1.2 have no 1 GHz limits file, so
 the lock item fails at each of them. At 2525c45 the D-SACK revision's own
 utilisation check fails as it did in R18 (55.44 %), so that make ends with
-exit status 1. The other checks judge each release as before. None of the
-five was rebuilt for release 1.5.
+exit status 1. The other checks judge each release as before. None of them
+was rebuilt for release 1.6, apart from what release 1.6 shares with 1.5.
 
 ## Targets and results
 
@@ -300,20 +350,19 @@ and the D-SACK and limit revisions at 850 MHz. Runs are listed in
 `runs/runs.csv`, and the sign-off figures of R19 in `runs/signoff.csv`.
 Timing, slew, drop and power are the recorded sign-off runs of R19 (record
 R19, section 7), and the own checks are those of its record make at commit
-a275075. Run R20 rebuilt the same layout from the release 1.5 commit and gave
-every one of these figures again (record R20, section 3). The 768-segment
-part's column is its first layout, run R21a, with sign-off's figures from
-its `--record` run on that layout (SIGNOFF PASS, 28 passed) and its own
-checks; the part has not had a release build yet, and its DRC ran on 41 of
-the die's 204 windows in each of four draws (the default and seeds 151 to
-153).
+a275075. Runs R20 and R21 rebuilt the same layout from the release 1.5 and
+1.6 commits and gave every one of these figures again (records R20 and R21,
+section 3). The 768-segment part's column is its release build, run R21,
+with sign-off's figures from its `--release` run (SIGNOFF PASS, 29 passed)
+and its own checks; its DRC ran on 41 of the die's 204 windows in each of
+four draws on that layout (the default and seeds 161 to 163).
 
-| Target | Limit | Base, 850 MHz | Base, 1 GHz | D-SACK revision, 850 MHz | Limit revision, 850 MHz | Run | 768-segment part, 850 MHz (R21a) |
+| Target | Limit | Base, 850 MHz | Base, 1 GHz | D-SACK revision, 850 MHz | Limit revision, 850 MHz | Run | 768-segment part, 850 MHz (R21) |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup at SS, extracted | 1.176 ns or 1.0 ns, slack >= 0 | +179.3 ps | +3.3 ps | +178.5 ps | +179.2 ps | R19 | +37.0 ps |
-| Hold at FF, extracted | >= 0 | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | R19 | +7.7 ps |
-| Shift mode, setup at SS and hold at FF | >= 0 | +387.0 ps, +10.2 ps | +211.0 ps, +10.2 ps | +328.5 ps, +10.2 ps | +208.2 ps, +10.2 ps | R19 | +418.9 ps, +5.8 ps |
-| Slew at SS, both modes | <= 320 ps | 289.1 ps | 289.1 ps | 289.1 ps | 289.1 ps | R19 | 307.9 ps |
+| Core clock, setup at SS, extracted | 1.176 ns or 1.0 ns, slack >= 0 | +179.3 ps | +3.3 ps | +178.5 ps | +179.2 ps | R19 | +40.8 ps |
+| Hold at FF, extracted | >= 0 | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | R19 | +9.1 ps |
+| Shift mode, setup at SS and hold at FF | >= 0 | +387.0 ps, +10.2 ps | +211.0 ps, +10.2 ps | +328.5 ps, +10.2 ps | +208.2 ps, +10.2 ps | R19 | +418.5 ps, +7.1 ps |
+| Slew at SS, both modes | <= 320 ps | 289.1 ps | 289.1 ps | 289.1 ps | 289.1 ps | R19 | 309.7 ps |
 | Throughput (bench workload) | >= 850 or 1,000 Mranges/s | 850.3 | 1000 | 850.3 | 850.3 | R19 | 850.3 |
 | Latency, range to ACK | <= 12 cycles, 8 by design | 8 | 8 | 8 | 8 | R19 | 8 |
 | Outline | 1.5:1, 48 % of the frozen netlist, at most 22,170 um2 | 122.040 x 180.900 um, 22,077 um2, 48.0 % of the core | the same die | the same outline | the same outline | R19 | 111.942 x 165.780 um, 18,557.7 um2, 48.26 % of the core (the part's cap of 18,560 um2 binds) |
@@ -321,7 +370,7 @@ the die's 204 windows in each of four draws (the default and seeds 151 to
 | Cells | about 39,400 at the 1,024-segment window (design plan, section 9.1) | 33,987 synthesised, 40,658 placed | the same | 33,852 synthesised (own synthesis), 41,043 placed | 34,008 synthesised (own synthesis), 40,658 placed | R19 | 29,938 synthesised, 34,512 placed (about 31,000 planned, design plan, section 13.4) |
 | ECO instances (added and moved) | <= 500 | not applicable | not applicable | 391 | 0 (a metal-only change) | R19 | not applicable |
 | SLVT share | <= 32 % | 13.2 % | 13.2 % | 14.0 % | 13.2 % | R19, own check | 12.61 % |
-| Clock insertion, skew | <= 350 ps, <= 80 ps | 264.9 ps, 34.3 ps | the same tree | 265.6 ps, 34.3 ps | 264.9 ps, 34.3 ps | R19, own check (final SPEF) | 286.5 ps, 50.3 ps |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 264.9 ps, 34.3 ps | the same tree | 265.6 ps, 34.3 ps | 264.9 ps, 34.3 ps | R19, own check (final SPEF) | 287.1 ps, 51.1 ps |
 | Router violations, read-back, DRC, LVS | 0 | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | R19 | 0, 0, 0, pass |
 | Equivalence, final to synthesised netlist | proved | proved | proved | proved against the revision's own synthesis | proved against the revision's own synthesis | R19 | proved |
 | Static IR drop at TT | <= 3 % | 1.31 % (9.14 mV), 1.5 mW per macro | 1.54 % (10.76 mV), 1.8 mW per macro | 1.31 % | 1.31 % | R19 | 1.23 % (8.59 mV), 1.5 mW per macro |
@@ -374,7 +423,8 @@ the die's 204 windows in each of four draws (the default and seeds 151 to
   route-readback`) is what checks the rule, on its first pass only.
 * The sign-off DRC runs on 50 of the die's 247 windows per draw (four draws
   on each configuration in R19), and on 41 of 204 on the 768-segment part
-  (four draws in R21a), and the register file has no layout, so DRC sees it
+  (four draws in R21a and four on the release layout in R21, which places
+  every cell as R21a did), and the register file has no layout, so DRC sees it
   as its LEF pins.
 * The static drop rests on the macro model's Liberty power and on the 1.5 mW
   (850 MHz) or 1.8 mW (1 GHz) that the specification adds for each macro.
@@ -427,16 +477,19 @@ the die's 204 windows in each of four draws (the default and seeds 151 to
   that returns the last row written (record T05, section 4).
 * The part's mutant 0 of CI's draw was matched to the base's census bit by
   its note, not traced in the part's mutated netlist (record T05).
-* The part's hold margin is 5.8 ps in shift and 7.7 ps in func, against the
+* The part's hold margin is 7.1 ps in shift and 9.1 ps in func, against the
   base's 10.2 ps, because its post-route stage times only the functional
-  constraints, and its utilisation of 53.68 % sits at the cap-bound outline,
-  1.3 points below the limit (record R21a).
+  constraints; its worst slew is 309.7 ps at SS against the limit of
+  320 ps; and its utilisation of 53.68 % sits at the cap-bound outline,
+  1.3 points below the limit (record R21).
 * The floorplan check's branch for a binding die cap was exercised only on a
   scratch netlist, since the part lands within 48 % +/- 0.5 at the cap.
-* A second build of the part from an empty folder repeated every stage
-  figure through global routing, but its detailed routing differed (+40.8 ps
-  of setup in place of +37.0, hold +6.3 ps in place of +6.5), for a cause
-  not found (record R21a, section 9).
+* The part's detailed routing is not repeated by every build: two builds
+  from an empty folder in fresh clones, the second build of record R21a,
+  section 9, and the release build R21, gave +40.8 ps of setup and +6.3 ps of
+  hold in the flow's timing, and the development build R21a +37.0 and +6.5,
+  from the same placement, pins and grid, for a cause not found (record
+  R21, section 3). The base's routing repeated in R20 and R21.
 * The 12-bank units repeat parts of the 16-bank ones (the stored-window
   tests, the group increments and the acknowledgment's carry select), and
   the 12-bank proof checkers repeat the window's port list (`duplicates`),
@@ -474,11 +527,12 @@ views-768`). It then runs `signoff run` on `signoff/sack.toml`,
 project's own checks on each revision and on the part (`make own-checks`,
 `make dsack-checks`, `make limit3-checks`, `make own-checks-768`) side by
 side, with idle power and the worst-path lists of the base at both grades,
-and fails if any fails. The part in this make has not been run yet. The
-outputs are in `build/logs`. In R20 (`THREADS=8`, no `-j`) the whole make
-took 2 h 55 min from an empty build folder: 78 minutes to the base's views
-with other runs beside its first hour, 22 for the D-SACK revision and 20 for
-the limit revision, then the sign-off runs and the own checks. `SIGNOFF_ARGS=--record`
+and fails if any fails. The outputs are in `build/logs`. `SIGNOFF_JOBS`
+gives each sign-off run its cores (half of `THREADS` unless set). In R21
+(`THREADS=8 SIGNOFF_JOBS=3`, no `-j`) the whole make took 2 h 23 min from an
+empty build folder: 64 minutes to the base's views, with the part's flow
+(44 minutes) beside it, 20 for the D-SACK revision and 15 for the limit
+revision, then 44 for the five sign-off runs and the own checks. `SIGNOFF_ARGS=--record`
 renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release
 bars, which compare against that record; the command refuses the two
 together, so the record is written and committed first. The own checks are
