@@ -144,8 +144,23 @@ that of R21a (its development folder, still on the machine) have equal
 ``PINS``, ``COMPONENTS`` and ``SPECIALNETS`` sections, so the two layouts
 place every cell, pin and supply shape alike, and the views' LEF files are
 equal once the checkout path is replaced; only the signal wiring of
-``NETS`` differs. The cause was not found. The part's figures in
-``runs/signoff.csv`` are now R21's.
+``NETS`` differs.
+
+After the release make, one more run narrowed the difference down. R21a's
+global-route database (``5_1_grt.odb`` of its development folder) was put in
+a copy of R21's part folder and ``make route-768 THREADS=8`` was run on it
+in the release clone, unpinned: detailed routing gave +37.0 ps and +6.5 ps,
+R21a's figures, in 1,232 s. Detailed routing therefore repeats from its
+input, and pinning is not the cause. The two builds' clock tree databases
+(``4_1_cts.odb``) write equal DEF files, and so do their global-route
+databases, but the global-route guides (``write_guides``) of two nets,
+``_07118_`` and ``net5593``, differ. No flow script, constraint or RTL file
+changed between 5fb751b, at which every stage of R21a was up to date, and
+7b70a3a. The
+difference thus arises in the global-route stage, from clock tree databases
+whose DEF files differ only in the checkout path that 89 net names carry;
+whether that path is the cause was not shown. The
+part's figures in ``runs/signoff.csv`` are now R21's.
 
 The frozen netlist of the part, the synthesised netlist of 7b70a3a at 12
 banks, has 29,938 standard cells and 3,610.2 um2 of cell area

@@ -133,7 +133,10 @@ limits `signoff/sack_768.limits.toml`.
   (`make function-768`) and its placement check (`make ci-place-768`, in the
   background from the start). `.ci/run` on a clean clone with an empty HOME
   passed all 9 steps at dcfb423 in 19 min 10 s, with a build of the part
-  beside it, and at e5f2c45, alone, in 17 min 18 s.
+  beside it, at e5f2c45, alone, in 17 min 18 s, and at 6863c11 (release
+  1.6, with the proof `window_near`) in 13 min 25 s, with a detailed
+  routing run of the part beside it. The commits after 6863c11 change the
+  README and records only.
 
 ## Release 1.6
 
@@ -488,7 +491,10 @@ four draws on that layout (the default and seeds 161 to 163).
   from an empty folder in fresh clones, the second build of record R21a,
   section 9, and the release build R21, gave +40.8 ps of setup and +6.3 ps of
   hold in the flow's timing, and the development build R21a +37.0 and +6.5,
-  from the same placement, pins and grid, for a cause not found (record
+  from the same placement, pins and grid. Detailed routing repeats from
+  its input; the two builds' global-route stages, from clock tree databases
+  whose DEF files differ only in the checkout path of 89 net names, gave
+  equal placement but other guides for two nets. Whether the path is the cause was not shown (record
   R21, section 3). The base's routing repeated in R20 and R21.
 * The 12-bank units repeat parts of the 16-bank ones (the stored-window
   tests, the group increments and the acknowledgment's carry select), and
