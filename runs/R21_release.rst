@@ -152,15 +152,18 @@ a copy of R21's part folder and ``make route-768 THREADS=8`` was run on it
 in the release clone, unpinned: detailed routing gave +37.0 ps and +6.5 ps,
 R21a's figures, in 1,232 s. Detailed routing therefore repeats from its
 input, and pinning is not the cause. The two builds' clock tree databases
-(``4_1_cts.odb``) write equal DEF files, and so do their global-route
-databases, but the global-route guides (``write_guides``) of two nets,
+(``4_1_cts.odb``) write equal DEF files once the checkout path is replaced,
+and so do their global-route databases, but the global-route guides (``write_guides``) of two nets,
 ``_07118_`` and ``net5593``, differ. No flow script, constraint or RTL file
 changed between 5fb751b, at which every stage of R21a was up to date, and
-7b70a3a. The
-difference thus arises in the global-route stage, from clock tree databases
-whose DEF files differ only in the checkout path that 89 net names carry;
-whether that path is the cause was not shown. The
-part's figures in ``runs/signoff.csv`` are now R21's.
+7b70a3a. A last run put R21a's clock tree database in the same copy and ran
+the global-route stage alone (262 s, stopped once detailed routing had
+begun): its guides equal R21a's in every line, and its stage figures are
+R21a's. Global routing therefore repeats from its input as well, and the two
+builds part at the clock tree databases, whose DEF files differ only in the
+checkout path that 89 net names carry. Whether those names or some content
+that DEF does not show is the cause was not shown. The part's figures in
+``runs/signoff.csv`` are now R21's.
 
 The frozen netlist of the part, the synthesised netlist of 7b70a3a at 12
 banks, has 29,938 standard cells and 3,610.2 um2 of cell area

@@ -491,11 +491,12 @@ four draws on that layout (the default and seeds 161 to 163).
   from an empty folder in fresh clones, the second build of record R21a,
   section 9, and the release build R21, gave +40.8 ps of setup and +6.3 ps of
   hold in the flow's timing, and the development build R21a +37.0 and +6.5,
-  from the same placement, pins and grid. Detailed routing repeats from
-  its input; the two builds' global-route stages, from clock tree databases
-  whose DEF files differ only in the checkout path of 89 net names, gave
-  equal placement but other guides for two nets. Whether the path is the cause was not shown (record
-  R21, section 3). The base's routing repeated in R20 and R21.
+  from the same placement, pins and grid. Global and detailed routing each
+  repeat from their input database; the builds part at the clock tree
+  databases, whose DEF files differ only in the checkout path of 89 net
+  names, and global routing then guides two nets differently. Whether the
+  path is the cause was not shown (record R21, section 3). The base's
+  routing repeated in R20 and R21.
 * The 12-bank units repeat parts of the 16-bank ones (the stored-window
   tests, the group increments and the acknowledgment's carry select), and
   the 12-bank proof checkers repeat the window's port list (`duplicates`),
