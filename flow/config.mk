@@ -13,6 +13,11 @@ ifneq ($(SACK_DEFINES),)
 export VERILOG_DEFINES  = $(SACK_DEFINES)
 endif
 export SDC_FILE         = $(SACK_ROOT)/constraints/sack_func.sdc
+
+# Yosys reads the sources from the project root, and the netlist leaves out
+# Yosys's own install paths, so that no name or view holds a machine path.
+export YOSYS_EXE        = $(SACK_ROOT)/flow/scripts/yosys.sh
+export SYNTH_SCRIPT     = $(SACK_ROOT)/flow/scripts/synth.tcl
 # The SDC takes the core period from a variable, which the platform's own
 # extraction of the period cannot read.
 export ABC_CLOCK_PERIOD_IN_PS = $(CLK_PERIOD_PS)

@@ -44,7 +44,7 @@ flow_stage = $(FLOW_STAGE) $(1) $(FLOW_RESULTS)/$(1).odb $(3) $(FLOW_SCRIPTS)/$(
 
 synth:
 	@mkdir -p $(FLOW_RESULTS)
-	@$(FLOW_STAGE) 1_synth $(FLOW_RESULTS)/1_synth.odb $(SACK_SOURCES) $(FLOW_DIR)/config.mk $(FLOW_DIR)/sources.mk $(FLOW_DIR)/grade.mk $(FLOW_SDC) \
+	@$(FLOW_STAGE) 1_synth $(FLOW_RESULTS)/1_synth.odb $(SACK_SOURCES) $(FLOW_DIR)/config.mk $(FLOW_SCRIPTS)/yosys.sh $(FLOW_SCRIPTS)/synth.tcl $(FLOW_DIR)/sources.mk $(FLOW_DIR)/grade.mk $(FLOW_SDC) \
 	    $(if $(SACK_PART),$(SACK_PART_FILE) $(SACK_DESIGN_JSON)) -- \
 	    sh -c "$(ORFS) clean_synth && $(ORFS) synth vars && cp $(ORFS_RESULTS)/1_synth.odb $(FLOW_RESULTS)/ \
 	           && cp $(ORFS_RESULTS)/1_2_yosys.v $(FLOW_RESULTS)/1_synth.v"
