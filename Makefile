@@ -17,7 +17,7 @@ SIGNOFF_ARGS ?=
 
 test: ci
 
-ci: model-test function function-1ghz function-768 function-dsack function-limit3 proofs ci-place ci-place-768
+ci: model-test function function-1ghz function-768 function-dsack function-limit3 proofs ci-place ci-place-768 ci-paths
 
 model-test:
 	$(PYTHON) -m pytest -q model
@@ -116,6 +116,46 @@ own-checks-768:
 	    PATHS_REPORT=$(CURDIR)/build/signoff/sack_768/report.json > $(PART_768_OUT)/checks/worst-paths.log 2>&1
 
 # ----------------------------------------------------------------------------
+# Machine paths
+# ----------------------------------------------------------------------------
+# No synthesised netlist, view or final database may hold the checkout's path
+# or any other absolute path of the machine, so that every checkout builds the
+# same files. CI checks the four synthesised netlists (the 1 GHz grade shares
+# the base's), and the whole sign-off checks every final view as well.
+PATH_CHECK      := $(PYTHON) scripts/path_check.py --root $(CURDIR) --root $(CURDIR)/build
+PATH_NETLISTS   := $(foreach flow,flow eco/flow limit3/flow 768/flow,build/$(flow)/results/1_synth.v)
+PATH_VIEWS      := sack.gds sack.lef sack.v sack_ss.lib sack_tt.lib sack_ff.lib sack_ss.spef sack_tt.spef sack_ff.spef \
+                   sack_func.sdc sack_shift.sdc
+PATH_FINAL      := final.odb final.def final.spef final.gds
+PATH_LAYOUTS    := $(foreach flow,flow eco/flow limit3/flow 768/flow,$(addprefix build/$(flow)/views/,$(PATH_VIEWS)) \
+                   $(addprefix build/$(flow)/results/,$(PATH_FINAL)))
+
+.PHONY: ci-paths path-check path-check-test
+
+ci-paths: ci-place ci-place-768 dsack-synth limit3-synth path-check-test
+	@mkdir -p build/checks
+	@$(PATH_CHECK) $(PATH_NETLISTS) > build/checks/paths_netlists.log; status=$$?; \
+	    grep -v '^pass' build/checks/paths_netlists.log; exit $$status
+
+# The stage databases are checked where they exist, beside the listed files.
+path-check:
+	@mkdir -p build/checks
+	@$(PATH_CHECK) $(PATH_NETLISTS) $(PATH_LAYOUTS) $(sort $(wildcard build/*/results/*.odb build/*/flow/results/*.odb)) \
+	    > build/checks/paths.log; status=$$?; grep -v '^pass' build/checks/paths.log; exit $$status
+
+# The check must fail on the base's netlist once the checkout path is put
+# back into the name of one of its wires.
+path-check-test: ci-place
+	@mkdir -p build/checks/paths
+	@sed '/^ *wire .*find_last_zero\$$func\$$rtl\//{s|find_last_zero\$$func\$$rtl/|find_last_zero$$func$$$(CURDIR)/rtl/|;:a;n;ba}' build/flow/results/1_synth.v \
+	    > build/checks/paths/with_path.v
+	@! cmp -s build/flow/results/1_synth.v build/checks/paths/with_path.v || { echo "path-check-test: no name to change"; exit 1; }
+	@if $(PATH_CHECK) build/checks/paths/with_path.v > build/checks/paths/with_path.log; then \
+	    echo "path_check passed a netlist that holds $(CURDIR)"; exit 1; \
+	fi
+	@grep -E "^FAIL|^path_check" build/checks/paths/with_path.log
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 
@@ -124,7 +164,8 @@ own-checks-768:
 # part beside them, then the sign-off command on each, on the base at 1 GHz
 # and on the part, the five side by side with half the threads each, then the
 # project's own checks on the three revisions and the part side by side, which
-# run even when sign-off reports a miss. The base's worst paths are listed at
+# run even when sign-off reports a miss, with the check for machine paths in
+# every netlist, view and database. The base's worst paths are listed at
 # both grades against the sign-off report of each. Each run's output goes to
 # build/logs and is printed once all have ended.
 SIGNOFF_JOBS ?= $(shell echo $$(( $(THREADS) > 1 ? $(THREADS) / 2 : 1 )))
@@ -158,6 +199,7 @@ signoff:
 	$(MAKE) --no-print-directory dsack-checks > build/logs/checks_dsack.log 2>&1 & dsack=$$!; \
 	$(MAKE) --no-print-directory limit3-checks > build/logs/checks_limit3.log 2>&1 & limit3=$$!; \
 	$(MAKE) --no-print-directory own-checks-768 > build/logs/checks_768.log 2>&1 & part=$$!; \
-	for pid in $$base $$dsack $$limit3 $$part; do wait $$pid || status=1; done; \
-	for name in sack dsack limit3 768; do echo "== own checks, $$name"; cat build/logs/checks_$$name.log; done; \
+	$(MAKE) --no-print-directory path-check > build/logs/checks_paths.log 2>&1 & paths=$$!; \
+	for pid in $$base $$dsack $$limit3 $$part $$paths; do wait $$pid || status=1; done; \
+	for name in sack dsack limit3 768 paths; do echo "== own checks, $$name"; cat build/logs/checks_$$name.log; done; \
 	exit $$status

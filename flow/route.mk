@@ -92,8 +92,13 @@ views-only:
 	    $(FLOW_SCRIPTS)/load.tcl -- \
 	    env STAGE_IN=$(ROUTE_FINAL) VIEW_DIR=$(ROUTE_VIEWS) openroad -exit -no_init $(FLOW_SCRIPTS)/views_abstract.tcl
 	@cp $(ROUTE_GDS) $(ROUTE_VIEWS)/sack.gds
-	@cp $(FLOW_SDC) $(ROUTE_VIEWS)/sack_func.sdc
-	@cp $(SACK_ROOT)/constraints/sack_shift.sdc $(ROUTE_VIEWS)/sack_shift.sdc
+	@for mode in func shift; do \
+	    $(FLOW_STAGE) views_sdc_$$mode $(ROUTE_VIEWS)/sack_$$mode.sdc $(ROUTE_FINAL) $(FLOW_SCRIPTS)/views_sdc.tcl \
+	        $(ROUTE_COMMON) $(FLOW_SCRIPTS)/load.tcl $(SACK_ROOT)/constraints/sack_$$mode.sdc \
+	        $(foreach corner,ss tt ff,$(ROUTE_VIEWS)/sack_$(corner).spef) $(SACK_PART_FILE) -- \
+	        env STAGE_IN=$(ROUTE_FINAL) VIEW_MODE=$$mode VIEW_DIR=$(ROUTE_VIEWS) \
+	        openroad -exit -no_init $(FLOW_SCRIPTS)/views_sdc.tcl || exit 1; \
+	done
 	@ls $(ROUTE_VIEWS)
 
 # ------------------------------------------------------------------------------
