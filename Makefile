@@ -156,6 +156,29 @@ path-check-test: ci-place
 	@grep -E "^FAIL|^path_check" build/checks/paths/with_path.log
 
 # ----------------------------------------------------------------------------
+# Build comparison
+# ----------------------------------------------------------------------------
+# Two builds of one commit must give the same hand-off files. compare-defs
+# writes each final database as DEF, and compare-builds compares this build
+# with another one's folder: make compare-builds OTHER=/path/to/build
+COMPARE_FLOWS := flow eco/flow limit3/flow 768/flow
+
+.PHONY: compare-defs compare-builds
+
+compare-defs:
+	@for flow in $(COMPARE_FLOWS); do \
+	    mkdir -p build/$$flow/compare; \
+	    printf 'read_db %s\nwrite_def %s\n' build/$$flow/results/final.odb build/$$flow/compare/final_odb.def \
+	        > build/$$flow/compare/write_def.tcl; \
+	    openroad -exit -no_init build/$$flow/compare/write_def.tcl > build/$$flow/compare/write_def.log 2>&1 \
+	        || { tail -n 5 build/$$flow/compare/write_def.log; exit 1; }; \
+	done
+
+compare-builds: compare-defs
+	@test -n "$(OTHER)" || { echo "compare-builds: give OTHER, the other build's folder"; exit 1; }
+	@$(PYTHON) scripts/compare_builds.py build $(OTHER)
+
+# ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
 

@@ -109,9 +109,19 @@ ASAP7 has one set of extraction rules, so the three SPEF files hold the same
 parasitics. The register file has no layout, and the GDS holds an empty cell
 ``fakeregfile_128x64`` for its 21 instances.
 
-``sack_func.sdc`` and ``sack_shift.sdc`` are copies of the block's
-constraints of the two modes. Both source ``/opt/signoff/sdc.tcl`` for
-``at_mean_arrival`` (section 5.1), so a tool needs that file to read them.
+``sack_func.sdc`` and ``sack_shift.sdc`` are the block's constraints of the
+two modes with each clock's reference pin (section 5.1) resolved on the
+layout, so that any SDC tool reads them and no helper file is needed. The
+views stage loads the final database with its SPEF at SS, TT and FF
+together, reads each mode's constraints and writes them again with every
+``[at_mean_arrival CLOCK]`` replaced by ``-clock CLOCK -reference_pin`` and
+the clock pin of the register chosen, the one whose arrival lies nearest the
+mean at all three corners (``flow/scripts/views_sdc.tcl``). Sign-off takes
+the reference in each corner's own session, so its register can differ from
+the view's by a few picoseconds of arrival. No view, netlist or database holds
+a path of the machine that built it, so every checkout writes the same
+files. The views of releases 1.0 to 1.6 still name the checkout in 89 net
+names and source the helper by its absolute path.
 
 ``sack_func.sdc`` takes the ``clk`` period in ps from ``CLK_PERIOD_PS``, a Tcl
 global or, failing that, an environment variable: 1176 for the 850 MHz grade
