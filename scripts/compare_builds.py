@@ -7,7 +7,9 @@
 Text files must be equal byte for byte, but for a SPEF's *DATE line. A GDS is
 compared record by record with the twelve date fields of each BGNLIB and
 BGNSTR record set to zero, which are the only times that the stream format
-holds. Every other record, the library name included, must be equal.
+holds. Every other record, the library name included, must be equal. The
+final database is compared byte for byte as well, but its verdict is given
+apart, since a database also holds state that no written view shows.
 """
 
 import argparse
@@ -29,7 +31,6 @@ FILES = [
     ("netlist", "results/1_synth.v"),
     ("final DEF", "results/final.def"),
     ("ODB-written DEF", "compare/final_odb.def"),
-    ("final database", "results/final.odb"),
     ("final SPEF", "results/final.spef"),
     ("GDS", "results/final.gds"),
     ("view GDS", "views/sack.gds"),
@@ -116,6 +117,14 @@ def main():
             if one != two:
                 unequal += 1
             print(f"{verdict:8s} {configuration:12s} {label:16s} {folder}/{name}  {note}".rstrip())
+
+    for configuration, folder in CONFIGURATIONS:
+        paths = [os.path.join(root, folder, "results/final.odb") for root in (args.first, args.second)]
+        if all(os.path.isfile(path) for path in paths):
+            verdict = "equal" if digest(paths[0])[0] == digest(paths[1])[0] else "differs"
+        else:
+            verdict = "missing"
+        print(f"database {configuration:12s} {folder}/results/final.odb byte for byte: {verdict}")
 
     print("sack_1ghz: the base's files, compared as sack")
     print(f"compare_builds: {total - unequal} of {total} files equal")

@@ -331,9 +331,8 @@ Release 1.2 is commit d8d7ee8 with the build of run R17
 ## Building the earlier releases
 
 Releases 1.0 (commit 9dca812, run R15), 1.1 (8117aab, R16), 1.2 (d8d7ee8,
-R17), 1.3 (2525c45, R18), 1.4 (3b05ba9, R19) and 1.5 (5587d4e, R20) stay
-buildable from their
-commits: in a clean clone, `git checkout` the commit, make `build/` an empty
+R17), 1.3 (2525c45, R18), 1.4 (3b05ba9, R19), 1.5 (5587d4e, R20) and 1.6
+(d89c312, R21) stay buildable from their commits: in a clean clone, `git checkout` the commit, make `build/` an empty
 folder (or a link to one), and run `make signoff THREADS=8
 SIGNOFF_ARGS=--release`, which builds that release's revisions and applies
 the release bars against the figures recorded in that commit. Their lock item
@@ -343,7 +342,10 @@ no longer the testbench. Releases 1.0 to 1.2 have no 1 GHz limits file, so
 the lock item fails at each of them. At 2525c45 the D-SACK revision's own
 utilisation check fails as it did in R18 (55.44 %), so that make ends with
 exit status 1. The other checks judge each release as before. None of them
-was rebuilt for release 1.6, apart from what release 1.6 shares with 1.5.
+was rebuilt for release 1.7. Their netlists, databases and views keep the
+checkout path in 89 net names and in the source attributes, and their SDC
+views source the sign-off helper by its absolute path, so their files differ
+between checkouts at different paths; they have no path check.
 
 ## Targets and results
 
@@ -520,8 +522,12 @@ each task with its expected verdict and each proof with a seeded fault that
 must be found), and the flow through detailed placement with its
 constraint, placement and supply checks, the floorplan check, the spare
 check and `signoff run --early` on the placed database, for the base and for
-the 768-segment part (`make ci-place-768`). `.ci/run` calls it step by step,
-with the proofs started first and run beside the simulation steps.
+the 768-segment part (`make ci-place-768`), and the path check on the four
+synthesised netlists of the base, the two revisions and the part (`make
+ci-paths`, with the check's own test `make path-check-test`, which must
+fail on the base's netlist once the checkout path is put into a wire's
+name). `.ci/run` calls it step by step, with the proofs started first and
+run beside the simulation steps.
 
 `make signoff` rebuilds the three revisions and the 768-segment part from a
 clean checkout: the base to GDS and the hand-off views at the 1 GHz period
@@ -534,7 +540,9 @@ views-768`). It then runs `signoff run` on `signoff/sack.toml`,
 project's own checks on each revision and on the part (`make own-checks`,
 `make dsack-checks`, `make limit3-checks`, `make own-checks-768`) side by
 side, with idle power and the worst-path lists of the base at both grades,
-and fails if any fails. The outputs are in `build/logs`. `SIGNOFF_JOBS`
+and the path check on every synthesised netlist, view and final and stage
+database (`make path-check`, `scripts/path_check.py`), and fails if any
+fails. The outputs are in `build/logs`. `SIGNOFF_JOBS`
 gives each sign-off run its cores (half of `THREADS` unless set). In R21
 (`THREADS=8 SIGNOFF_JOBS=3`, no `-j`) the whole make took 2 h 23 min from an
 empty build folder: 64 minutes to the base's views, with the part's flow
@@ -553,6 +561,12 @@ router's first pass on the final database, which must count no violation
 worst-paths` lists the five worst setup paths at SS and hold paths at FF in
 each mode and fails where a scene's worst slack differs from the sign-off
 report's (`PATHS_REPORT`).
+
+`make compare-builds OTHER=/path/to/build` compares this build's hand-off
+files with another build's of the same commit (`scripts/compare_builds.py`:
+netlist, final and ODB-written DEF, SPEF without its date line, GDS with its
+dates zeroed, LEF, Liberty, SDC and the final database), after `make
+compare-defs` in both checkouts.
 
 Other targets: `make trace` (port-trace comparison of the current RTL with the
 RTL before restructuring, commit c17f430), `make trace-depth16` (the 16-bank
