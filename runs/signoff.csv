@@ -42,14 +42,14 @@ sack_768,core_area_um2,17376.6
 sack_768,die_area_um2,18557.7
 sack_768,excepted_endpoints,461
 sack_768,exceptions,17
-sack_768,hold_slack_ns,0.007093
+sack_768,hold_slack_ns,0.005808
 sack_768,max_delays_ns,1.176
 sack_768,period_ns,1.176
-sack_768,power_mw,100.787
-sack_768,setup_slack_ns,0.040808
+sack_768,power_mw,100.791
+sack_768,setup_slack_ns,0.036961
 sack_768,synth_cells,29938
 sack_768,timed_endpoints,18269
-sack_768,wire_length_um,378457
+sack_768,wire_length_um,378478
 sack_dsack,bench_latency_cycles,8
 sack_dsack,bench_range_rate_mrps,850.3
 sack_dsack,bench_steady_end_ns,4468.3
