@@ -763,13 +763,13 @@ own outline. ``make views-768`` builds it in ``build/768/flow`` and writes
 the same set of views as section 2 into ``build/768/flow/views``, with the
 same names and the same Liberty library names. The GDS holds an empty cell
 ``fakeregfile_128x64`` for its 17 instances. The figures below are those of
-run R21, the release 1.6 build; the part's first layout, run R21a, had the
-same outline, pins and grid.
+run R22, the release 1.7 build, whose layout is that of the part's first
+layout, run R21a.
 
 The differences from the base are listed below.
 
 ====================== ==================================== ==========================================
-Item                   Base (R19, R20, R21)                 ``sack_768`` (R21)
+Item                   Base (R19 to R22)                    ``sack_768`` (R22)
 ====================== ==================================== ==========================================
 Window, bitmap banks   1,024 segments, 16 banks             768 segments, 12 banks
 Register files         21                                   17
@@ -780,8 +780,8 @@ West pins, M4          y = 176.700 to 8.652 um, 0.432 um    y = 161.580 to 12.20
 North pins, M5         x = 4.188 to 47.964 um, 0.576 um     x = 4.188 to 37.020 um, 0.432 um
 South pins, M5         x = 4.188 to 117.276 um, 5.952 um    x = 4.188 to 107.244 um, 5.424 um
 M9 straps, each net    11, 10.8 um pitch                    10, 10.8 um pitch, y = 2.151 to 163.629 um
-Setup at SS, hold      +179.3 ps, +10.2 ps                  +40.8 ps, +7.1 ps
-Clock tree at SS       264.9 ps, skew 34.3 ps               287.1 ps, skew 51.1 ps
+Setup at SS, hold      +179.3 ps, +10.2 ps                  +37.0 ps, +5.8 ps
+Clock tree at SS       264.9 ps, skew 34.3 ps               286.5 ps, skew 50.3 ps
 Power on the workload  118.96 mW at TT                      100.79 mW at TT
 Static drop at TT      1.31 % (9.14 mV)                     1.23 % (8.59 mV)
 ====================== ==================================== ==========================================
@@ -789,8 +789,11 @@ Static drop at TT      1.31 % (9.14 mV)                     1.23 % (8.59 mV)
 The pins of each edge keep the base's order and spacing rule (section 3.2)
 and move with the smaller outline. The first M9 straps of ``VSS`` and ``VDD``
 lie at x = 5.36 and 8.96 um, as in the base. The part's hold margin is
-thinner than the base's, and the setup margin of +40.8 ps rests, like the
-base's, on the register file's typical-only timing model.
+thinner than the base's: its worst hold, +5.8 ps in shift, is the path from
+``scan_in[1]`` to the first flop of chain 1, held to the input budget's
+minimum delay of 0, which the top must keep.
+The setup margin of +37.0 ps rests, like the base's, on the register file's
+typical-only timing model.
 
 A host that serves both parts must not assume the base's window. A range up
 to 1,024 segments above *A* that the base accepts can lie beyond the part's

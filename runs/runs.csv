@@ -27,3 +27,6 @@ R19,2026-12-26,a275075,release 1.4 (attempt A4; base at two grades and both revi
 R20,2026-12-27,5587d4e,release 1.5 (base at two grades and both revisions; one make from an empty build folder),3.3,0,10.2,0,0,40658,5223,"make signoff THREADS=8 SIGNOFF_ARGS=--record in a fresh clone of the release commit, 2 h 55 min, exit 0; all four --record runs SIGNOFF PASS; runs/signoff.csv, every stage table, own check figure and worst-path list equal to R19; final DEF and SPEF equal but for 89 net names that carry the checkout path"
 R21a,2026-12-27,5fb751b,sack_768 first layout (development build; attempt A2),37.0,0,5.8,0,0,34512,4450,"768-segment part: capped outline 111.942 x 165.780 um; banks in four columns of three, context 4 on bank column a; placed +4.3, tree +0.2, global route +31.9, routed +37.0 ps at SS; hold +7.7 func, +5.8 shift; utilisation 53.68 %; 100.79 mW; drop 1.23 %; signoff --record SIGNOFF PASS, 28 passed"
 R21,2026-12-27,7b70a3a,release 1.6 (base at two grades and both revisions with sack_768; one make from an empty build folder),3.3,0,10.2,0,0,40658,5223,"make signoff THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record in a fresh clone of 7b70a3a, 2 h 23 min, exit 0, all five --record runs SIGNOFF PASS; --release at d89c312 all five SIGNOFF PASS; base and revisions equal to R20 (signoff.csv, stage tables, own checks, final DEF and SPEF but for 89 net names with the checkout path); sack_768: setup +40.8 ps SS, hold +9.1 func / +7.1 shift FF, 34,512 placed cells, 4,450.1 um2, utilisation 53.68 %, 100.79 mW, drop 1.23 %, same placement as R21a, other wiring"
+C1-C3,2026-12-27,4055aed,sack_768 through global route in checkouts of 11 and 12 characters (C3 at f6df1bc with names free of the path),31.9,0,14.9,0,,34512,4450,"make route-768 THREADS=8 from an empty folder, stopped after global route; clock tree and global-route DEF and guides equal among C1 to C3 and R21a once the path is cut; R21's guides differ in 41 lines (nets _07118_ and net5593); R21's clock tree database run again gives C1's guides at 8 and at 1 thread"
+R22a,2026-12-27,9078fa5,development build of release 1.7 (all five configurations; checkout of 9 characters),3.3,0,10.2,0,0,40658,5223,"views-768 beside views dsack-views limit3-views, THREADS=8, 4,848 s; repairs on one thread; base and revisions equal R21 (stage tables, final DEF and SPEF with the path cut); sack_768 stage table equals R21a's, setup +37.0 ps, sign-off SIGNOFF PASS 29 passed, hold +5.8 shift"
+R22,2026-12-27,a64da93,release 1.7 (base at two grades and both revisions with sack_768; one make from an empty build folder),3.3,0,10.2,0,0,40658,5223,"make signoff THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record in a fresh clone of a64da93 (checkout of 11 characters), 2 h 14 min, exit 0, all five --record runs SIGNOFF PASS, path check 98 of 98; --release at 7d22628; base and revisions equal R21 in every figure; sack_768: setup +37.0 ps SS, hold +7.7 func / +5.8 shift FF, slew 307.9 SS / 315.5 FF, wire 378,478 um, 100.79 mW; hand-off files equal R22a's"

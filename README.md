@@ -15,13 +15,14 @@ The derivative `sack_768` keeps a 768-segment window in 12 bitmap banks, with
 
 The picture is the routed base revision of run R19, release 1.4, made by
 `make layout-image` and reduced with ImageMagick, with the supply grid and
-fill hidden. Run R20 rebuilt the same layout for release 1.5. The register port
+fill hidden. Runs R20, R21 and R22 rebuilt the same layout for releases 1.5
+to 1.7. The register port
 pins are on the north edge, the scan pins on the south edge and the range and
 ACK pins on the west edge.
 
 <img src="doc/images/routed_768.png" width="276" alt="Routed 768-segment part: the band in the west, the context column, and four bitmap bank columns of three with context 4 on the first">
 
-The second picture is the routed 768-segment part of run R21, release 1.6
+The second picture is the routed 768-segment part of run R22, release 1.7
 (`make layout-image-768`, reduced the same way), drawn at the same scale as
 the base.
 
@@ -37,18 +38,25 @@ D-SACK revision's picture is `doc/images/dsack_eco.png`.
 
 ## Status
 
-Release 1.6 is made from run R21 (section Release 1.6). It adds the
-768-segment part `sack_768`, which is **signed off at 850 MHz**
+Release 1.7 is made from run R22 (section Release 1.7). It changes no RTL,
+testbench, constraint or floorplan. It removes every absolute path of the
+machine from the netlists, views and databases, and makes the flow repeat:
+every repair and parasitic estimate now runs on one thread, since the
+768-segment part's global-route stage at eight threads had given two
+results from one database in separate runs (record R22, section 1). All
+five configurations are **signed off** (`--release`, SIGNOFF PASS): the
+base revision at 850 MHz and 1 GHz, the D-SACK and limit revisions at
+850 MHz, and the 768-segment part at 850 MHz. A development build in a
+checkout of another path length gave the same hand-off files as the release
+build (record R22, section 7). `signoff/pending` is empty.
+
+Release 1.6 was made from run R21 (section Release 1.6). It added the
+768-segment part `sack_768`, signed off at 850 MHz
 (`signoff/sack_768.toml`) on its own outline, beside the base revision at
 both speed grades and the D-SACK and limit revisions, whose layouts are
-those of release 1.5. R21 built all five configurations from commit 7b70a3a
-in one make from an empty build folder (`--record`, 2 h 23 min), and the
-same build then passed with `--release` at the release commit d89c312, which
-adds the part's recorded figures, a proof and documents only; every own
-check passed in both makes. The records are `runs/R21_release.rst` for the
+those of release 1.5. The records are `runs/R21_release.rst` for the
 build, `runs/R21a_sack_768_layout.rst` for the part's floorplan and first
 layout and `runs/T05_derivative_verification.rst` for its verification.
-`signoff/pending` is empty.
 
 Release 1.5 was made from run R20 (section Release 1.5). The base revision is
 **signed off at both speed grades**, 850 MHz (`signoff/sack.toml`) and
@@ -120,23 +128,95 @@ limits `signoff/sack_768.limits.toml`.
   does not fit, so the 12 banks stand in four columns of three and context 4
   stands on the first bank column (design plan, section 13.3). Design review
   section 5 lists the five findings on the plan and their fixes.
-* **Layout (R21, release 1.6).** Setup +40.8 ps at SS, hold +9.1 ps at FF
-  in func and +7.1 ps in shift, no overflow and no router violation, 34,512
+* **Layout (R22, release 1.7).** Setup +37.0 ps at SS, hold +7.7 ps at FF
+  in func and +5.8 ps in shift, no overflow and no router violation, 34,512
   placed cells, utilisation 53.68 %, static drop 1.23 % at TT, all own
   checks passed, and sign-off with `--release`: SIGNOFF PASS, 29 passed,
   with DRC, LVS, equivalence, gate simulation, coverage and mutants (record
-  R21, sections 2 and 3). Its first layout, R21a, placed every cell, pin and
-  supply shape alike and was wired slightly differently (+37.0 ps, record
-  R21a). The part's views are built by `make views-768`, and its
-  integration notes are section 12 of `doc/integration.rst`.
+  R22, sections 6 and 8). Its wiring is that of its first layout R21a; the
+  release 1.6 build R21 had routed two nets otherwise in a run that did not
+  repeat (+40.8 ps, record R22, section 1). The part's views are built by
+  `make views-768`, and its integration notes are section 12 of
+  `doc/integration.rst`.
 * **CI.** `make test` adds the part's bench, coverage and mutants
   (`make function-768`) and its placement check (`make ci-place-768`, in the
   background from the start). `.ci/run` on a clean clone with an empty HOME
   passed all 9 steps at dcfb423 in 19 min 10 s, with a build of the part
   beside it, at e5f2c45, alone, in 17 min 18 s, and at 6863c11 (release
   1.6, with the proof `window_near`) in 13 min 25 s, with a detailed
-  routing run of the part beside it. The commits after 6863c11 change the
-  README and records only.
+  routing run of the part beside it. At 9078fa5, whose CI files are those
+  of release 1.7, it passed all 10 steps (with the path check) in 18 min
+  31 s, with the development build of record R22 beside it.
+
+## Release 1.7
+
+Release 1.7 is commit 7d22628 with the build of run R22, made from a64da93,
+from which it differs only in the part's recorded figures. It changes no
+RTL, testbench, constraint, floorplan or limit, and rebuilds every layout.
+
+* **Cause.** Two builds of the part whose checkout paths differ in length
+  gave the same databases and guides, with the old names and with names free
+  of the path. R21's own clock tree database, run through global routing a
+  second time at eight threads, gave the other builds' guides, not its own.
+  The cause of R21's different routing is therefore a difference between runs
+  of OpenROAD at eight threads, which first shows inside `repair_timing`, and
+  not the checkout path (record R22, section 1).
+* **Fix.** Every `repair_design`, `repair_timing` and
+  `estimate_parasitics` runs on one thread (`flow/scripts/load.tcl`).
+  Yosys reads the RTL by its path from the project root
+  (`flow/scripts/yosys.sh`), the synthesis stage cuts Yosys's own install
+  paths out of the netlist's attributes and title
+  (`flow/scripts/synth.tcl`), and the SDC views are written with each
+  clock's reference register resolved on the layout
+  (`flow/scripts/views_sdc.tcl`), so that no netlist, view or database
+  holds a path of the machine. Every generated name of synthesis is kept.
+* **Own check.** `make ci-paths` (in CI) and `make path-check` (in `make
+  signoff`) fail on any absolute path; the check's own test puts the
+  checkout path into one wire's name and must see it fail.
+
+A fresh clone of a64da93 in a checkout of 11 characters, with an empty
+build folder, ran `make signoff THREADS=8 SIGNOFF_JOBS=3
+SIGNOFF_ARGS=--record` once, without interruption and with nothing beside it
+(2 h 14 min, exit status 0). All five `--record` runs passed, every own
+check passed, and the path check passed 98 of 98 files. The clone was then
+brought to 7d22628, which commits the part's four changed figures in
+`runs/signoff.csv`, and `make signoff THREADS=8 SIGNOFF_JOBS=3
+SIGNOFF_ARGS=--release` found every stage up to date and gave:
+
+```
+SIGNOFF PASS sack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_dsack: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_limit3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+SIGNOFF PASS sack_768: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+```
+
+The base at both grades and both revisions give every sign-off figure,
+stage table and own check figure of R21, and their final DEF and SPEF equal
+R21's once the checkout path is cut from R21's names. The D-SACK revision
+has 391 ECO instances with its tree and placement frozen, and the limit
+revision is metal-only on spares, on 13 masks (M1 to M7, V1 to V6). The
+part's wiring is R21a's, and its figures that moved from R21 are listed
+below (record R22, section 8).
+
+| Figure | R21 (release 1.6) | R22 (release 1.7) |
+|---|---|---|
+| Setup at SS, func | +40.8 ps | +37.0 ps |
+| Hold at FF, func and shift | +9.1 ps, +7.1 ps | +7.7 ps, +5.8 ps |
+| Shift setup at SS | +418.5 ps | +418.9 ps |
+| Worst slew at SS and FF (limit 320 ps) | 309.7 ps, 298.1 ps | 307.9 ps, 315.5 ps |
+| Clock insertion and skew (own check, SS) | 287.1 ps, 51.1 ps | 286.5 ps, 50.3 ps |
+| Power on the workload at TT | 100.787 mW | 100.791 mW |
+| Wire length | 378,457 um | 378,478 um |
+
+A development build at 9078fa5 (the same layout inputs) in a checkout of 9
+characters gave the same hand-off files as the release build for all five
+configurations: the synthesised netlist, the final and ODB-written DEF, the
+SPEF without its date line, the GDS with its dates set to zero, and the LEF,
+Liberty, netlist, SPEF and SDC views (64 of 64 files, and the four final
+databases byte for byte; record R22, section 7). CI (`.ci/run`, clean clone, empty HOME) passed all 10 steps at 9078fa5 in
+18 min 31 s, beside the development build; the later commits change no file
+that CI runs.
 
 ## Release 1.6
 
@@ -355,19 +435,20 @@ and the D-SACK and limit revisions at 850 MHz. Runs are listed in
 `runs/runs.csv`, and the sign-off figures of R19 in `runs/signoff.csv`.
 Timing, slew, drop and power are the recorded sign-off runs of R19 (record
 R19, section 7), and the own checks are those of its record make at commit
-a275075. Runs R20 and R21 rebuilt the same layout from the release 1.5 and
-1.6 commits and gave every one of these figures again (records R20 and R21,
-section 3). The 768-segment part's column is its release build, run R21,
-with sign-off's figures from its `--release` run (SIGNOFF PASS, 29 passed)
-and its own checks; its DRC ran on 41 of the die's 204 windows in each of
-four draws on that layout (the default and seeds 161 to 163).
+a275075. Runs R20, R21 and R22 rebuilt the same layout from the release 1.5,
+1.6 and 1.7 commits and gave every one of these figures again (records R20
+and R21, section 3, and R22, section 8). The 768-segment part's column is
+its release build, run R22, with sign-off's figures from its `--release` run
+(SIGNOFF PASS, 29 passed) and its own checks; its DRC ran on 41 of the die's
+204 windows in the default draw on that layout, and in four draws on R21a's
+layout, whose wiring it shares.
 
-| Target | Limit | Base, 850 MHz | Base, 1 GHz | D-SACK revision, 850 MHz | Limit revision, 850 MHz | Run | 768-segment part, 850 MHz (R21) |
+| Target | Limit | Base, 850 MHz | Base, 1 GHz | D-SACK revision, 850 MHz | Limit revision, 850 MHz | Run | 768-segment part, 850 MHz (R22) |
 |---|---|---|---|---|---|---|---|
-| Core clock, setup at SS, extracted | 1.176 ns or 1.0 ns, slack >= 0 | +179.3 ps | +3.3 ps | +178.5 ps | +179.2 ps | R19 | +40.8 ps |
-| Hold at FF, extracted | >= 0 | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | R19 | +9.1 ps |
-| Shift mode, setup at SS and hold at FF | >= 0 | +387.0 ps, +10.2 ps | +211.0 ps, +10.2 ps | +328.5 ps, +10.2 ps | +208.2 ps, +10.2 ps | R19 | +418.5 ps, +7.1 ps |
-| Slew at SS, both modes | <= 320 ps | 289.1 ps | 289.1 ps | 289.1 ps | 289.1 ps | R19 | 309.7 ps |
+| Core clock, setup at SS, extracted | 1.176 ns or 1.0 ns, slack >= 0 | +179.3 ps | +3.3 ps | +178.5 ps | +179.2 ps | R19 | +37.0 ps |
+| Hold at FF, extracted | >= 0 | +10.2 ps | +10.2 ps | +10.2 ps | +10.2 ps | R19 | +7.7 ps |
+| Shift mode, setup at SS and hold at FF | >= 0 | +387.0 ps, +10.2 ps | +211.0 ps, +10.2 ps | +328.5 ps, +10.2 ps | +208.2 ps, +10.2 ps | R19 | +418.9 ps, +5.8 ps |
+| Slew at SS, both modes | <= 320 ps | 289.1 ps | 289.1 ps | 289.1 ps | 289.1 ps | R19 | 307.9 ps (315.5 ps at FF) |
 | Throughput (bench workload) | >= 850 or 1,000 Mranges/s | 850.3 | 1000 | 850.3 | 850.3 | R19 | 850.3 |
 | Latency, range to ACK | <= 12 cycles, 8 by design | 8 | 8 | 8 | 8 | R19 | 8 |
 | Outline | 1.5:1, 48 % of the frozen netlist, at most 22,170 um2 | 122.040 x 180.900 um, 22,077 um2, 48.0 % of the core | the same die | the same outline | the same outline | R19 | 111.942 x 165.780 um, 18,557.7 um2, 48.26 % of the core (the part's cap of 18,560 um2 binds) |
@@ -375,7 +456,7 @@ four draws on that layout (the default and seeds 161 to 163).
 | Cells | about 39,400 at the 1,024-segment window (design plan, section 9.1) | 33,987 synthesised, 40,658 placed | the same | 33,852 synthesised (own synthesis), 41,043 placed | 34,008 synthesised (own synthesis), 40,658 placed | R19 | 29,938 synthesised, 34,512 placed (about 31,000 planned, design plan, section 13.4) |
 | ECO instances (added and moved) | <= 500 | not applicable | not applicable | 391 | 0 (a metal-only change) | R19 | not applicable |
 | SLVT share | <= 32 % | 13.2 % | 13.2 % | 14.0 % | 13.2 % | R19, own check | 12.61 % |
-| Clock insertion, skew | <= 350 ps, <= 80 ps | 264.9 ps, 34.3 ps | the same tree | 265.6 ps, 34.3 ps | 264.9 ps, 34.3 ps | R19, own check (final SPEF) | 287.1 ps, 51.1 ps |
+| Clock insertion, skew | <= 350 ps, <= 80 ps | 264.9 ps, 34.3 ps | the same tree | 265.6 ps, 34.3 ps | 264.9 ps, 34.3 ps | R19, own check (final SPEF) | 286.5 ps, 50.3 ps |
 | Router violations, read-back, DRC, LVS | 0 | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | R19 | 0, 0, 0, pass |
 | Equivalence, final to synthesised netlist | proved | proved | proved | proved against the revision's own synthesis | proved against the revision's own synthesis | R19 | proved |
 | Static IR drop at TT | <= 3 % | 1.31 % (9.14 mV), 1.5 mW per macro | 1.54 % (10.76 mV), 1.8 mW per macro | 1.31 % | 1.31 % | R19 | 1.23 % (8.59 mV), 1.5 mW per macro |
@@ -456,9 +537,6 @@ four draws on that layout (the default and seeds 161 to 163).
 * The edges run uses 127,996 of its 130,000 watchdog cycles at 1.0 ns, so
   new stimulus goes into other runs. The proof `start_word` takes about
   eight minutes, so CI runs the proofs beside the simulation steps.
-* Yosys names the nets that carry a function's result after the source
-  file's absolute path, so 89 net names of the netlist and of every view
-  depend on the checkout's path (record R20, section 3). The layout does not.
 * The proof checkers in `tests/cases` repeat the port lists and instance
   wiring of the RTL units that they check, their `run.sh` scripts share
   their opening lines, and `bubble_forward/run.sh` holds the RTL lines whose
@@ -482,23 +560,34 @@ four draws on that layout (the default and seeds 161 to 163).
   that returns the last row written (record T05, section 4).
 * The part's mutant 0 of CI's draw was matched to the base's census bit by
   its note, not traced in the part's mutated netlist (record T05).
-* The part's hold margin is 7.1 ps in shift and 9.1 ps in func, against the
+* The part's hold margin is 5.8 ps in shift and 7.7 ps in func, against the
   base's 10.2 ps, because its post-route stage times only the functional
-  constraints; its worst slew is 309.7 ps at SS against the limit of
-  320 ps; and its utilisation of 53.68 % sits at the cap-bound outline,
-  1.3 points below the limit (record R21).
+  constraints and found 6.5 ps on its own extraction, above its floor of
+  6 ps. The shift figure is the port path from `scan_in[1]` to the first flop
+  of chain 1, held to the input budget's minimum of 0. Its worst slew is
+  315.5 ps at FF and 307.9 ps at SS against the limit of 320 ps, and its
+  utilisation of 53.68 % sits at the cap-bound outline, 1.3 points below the
+  limit (record R22, section 8). R21's +7.1 ps and 309.7 ps came from a
+  routing that did not repeat.
 * The floorplan check's branch for a binding die cap was exercised only on a
   scratch netlist, since the part lands within 48 % +/- 0.5 at the cap.
-* The part's detailed routing is not repeated by every build: two builds
-  from an empty folder in fresh clones, the second build of record R21a,
-  section 9, and the release build R21, gave +40.8 ps of setup and +6.3 ps of
-  hold in the flow's timing, and the development build R21a +37.0 and +6.5,
-  from the same placement, pins and grid. Global and detailed routing each
-  repeat from their input database; the builds part at the clock tree
-  databases, whose DEF files differ only in the checkout path of 89 net
-  names, and global routing then guides two nets differently. Whether the
-  path is the cause was not shown (record R21, section 3). The base's
-  routing repeated in R20 and R21.
+* The flow repeats because every repair and parasitic estimate runs on one
+  thread. At eight threads the part's global-route stage gave two results
+  from one clock tree database in separate runs, first seen as a slack 33 fs
+  apart at one move of `repair_timing` (record R22, section 1). The cause
+  inside OpenROAD was not found, and the one-thread rule was shown to repeat
+  on that stage only, by two runs on one database and by the two builds of
+  record R22; other stages may hold differences that these builds did not
+  meet.
+* The stage databases are not equal byte for byte between runs that write
+  equal DEF, guides and views: three runs of the part's global-route stage
+  wrote databases of 40,613,402 to 40,613,466 bytes, which differ first in a
+  count of 633 or 634 object numbers (record R22, section 4). The final
+  databases are compared in record R22, section 7.
+* The SDC views name each clock's reference register as found with SS, TT
+  and FF loaded together. Sign-off finds its reference in each corner's own
+  session, so its register can differ from the view's by a few picoseconds of
+  arrival.
 * The 12-bank units repeat parts of the 16-bank ones (the stored-window
   tests, the group increments and the acknowledgment's carry select), and
   the 12-bank proof checkers repeat the window's port list (`duplicates`),
