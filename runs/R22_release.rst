@@ -122,7 +122,13 @@ The flow now repeats, and no file that it writes holds a machine path.
   copies of the constraints, which source ``/opt/signoff/sdc.tcl``. They are
   now written by ``flow/scripts/views_sdc.tcl`` with each clock's reference
   register resolved on the layout at all three corners, so that they read
-  without the helper.
+  without the helper. The release build's views were read by OpenSTA
+  (``sta``) with the netlist view and SS SPEF of their layout and no helper.
+  The part's ``sack_func.sdc`` gave +36.96 ps of setup and +26.82 ps of hold
+  at SS, sign-off's figures. The base's ``sack_shift.sdc`` gave +1,021.5 ps
+  and +41.25 ps, the same as the constraints themselves with the helper in
+  that session; sign-off's shift setup of +387.0 ps ends at a register's D
+  pin that the plain session does not time, which was not looked into.
 
 The part's synthesised netlist of the fix equals release 1.6's once the
 checkout path and the two Yosys paths are taken out of the old one, so every
