@@ -146,7 +146,8 @@ limits `signoff/sack_768.limits.toml`.
   1.6, with the proof `window_near`) in 13 min 25 s, with a detailed
   routing run of the part beside it. At 9078fa5, whose CI files are those
   of release 1.7, it passed all 10 steps (with the path check) in 18 min
-  31 s, with the development build of record R22 beside it.
+  31 s, with the development build of record R22 beside it, and at
+  1b0717c, alone, in 17 min 31 s.
 
 ## Release 1.7
 
@@ -215,8 +216,8 @@ configurations: the synthesised netlist, the final and ODB-written DEF, the
 SPEF without its date line, the GDS with its dates set to zero, and the LEF,
 Liberty, netlist, SPEF and SDC views (64 of 64 files, and the four final
 databases byte for byte; record R22, section 7). CI (`.ci/run`, clean clone, empty HOME) passed all 10 steps at 9078fa5 in
-18 min 31 s, beside the development build; the later commits change no file
-that CI runs.
+18 min 31 s, beside the development build, and at 1b0717c, alone, in
+17 min 31 s; the commits after 1b0717c change the record and README only.
 
 ## Release 1.6
 
