@@ -58,6 +58,9 @@ module sack_ingest (
     logic        head_malformed;
     logic        taken_malformed;
     logic [6:0]  sweep_connection;
+    logic        command_waiting;
+    logic [1:0]  command_ahead;
+    logic        command_clear;
     logic        select_command;
     logic        select_sweep;
     logic        select_range;
@@ -132,10 +135,29 @@ module sack_ingest (
     assign head_malformed  = (head_length == 7'd0) || (head_length > 7'd64);
     assign taken_malformed = (rng_data[38:32] == 7'd0) || (rng_data[38:32] > 7'd64);
 
+    // Command order
+    // A command enters behind every range that the buffer held on the edge
+    // that raised it. Those ranges are counted then and counted down as they
+    // leave, and ranges taken later wait behind the command.
+    always_ff @(posedge clk) begin
+        if (!rst_n) begin
+            command_waiting <= 1'b0;
+            command_ahead   <= 2'd0;
+        end else begin
+            command_waiting <= command_valid && !command_taken;
+            if (!command_waiting)
+                command_ahead <= {entry_valid[1] && entry_valid[0], entry_valid[1] != entry_valid[0]} - {1'b0, pop};
+            else
+                command_ahead <= command_ahead - {1'b0, pop};
+        end
+    end
+
+    assign command_clear = command_waiting ? (command_ahead == 2'd0) : (entry_valid == 2'b00);
+
     // Slot selection
-    assign select_command = command_valid;
+    assign select_command = command_valid && command_clear;
     assign select_sweep   = !command_valid && sweep_request;
-    assign select_range   = !command_valid && !sweep_request && head_valid;
+    assign select_range   = !select_command && !select_sweep && head_valid;
 
     assign slot_load     = !stall && (select_command || select_sweep || select_range);
     assign command_taken = !stall && select_command;

@@ -2772,6 +2772,32 @@ module sack_tb;
       drain();
       expect_read(40, 768, 12, 0, 0, 0);
 
+      // a command comes after the ranges that wait in the input buffer
+      for (int code = CMD_INITIALISE; code <= CMD_READ; code++) begin
+        bit [6:0] c = 7'(44 + code);
+        set_connection(c);
+        reg_write(BASE, 32'h4000_0000);
+        ack_ready_pct = 0;
+        for (int i = 0; i < 12; i++) send(c, 64 * i, 64);
+        wait_cycles(60);
+        if (rng_ready) fail("rng_ready high with the output held and the input buffer full");
+        done = 0;
+        fork
+          begin
+            command(2'(code), c);
+            done = 1;
+          end
+        join_none
+        wait_reg_cycles(40);
+        ack_ready_pct = 100;
+        while (!done) wait_reg_cycles(1);
+        if (code == CMD_READ) begin
+          for (int k = 0; k < 5; k++) reg_read(READ_ACK + 8'(k), previous[k]);
+          compare_read(command_id, c, previous);
+        end
+        drain();
+      end
+
       // STALLS counts every held cycle
       ack_ready_pct = 0;
       send(41, 0, 1);

@@ -418,7 +418,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        enable();
  
        // read-only and reserved bits
-@@ -3753,7 +3839,8 @@
+@@ -3779,7 +3865,8 @@
          0:       return {"tests/cases/review", suffix, ".hex"};
          1:       return {"tests/cases/burst", suffix, ".hex"};
          2:       return {"tests/cases/random", suffix, ".hex"};
@@ -428,7 +428,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        endcase
      endfunction
  
-@@ -3787,7 +3874,7 @@
+@@ -3813,7 +3900,7 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -437,7 +437,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task play_vectors(int index);
-@@ -3796,6 +3883,7 @@
+@@ -3822,6 +3909,7 @@
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
@@ -445,7 +445,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        string     file = vector_file(index);
  
        fd = $fopen(file, "r");
-@@ -3806,6 +3894,7 @@
+@@ -3832,6 +3920,7 @@
        $fclose(fd);
        for (int i = 0; i < 8192; i++) vector[i] = {8'hFF, 392'd0};
        $readmemh(file, vector);
@@ -453,7 +453,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
  
        for (int i = 0; i < 8192; i++) begin
          kind    = vector[i][399:392];
-@@ -3843,12 +3932,24 @@
+@@ -3869,12 +3958,24 @@
                                   file, i, payload[45:39], READ_ACK + 8'(k), got[k], vector[i][32*k +: 32]));
              end
            end
@@ -479,7 +479,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
      endtask
  
      task test_vectors();
-@@ -4292,11 +4393,137 @@
+@@ -4318,11 +4419,137 @@
        expect_counters_exact();
      endtask
  
@@ -617,7 +617,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -4321,6 +4548,7 @@
+@@ -4347,6 +4574,7 @@
        hold_pct       = 10;
        max_held       = 4;
        odd_pct        = 5;
@@ -625,7 +625,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        stream_left    = 0;
        for (int i = 0; i < 4; i++) hot[i] = 7'(i);
        reset_streams();
-@@ -4333,6 +4561,12 @@
+@@ -4359,6 +4587,12 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -638,7 +638,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -4369,26 +4603,51 @@
+@@ -4395,26 +4629,51 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -705,7 +705,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -4502,6 +4761,7 @@
+@@ -4528,6 +4787,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;

@@ -353,7 +353,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        reg_write(CONTROL, 32'h2);
        reg_expect(CONTROL, 0, "CONTROL after 0x2");
        enable();
-@@ -3787,12 +3863,15 @@
+@@ -3813,12 +3889,15 @@
        join
        if (completed) fail("plain read completed through a register reset");
        reg_expect(CONNECTION, {25'd0, shadow_connection}, "CONNECTION after a vector register reset");
@@ -371,7 +371,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        bit [7:0]  kind;
        bit [63:0] payload;
        bit [31:0] got [5];
-@@ -3815,6 +3894,12 @@
+@@ -3841,6 +3920,12 @@
          case (kind)
            8'h00, 8'h01: begin
              item_t it;
@@ -384,7 +384,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
              it.data       = payload;
              it.gap        = vector[i][391:384];
              it.has_expect = 1;
-@@ -4292,11 +4377,273 @@
+@@ -4318,11 +4403,273 @@
        expect_counters_exact();
      endtask
  
@@ -658,7 +658,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        random_state = {32'h9e3779b9 ^ seed, 32'h7f4a7c15 + seed};
        void'(random32());
        failed         = 0;
-@@ -4333,6 +4680,11 @@
+@@ -4359,6 +4706,11 @@
        max_latency    = 0;
        strict_latency = 0;
        vector_notes   = 0;
@@ -670,7 +670,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        core_resets    = 0;
        reg_resets     = 0;
        enable_in_flight = 0;
-@@ -4369,26 +4721,51 @@
+@@ -4395,26 +4747,51 @@
        flight_seen    = 0;
        read_gap_seen  = 1;
        read_flight_seen = 0;
@@ -737,7 +737,7 @@ diff -ru a/tb/sack_tb.sv b/tb/sack_tb.sv
        finish_pass();
      endtask
  
-@@ -4502,6 +4879,7 @@
+@@ -4528,6 +4905,7 @@
      if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 1.176;
      if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
      if (!$value$plusargs("seed=%d", seed)) seed = 1;
