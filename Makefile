@@ -43,7 +43,7 @@ function-limit3: limit3-tree
 # Proofs of the mutants that no test can catch and of the cycle-exact changes
 # The proofs run side by side, each into its own log, which is printed once
 # all have ended.
-PROOFS := start_word mutant_proofs bank_write ageing counter_wrap first_offset lost_reset segment_count bubble_forward depth16 offset_passed bank_at window_near
+PROOFS := start_word mutant_proofs bank_write ageing counter_wrap first_offset lost_reset segment_count bubble_forward depth16 offset_passed bank_at window_near reset_payload
 
 proofs: eco-tree limit3-tree
 	@mkdir -p build/logs

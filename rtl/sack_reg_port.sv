@@ -27,6 +27,7 @@ module sack_reg_port (
     logic request_in;
     logic acknowledge_sync;
     logic acknowledge_out;
+    logic load;
     logic accept;
     logic complete;
     logic payload_clk;
@@ -46,7 +47,11 @@ module sack_reg_port (
 
     // A new request is taken only once the core has dropped the acknowledge of
     // the previous one, which also covers a request withdrawn by reset.
-    assign accept   = rst_n && request_in && !request && !acknowledge_out && !acknowledge_sync;
+    // The payload loads without the reset term, because the asynchronous reset
+    // can reach the request flop and the gate latch on different sides of one
+    // edge, and the request must never rise over the previous payload.
+    assign load     = request_in && !request && !acknowledge_out && !acknowledge_sync;
+    assign accept   = rst_n && load;
     assign complete = request && acknowledge_sync;
 
     // Handshake state
@@ -72,7 +77,7 @@ module sack_reg_port (
     // Request payload
     sack_clock_gate payload_gate (
         .clk         (clk),
-        .enable      (accept),
+        .enable      (load),
         .test_enable (scan_en),
         .gated_clk   (payload_clk)
     );

@@ -91,7 +91,8 @@ sed -e "s/^$line\$/        .enable      (read_enable),/" "$root/rtl/sram_1r1w_12
 
 # Register port accept and acknowledge hold. The proof reads the port as
 # written and checks where each term decides, so the lines must read as proved.
-grep -q '^    assign accept   = rst_n && request_in && !request && !acknowledge_out && !acknowledge_sync;$' "$root/rtl/sack_reg_port.sv"
+grep -q '^    assign load     = request_in && !request && !acknowledge_out && !acknowledge_sync;$' "$root/rtl/sack_reg_port.sv"
+grep -q '^    assign accept   = rst_n && load;$' "$root/rtl/sack_reg_port.sv"
 grep -q '^            else if (!request_in && !acknowledge_sync)$' "$root/rtl/sack_reg_port.sv"
 
 # Each task must end as listed
