@@ -74,8 +74,9 @@ back-to-back ranges on one connection.
 
 ``rng_ready`` is low while the core is in reset or runs its reset sweep
 (section 6), while ``CONTROL.ENABLE`` is 0, and while the input buffer is
-full. A register command takes one pipeline slot, so it holds ranges off for
-one cycle.
+full. ``rng_ready`` follows a write to ``CONTROL.ENABLE`` no later than one
+``clk`` cycle after ``reg_ack`` rises for it. A register command takes one
+pipeline slot, so ``rng_ready`` can fall for one cycle per command.
 
 2.3 ACK stream
 --------------
@@ -88,15 +89,17 @@ in the order in which their ranges arrived. Register commands yield no ACK.
 
 ``ack_data`` changes only on a rising edge after which ``ack_valid`` is high,
 and on the first rising edge after ``rst_n`` falls. Apart from that edge, it
-holds its value while ``ack_valid`` is low.
+holds its value while ``ack_valid`` is low. After a core reset its value is
+free until the next ACK is offered.
 
-With ``ack_ready`` high and no register command in between, the ACK of a
-range transferred at edge *k* is offered from edge *k* + 7 and transfers at
-edge *k* + 8, which is a latency of 8 cycles. The specification's limit is 12
-cycles. While ``ack_ready`` is low, two ACKs are buffered, then the whole
-pipeline stops, and ``rng_ready`` falls once the two-entry input buffer is
-full. No ACK is lost, repeated or reordered by backpressure, and timing never
-changes the content of an ACK.
+With ``ack_ready`` high from edge *k* on, no register command in between and
+no earlier range waiting in the input buffer, the ACK of a range transferred
+at edge *k* is offered from edge *k* + 7 and transfers at edge *k* + 8, which
+is a latency of 8 cycles. The specification's limit is 12 cycles. While
+``ack_ready`` is low, two ACKs are buffered, then the whole pipeline stops,
+and ``rng_ready`` falls once the two-entry input buffer is full. No ACK is
+lost, repeated or reordered by backpressure, and timing never changes the
+content of an ACK.
 
 2.4 Register port
 -----------------
@@ -115,16 +118,17 @@ The register port is a four-phase request/acknowledge handshake on
 
 ``reg_rdata`` changes only on the ``reg_clk`` edge at which ``reg_ack`` rises
 for a read, and holds the data of the last read through any writes and
-commands. After ``reg_rst_n`` falls, it may also change on the next
-``reg_clk`` edge and on the edge at which ``reg_ack`` rises for the first
-access, read or write, because a read that the reset withdrew can still
+commands. After power-up and after ``reg_rst_n`` falls, it may also change on
+the next ``reg_clk`` edge and on the edge at which ``reg_ack`` rises for the
+first access, read or write, because a read that the reset withdrew can still
 deliver its data.
 
 A request crosses to the core through a two-flop synchroniser, and the
 acknowledge returns the same way. A plain register access therefore takes
-about five ``reg_clk`` cycles. A write to ``COMMAND`` is acknowledged only
-after the command has passed through the pipeline, so it also waits for any
-output backpressure.
+5 ``reg_clk`` cycles from the rise of ``reg_req`` to the rise of ``reg_ack``
+once the sweep has ended, with ``clk`` at its grade's frequency. A write to
+``COMMAND`` is acknowledged only after the command has passed through the
+pipeline, so it also waits for any output backpressure.
 
 3 Data formats
 ==============
@@ -197,9 +201,13 @@ empty list and zero counters.
 ----------------------
 
 Ranges and register commands are processed one at a time in arrival order.
-Each is processed as if every earlier one had completed. For a range with
-first segment *S* and length *L* on a connection with state *A* and *T*, each
-segment *s* of [*S*, *S* + *L*) is classified as follows.
+Each is processed as if every earlier one had completed. A range arrives at
+the edge at which it is transferred, even while it then waits in the input
+buffer. A register command arrives at the ``clk`` edge at which the core
+takes its ``COMMAND`` write, so it is processed after every range transferred
+on or before that edge and ahead of every range transferred later. For a
+range with first segment *S* and length *L* on a connection with state *A*
+and *T*, each segment *s* of [*S*, *S* + *L*) is classified as follows.
 
 ======================== ==========================================================
 Class                    Condition
@@ -225,7 +233,7 @@ The range is then processed in five steps.
    followed by the earlier blocks that lie above *A'* and are not contained in
    it, in their earlier order, cut to four blocks. Otherwise the list keeps
    the earlier blocks that lie above *A'*, in their order. A block lies above
-   *A'* when its left edge is greater than *A'*.
+   *A'* when its left edge *l* gives 0 < (*l* - *A'*) mod 2^32 < 2^31.
 5. The ACK carries the connection, *A'*, the number of blocks in the list and
    the blocks. In the D-SACK revision, section 4.4 gives the ACK of a D-SACK
    range instead.
@@ -333,9 +341,9 @@ the first range instead gives ``count`` 0 and ``dsack`` 0, as in the base
 revision.
 
 The enable is sampled for each range in the RB stage of the pipeline (design
-plan, section 4.2), on the edge at which the range leaves it. With
-``ack_ready`` high and no register command in between, that is the fifth
-rising edge of ``clk`` after the range was transferred. A write to ``CONTROL``
+plan, section 4.2), on the edge at which the range leaves it. Under the
+conditions of section 2.3 for a latency of 8, that is the fifth rising edge of
+``clk`` after the range was transferred. A write to ``CONTROL``
 therefore takes effect between two ranges, which the host cannot choose.
 Verification checks the following rule. A range whose ACK was transferred
 before the host raised ``reg_req`` for the write uses the old value. A range
@@ -370,8 +378,8 @@ the bit is cleared carries it again if it is still in the list.
 
 The bit is sampled for each range in the FMT stage of the pipeline (design
 plan, section 4.2), on the edge at which the range's ACK enters the output
-buffer. With ``ack_ready`` high and no register command in between, that is
-the seventh rising edge of ``clk`` after the range was transferred. A write to
+buffer. Under the conditions of section 2.3 for a latency of 8, that is the
+seventh rising edge of ``clk`` after the range was transferred. A write to
 ``CONTROL`` therefore takes effect between two ranges, which the host cannot
 choose. Verification checks the rule of section 4.4 for ``DSACK_ENABLE``. A
 range whose ACK was transferred before the host raised ``reg_req`` for the
@@ -455,10 +463,9 @@ Address Name             Type Reset       Fields
 turns D-SACK reporting on when 1 (section 4.4). In the limit revision,
 ``LIMIT3`` caps every ACK at three blocks when 1 (section 4.5). Each of the
 two bits is reserved in the other revisions, reads 0 there and ignores
-writes. ``READY`` is 1 once the reset sweep has
-ended. ``BUSY`` is 1 while a
-range or command is in the pipeline or an ACK waits in the output buffer, as
-sampled when the read is served.
+writes. ``READY`` is 1 once the reset sweep has ended. ``BUSY`` is 1 while a
+range waits in the input buffer, a range or command is in the pipeline or an
+ACK waits in the output buffer, as sampled when the read is served.
 
 5.2 Commands
 ------------
@@ -516,7 +523,8 @@ lengths and effects are given below.
 Reset          Minimum low time            Effect
 ============== =========================== ==============================================
 ``rst_n``      4 ``clk`` cycles            Clears the pipeline, both buffers and every
-                                           register, then runs the reset sweep
+                                           register of section 5.1, then runs the reset
+                                           sweep
 ``reg_rst_n``  4 ``reg_clk`` cycles        Clears the register port handshake
 ============== =========================== ==============================================
 
