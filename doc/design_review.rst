@@ -99,9 +99,12 @@ covers it.
      - Outline. 125 x 190 um at 5,000 um2 of cells is 45.9 % utilisation, and
        135 x 200 um has a ratio of 1.48.
      - Low
-     - The outline follows from the cell and macro area over 0.48 and a ratio
-       of 1.5, set again from the first synthesis, with 2 um halos.
-     - Floorplan check in CI
+     - The outline follows from the cell and macro area over 0.48, set again
+       from the first synthesis, with 2 um halos, and the die is 1.5 times as
+       tall as it is wide.
+     - Floorplan check in CI, which measures the die's ratio. ``make
+       check-floorplan-test`` shows it failing on the ratio of release 1.8's
+       die (run R23)
    * - R11
      - D-SACK edges. Later stages keep only 11-bit edges, so with
        *A* = 1,000,000 a duplicate range [5, 69) would leave with left edge
@@ -457,15 +460,17 @@ drop, the area or the pins. The findings are listed below in the same form.
      - Covered by
    * - R15
      - Context column. Five upright context macros need 172 um with their
-       halos, and the largest 1.5:1 core whose die stays within the
-       specification's 18,560 um2 is 107.6 x 161.5 um. A column holds at
-       most four macros, so the five-macro column of the base cannot stand.
+       halos, and the largest core whose die, 1.5 times as tall as it is
+       wide, stays within the specification's 18,560 um2 is 106.9 x 162.5 um.
+       A column holds at most four macros, so the five-macro column of the
+       base cannot stand.
      - High
      - The twelve banks stand in four columns of three with the base's two
        channels. Contexts 0 to 3 form the context column facing the band,
        and context 4, which holds only counters 2 and 3, stands on top of
-       bank column a (design plan 13.3). The core is the largest at 1.5:1
-       within the cap, 107.622 x 161.460 um
+       bank column a (design plan 13.3). The die is the largest at 1.5:1
+       within the cap, 111.186 x 166.860 um around a core of 106.866 x
+       162.540 um
      - Floorplan check in CI (``make ci-place-768``) and the placement
        attempts A1 and A2 of design plan 13.3
    * - R16

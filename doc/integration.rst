@@ -38,27 +38,29 @@ Version 1.4 differs from version 1.3 as given below, with version 1.2 for
 reference. Its RTL writes the bitmap banks only when a range changes them and
 ages the SACK list with parallel compares, without a change of function,
 cycle for cycle. The RTL freeze moved to commit b18eefc. Version 1.4 is
-therefore a new mask set.
+therefore a new mask set. Versions 1.5 to 1.8 keep its die and pins. Version
+1.9, in the last column, is a new mask set again, since its die is 1.5 times
+as tall as it is wide, where up to version 1.8 the core was (section 3.1).
 
-================== ======================= ======================= =======================
-Item               Version 1.2 (R17)       Version 1.3 (R18)       Version 1.4 (R19)
-================== ======================= ======================= =======================
-Core clock, base   850 MHz                 850 MHz and 1 GHz       850 MHz and 1 GHz
-                                           grades                  grades
-RTL                As version 1.1          Restructured, frozen    Bank write enable and
-                                           at c10c8dd              list ageing, frozen at
+================== ======================= ======================= ======================= =======================
+Item               Version 1.2 (R17)       Version 1.3 (R18)       Version 1.4 (R19)       Version 1.9 (R24)
+================== ======================= ======================= ======================= =======================
+Core clock, base   850 MHz                 850 MHz and 1 GHz       850 MHz and 1 GHz       850 MHz and 1 GHz
+                                           grades                  grades                  grades
+RTL                As version 1.1          Restructured, frozen    Bank write enable and   Register command order
+                                           at c10c8dd              list ageing, frozen at  and payload load
                                                                    b18eefc
-Die                121.716 x 180.36 um     122.202 x 181.170 um    122.040 x 180.900 um
-Pins               West, north and south   Same edges and order,   Same edges and order,
-                   edges                   moved with the outline  moved with the outline
-                                                                   (section 3)
-``sack_func.sdc``  ``clk`` at 1.176 ns     ``clk`` from            ``clk`` from
-                                           ``CLK_PERIOD_PS``       ``CLK_PERIOD_PS``
-``sack_shift.sdc`` Crossings at 1.176 ns   Crossings at 1.176 ns   Crossings from
-                                                                   ``CLK_PERIOD_PS``
+Die                121.716 x 180.36 um     122.202 x 181.170 um    122.040 x 180.900 um    121.500 x 182.250 um
+Pins               West, north and south   Same edges and order,   Same edges and order,   Same edges and order,
+                   edges                   moved with the outline  moved with the outline  moved with the outline
+                                                                                           (section 3)
+``sack_func.sdc``  ``clk`` at 1.176 ns     ``clk`` from            ``clk`` from            ``clk`` from
+                                           ``CLK_PERIOD_PS``       ``CLK_PERIOD_PS``       ``CLK_PERIOD_PS``
+``sack_shift.sdc`` Crossings at 1.176 ns   Crossings at 1.176 ns   Crossings from          Crossings from
+                                                                   ``CLK_PERIOD_PS``       ``CLK_PERIOD_PS``
 Clock tree at SS   326.9 ps, skew 56.8 ps  308.4 ps, skew 43.8 ps  264.9 ps, skew 34.3 ps
-Spare cells        42 modules, 62 flops    44 modules, 66 flops    42 modules, 66 flops
-================== ======================= ======================= =======================
+Spare cells        42 modules, 62 flops    44 modules, 66 flops    42 modules, 66 flops    43 modules, 66 flops
+================== ======================= ======================= ======================= =======================
 
 The register file has only a typical timing model. Every timing figure of a
 path that starts or ends at a register file therefore rests on that model, at
@@ -138,24 +140,23 @@ grade (section 5.2).
 3.1 Outline
 -----------
 
-The core is sized for the synthesised cell and macro area at 48 %, with a
-height of 1.5 times the width. Where that would take the die over the
-specification's cap of 22,170 um2, the core is the largest at 1.5:1 whose
-die stays within the cap. Release 1.3 was such a case, with 48.33 % of its
-core taken by the synthesised cells and macros. Release 1.4 is sized at 48 %
-again and stays within the cap, and its synthesised cells and macros take
-47.98 % of the core after the rounding to the placement grid. A margin of
-2.16 um separates the core from the die edge on every side. The outline of
-run R19 is given below.
+The die is 1.5 times as tall as it is wide. Its core is sized for the
+synthesised cell and macro area at 48 %, and a margin of 2.16 um separates
+the core from the die edge on every side. The core width is rounded up to the
+0.054 um site and the core height up to the 0.27 um row, so the die's ratio
+lies within 0.003 of 1.5. Where the die would exceed the specification's cap
+of 22,170 um2, the core is the widest on the site grid whose die stays within
+the cap. Release 1.9 is such a case, with 48.36 % of its core taken by the
+synthesised cells and macros. The outline of run R24 is given below.
 Coordinates in these notes count from the south-west corner of the die.
 
-============== ============================================ =====
-Item           Figure                                       Run
-============== ============================================ =====
-Die            122.040 x 180.900 um (22,077.0 um2)          R19
-Core           117.720 x 176.580 um, from (2.16, 2.16) um   R19
-Utilisation    47.98 % synthesised, 54.08 % final           R19
-============== ============================================ =====
+============== ================================================== =====
+Item           Figure                                             Run
+============== ================================================== =====
+Die            121.500 x 182.250 um (22,143.4 um2), ratio 1.5000  R24
+Core           117.180 x 177.930 um, from (2.16, 2.16) um         R24
+Utilisation    48.36 % synthesised                                R24
+============== ================================================== =====
 
 3.2 Signal pins
 ---------------
@@ -165,7 +166,7 @@ M5 share a 0.048 um pitch with a 0.012 um offset. The west pins are
 0.084 x 0.024 um on M4, and the north and south pins are 0.024 x 0.084 um on
 M5. The pins of each edge are spread evenly in the order below, north to south
 on the west edge and west to east on the north and south edges. The positions
-are those of R19's final database, measured at the pin centres.
+are those of run R24, measured at the pin centres.
 
 .. list-table::
    :header-rows: 1
@@ -183,7 +184,7 @@ are those of R19's final database, measured at the pin centres.
      - ``rng_valid``, ``rng_data[0]`` to ``[63]``, ``rng_ready``,
        ``ack_valid``, ``ack_data[0]`` to ``[126]``, ``clk``, ``rst_n``,
        ``ack_data[127]`` to ``[319]``, ``ack_ready``
-     - y = 176.700 to 8.652 um
+     - y = 178.044 to 9.996 um
      - 0.432 um
    * - North
      - M5
@@ -203,8 +204,8 @@ are those of R19's final database, measured at the pin centres.
 
 The west pins follow the bit order of the formatter, with ``clk`` and
 ``rst_n`` in the middle. The north pins lie over the band west of the
-register files. Against release 1.3 the west pins lie 0.288 um further south
-and the north pins follow the north edge to y = 180.858 um, while their
+register files. Against release 1.8 the west pins lie 1.344 um further north
+and the north pins follow the north edge to y = 182.208 um, while their
 x positions and those of the south pins are unchanged.
 
 3.3 Supply pins
@@ -213,13 +214,13 @@ x positions and those of the south pins are unchanged.
 ``VDD`` and ``VSS`` are the block's only supplies. Their pins are the M9
 straps of the grid, which run north to south over the core height. The M8
 straps run east to west under them at the same width and pitch. The M9
-straps of run R19 are listed below.
+straps of run R24 are listed below.
 
 ====== ====== ======== ========= ===================== =======================
 Net    Straps Width    Pitch     First strap           Span
 ====== ====== ======== ========= ===================== =======================
-VSS    11     1.6 um   10.8 um   x = 5.36 to 6.96 um   y = 2.151 to 178.749 um
-VDD    11     1.6 um   10.8 um   x = 8.96 to 10.56 um  y = 2.151 to 178.749 um
+VSS    11     1.6 um   10.8 um   x = 5.36 to 6.96 um   y = 2.151 to 180.099 um
+VDD    11     1.6 um   10.8 um   x = 8.96 to 10.56 um  y = 2.151 to 180.099 um
 ====== ====== ======== ========= ===================== =======================
 
 Each VDD strap lies 2.0 um east of a VSS strap. Runs up to R11 had M8 and M9
@@ -244,14 +245,14 @@ abstract leaves open.
 ----------
 
 The block has two clocks, asynchronous to each other, and generates none. Each
-clock tree starts at its pin. Their pins (run R19) and periods are given
+clock tree starts at its pin. Their pins (run R24) and periods are given
 below.
 
 =========== ============================= ========== ========== ==========
 Clock       Pin                           ``func``,  ``func``,  ``shift``
                                           850 MHz    1 GHz
 =========== ============================= ========== ========== ==========
-``clk``     West edge, M4, y = 92.892 um  1.176 ns   1.0 ns     10 ns
+``clk``     West edge, M4, y = 94.236 um  1.176 ns   1.0 ns     10 ns
 ``reg_clk`` North edge, M5, x = 4.188 um  10 ns      10 ns      10 ns
 =========== ============================= ========== ========== ==========
 
@@ -294,8 +295,10 @@ while its reset is low. The resets are described below.
 Reset         Domain      Minimum low time      Effect
 ============= =========== ===================== =================================
 ``rst_n``     ``clk``     4 cycles (4.704 ns    Clears the pipeline, both buffers
-                          at 850 MHz, 4.0 ns    and every register, then runs the
-                          at 1 GHz)             reset sweep
+                          at 850 MHz, 4.0 ns    and every register of the
+                          at 1 GHz)             interface specification's
+                                                section 5.1, then runs the
+                                                reset sweep
 ``reg_rst_n`` ``reg_clk`` 4 cycles (40 ns)      Clears the register port
                                                 handshake
 ============= =========== ===================== =================================
@@ -600,9 +603,10 @@ Views                    ``build/flow/views``         ``build/eco/flow/views``
 The D-SACK revision is the base revision's final database changed by an ECO.
 In run R19 five spare flip-flops (``spare_SDFHx1_1``, ``_2``, ``_4``, ``_6``
 and ``_8``) became its new registers, 386 cells were added and the tie cell
-of ``ack_data[7]`` (``_60641__1``) was removed. The ECO removed the wires of
-750 nets, those that it changed and 559 whose wires lay over its new cells,
-and routed them again with the clock trunk's routing rule in place. The
+of ``ack_data[7]`` was removed. In release 1.9 (run R24) that tie cell is
+``_62176__1``. The ECO removed the wires of 750 nets, those that it changed
+and 559 whose wires lay over its new cells, and routed them again with the
+clock trunk's routing rule in place. The
 router also changed wires of nets that the ECO did not touch, and sign-off
 counts 1,142 nets rerouted and 391 ECO instances of the 500 allowed. The
 sign-off found the clock tree, ports, pin shapes, pin order, outline and the
@@ -758,24 +762,24 @@ an 850 MHz part with no D-SACK or limit revision and no 1 GHz grade. It has
 own outline. ``make views-768`` builds it in ``build/768/flow`` and writes
 the same set of views as section 2 into ``build/768/flow/views``, with the
 same names and the same Liberty library names. The GDS holds an empty cell
-``fakeregfile_128x64`` for its 17 instances. The figures below are those of
-run R22, the release 1.7 build, whose layout is that of the part's first
-layout, run R21a.
+``fakeregfile_128x64`` for its 17 instances.
 
-The differences from the base are listed below.
+The differences from the base are listed below. The outline, utilisation,
+pin and strap figures are those of run R24, and the timing, clock tree, power
+and drop figures those of run R23.
 
 ====================== ==================================== ==========================================
-Item                   Base (R23)                           ``sack_768`` (R23)
+Item                   Base                                 ``sack_768``
 ====================== ==================================== ==========================================
 Window, bitmap banks   1,024 segments, 16 banks             768 segments, 12 banks
 Register files         21                                   17
-Die                    122.040 x 180.900 um (22,077.0 um2)  111.942 x 165.780 um (18,557.7 um2)
-Core                   117.720 x 176.580 um                 107.622 x 161.460 um
-Utilisation            47.98 % synthesised, 53.69 % final   48.26 % synthesised, 53.27 % final
-West pins, M4          y = 176.700 to 8.652 um, 0.432 um    y = 161.580 to 12.204 um, 0.384 um
+Die                    121.500 x 182.250 um (22,143.4 um2)  111.186 x 166.860 um (18,552.5 um2)
+Core                   117.180 x 177.930 um                 106.866 x 162.540 um
+Utilisation            48.36 % synthesised                  48.53 % synthesised
+West pins, M4          y = 178.044 to 9.996 um, 0.432 um    y = 162.684 to 13.308 um, 0.384 um
 North pins, M5         x = 4.188 to 47.964 um, 0.576 um     x = 4.188 to 37.020 um, 0.432 um
-South pins, M5         x = 4.188 to 117.276 um, 5.952 um    x = 4.188 to 107.244 um, 5.424 um
-M9 straps, each net    11, 10.8 um pitch                    10, 10.8 um pitch, y = 2.151 to 163.629 um
+South pins, M5         x = 4.188 to 117.276 um, 5.952 um    x = 4.188 to 106.332 um, 5.376 um
+M9 straps, each net    11, 10.8 um pitch                    10, 10.8 um pitch, y = 2.151 to 164.709 um
 Setup at SS, hold      +185.3 ps, +10.2 ps                  +51.9 ps, +10.1 ps
 Clock tree at SS       265.4 ps, skew 31.5 ps               286.4 ps, skew 49.3 ps
 Power on the workload  118.92 mW at TT                      100.73 mW at TT

@@ -105,8 +105,11 @@ READ           3    ``COMMAND`` code 2                 Completion
 
 A MALFORMED or READ slot is processed as a range with an empty mask. It writes
 back its row, cleared of the words already passed, and its context, which is
-harmless. The IN stage gives a command priority over the sweep and the sweep
-priority over ranges.
+harmless. The IN stage gives the sweep priority over ranges. A register
+command enters behind the ranges that the input buffer holds on the edge at
+which it is raised, and ahead of every range taken after that edge. The IN
+stage counts those ranges when the command arrives and counts them down as
+they leave, so a command still costs one slot at the full range rate.
 
 4.2 Stages
 ----------
@@ -337,8 +340,8 @@ Signal          Direction  Scheme
 =============== ========== ====================================================
 Request         To core    Two-flop synchroniser
 Payload         To core    Write enable, address and write data held stable
-                           while the request is high, loaded only on accept,
-                           no reset
+                           while the request is high, loaded whenever the
+                           request can rise, no reset
 Acknowledge     To port    Two-flop synchroniser
 Read data       To port    Held stable while the acknowledge is high
 Resets          In         ``rst_n`` and ``reg_rst_n`` each through a reset
@@ -347,7 +350,11 @@ Resets          In         ``rst_n`` and ``reg_rst_n`` each through a reset
 
 On the ``reg_clk`` side, a request is accepted when the port is idle, the
 registered ``reg_req`` is high and the synchronised acknowledge is low. The
-payload flip-flops load on that edge, and the request to the core rises. When
+payload flip-flops load on that edge, and the request to the core rises. The
+payload clock gate leaves out the reset term of the accept, because the
+asynchronous reset can reach the gate latch and the request flip-flop on
+different sides of one edge. The payload therefore loads on every edge on
+which the request rises. When
 the synchronised acknowledge rises, the read data is captured, ``reg_ack``
 rises and the request to the core falls. ``reg_ack`` falls once ``reg_req`` and
 the synchronised acknowledge are both low.
@@ -361,9 +368,9 @@ acknowledge falls with the synchronised request. No new request is taken while
 a command is in the pipeline.
 
 A register reset therefore never lets an old command acknowledge the next
-request. Because the payload flip-flops have no reset and change only on
-accept, the core always takes the address, data and write enable of one whole
-request.
+request. Because the payload flip-flops have no reset and change only while
+the request is low, the core always takes the address, data and write enable
+of one whole request.
 
 8 Scan
 ======
@@ -428,34 +435,38 @@ which reached 321 ps of slew at SS against the 320 ps limit.
 9.1 Outline
 -----------
 
-The core area is the cell and macro area divided by 0.48, and the core width
-is the square root of that area divided by 1.5. The height is 1.5 times the
-width. The outline is derived from the frozen netlist, the synthesis of the
-RTL at its freeze (``flow/scripts/floorplan.tcl``, runs R15 and R16), as the
-following table shows. Each side is rounded up to the site and row grid, and
-a margin of 2.16 um on each side holds the pins.
+The die is 1.5 times as tall as it is wide, and a margin of 2.16 um between
+core and die on each side holds the pins. The core area is the cell and macro
+area divided by 0.48. A core of width *w* is then 1.5 *w* + 2.16 um tall, so
+*w* solves *w* (1.5 *w* + 2.16 um) = area. The width is rounded up to the
+0.054 um site and the height, 1.5 (*w* + 4.32 um) - 4.32 um, up to the 0.27 um
+row, which raises the die's ratio by less than 0.003. The outline is derived
+from the frozen netlist, the synthesis of the RTL at its freeze
+(``flow/scripts/floorplan.tcl``, runs R15 and R16), as the following table
+shows.
 
-================================ ==========================
+================================ =================================
 Item                             Figure
-================================ ==========================
+================================ =================================
 Standard cells, synthesised      33,585 cells, 4,015.9 um2
 Macros, 21 x 8.36 x 33.6 um      5,898.8 um2
 Core area, sum / 0.48            20,655.6 um2
-Core width, sqrt(area / 1.5)     117.396 um
-Core height, 1.5 x width         176.040 um
-Die, core and margins            121.716 x 180.360 um
-================================ ==========================
+Core width *w*, to the site      116.640 um
+Core height, to the row          177.120 um
+Die, core and margins            120.960 x 181.440 um, 21,947 um2
+================================ =================================
 
-The specification caps the die at 22,170 um2. The netlist restructured for
-the 1 GHz grade (section 14) has 4,176.2 um2 of cells, which at 48 % would
-give a die of 22,317 um2, so where the cap binds the core is the largest on
-the grid at 1.5:1 whose die stays within it. For that netlist the core is
-117.882 x 176.850 um and the die 122.202 x 181.170 um (22,139 um2), with 48.3 %
-of the core taken by the synthesised cells and the macros. The netlist of
-release 1.4 (section 15) has 4,074.4 um2 of cells, so the outline follows it
-at 48 % below the cap: core 117.720 x 176.580 um, die 122.040 x 180.900 um
-(22,077 um2, run R19). The 768-segment part follows the same rule from its
-own netlist, and the specification's cap binds there (section 13.3).
+The specification caps the die at 22,170 um2. Where the rule's die would
+exceed the cap, the core is the widest on the site grid whose die stays
+within it, with its height from the same rule. The netlist of release 1.9,
+restructured for the 1 GHz grade (section 14), has 4,184.3 um2 of cells,
+which at 48 % would give a core of 117.666 x 178.740 um and a die of
+121.986 x 183.060 um (22,331 um2). Its core is therefore 117.180 x 177.930 um
+and its die 121.500 x 182.250 um (22,143.4 um2, ratio 1.5000) in run R24,
+with 48.36 % of the core taken by the synthesised cells and the macros, or
+208.5 um2 a point. One site wider, the die would be 121.554 x 182.520 um
+(22,186 um2). The 768-segment part follows the same rule from its own
+netlist, and the specification's cap binds there too (section 13.3).
 
 The first outline had been worked out from an estimate of 6,000 um2 of cells,
 which gave a core of 128.6 x 192.8 um. The specification plans about 50,000
@@ -485,8 +496,9 @@ along one long edge, and has a 2 um halo. Macros in one column abut.
 * List ageing and the counters sit in strips above and below the bitmap
   block, about 27 um each.
 
-In run R15 the five macro columns, the two channels and the halos take the
-east 69 um of the core, from 50.3 um, which leaves about 48 um for the band.
+In run R24 the five macro columns, the two channels and the halos take the
+east 69.5 um of the core, from x = 49.84 um, which leaves 47.7 um for the
+band.
 
 The D-SACK revision of section 4.8 changes logic between the RB and AG
 acknowledgment registers and the forwarding flop, which lie in the band near
@@ -1396,8 +1408,8 @@ arrangement), in ``build/768/flow``. At 16 banks the scripts read the base's
 values, and the base's databases up to detailed placement are unchanged byte
 for byte. The outline follows section 9.1 from the 12-bank netlist, as the
 following table shows. The rule's die exceeds the specification's cap of
-18,560 um2, so the core is the largest on the grid at 1.5:1 whose die stays
-within it.
+18,560 um2, so the core is the widest on the site grid whose die stays within
+it, with its height from the same rule.
 
 ================================ ===================================================
 Item                             Figure
@@ -1405,10 +1417,15 @@ Item                             Figure
 Standard cells, synthesised      29,938 cells (29,955 with the macros), 3,610.2 um2
 Macros, 17 x 8.36 x 33.6 um      4,775.2 um2
 Core area, sum / 0.48            17,469.6 um2
-Rule's core and die              107.946 x 162.000 um, die 18,672 um2
-Core at the cap                  107.622 x 161.460 um, 48.26 % used
-Die, core and margins            111.942 x 165.780 um, 18,557.7 um2
+Rule's core and die              107.244 x 163.080 um, die 18,675.8 um2
+Core at the cap                  106.866 x 162.540 um, 48.28 % used
+Die, core and margins            111.186 x 166.860 um, 18,552.5 um2, ratio 1.5007
+Die one site wider               111.240 x 166.860 um, 18,561.5 um2
 ================================ ===================================================
+
+The netlist of release 1.9 has 3,653.7 um2 of cells, and run R24 gives it the
+same core and die, with 48.53 % of the core taken by the synthesised cells
+and the macros.
 
 A column of five context memories takes 168 um and its halos 4 um more, so
 it does not fit the core. The twelve banks stand in four columns of three,
@@ -1416,25 +1433,25 @@ which keeps the base's two facing pairs of columns and their 12 um channels,
 with six slices in each channel at the base's 16.8 um of channel per slice.
 Contexts 0 to 3 form the context column with their pins facing the band, as
 in the base, and context 4 stands on top of bank column a with its pins in
-the first channel. The columns and strips are given below, east of the core's
-west edge at x = 2.16 um.
+the first channel. The columns and strips of run R24 are given below, east of
+the core's west edge at x = 2.16 um.
 
 =================== =============== ======= =========================================
 Column or region    x (um)          Facing  Contents
 =================== =============== ======= =========================================
-Band                2.16 to 42.34   \-      I/O and control, the window and search
+Band                2.16 to 41.90   \-      I/O and control, the window and search
                                             logic, list ageing and the output buffer
-Context column      42.336          West    Contexts 0 (top) to 3, y 15.12 to 149.52
-Bank column a       50.976          East    Banks 0 to 2 from y 15.12, context 4 at
+Context column      41.904          West    Contexts 0 (top) to 3, y 15.12 to 149.52
+Bank column a       50.544          East    Banks 0 to 2 from y 15.12, context 4 at
                                             y 115.92 to 149.52
-Channel 1           59.34 to 71.71  \-      Slices 0 to 5
-Bank column b       71.712          West    Banks 3 to 5
-Bank column c       80.352          East    Banks 6 to 8
-Channel 2           88.71 to 101.09 \-      Slices 6 to 11
-Bank column d       101.088         West    Banks 9 to 11
-North strip         From 42.34      \-      47.7 um above columns b to d, 14.1 um
+Channel 1           58.90 to 71.28  \-      Slices 0 to 5
+Bank column b       71.280          West    Banks 3 to 5
+Bank column c       79.920          East    Banks 6 to 8
+Channel 2           88.28 to 100.66 \-      Slices 6 to 11
+Bank column d       100.656         West    Banks 9 to 11
+North strip         From 41.90      \-      48.78 um above columns b to d, 15.18 um
                                             above the context column
-South strip         From 42.34      \-      12.96 um below every column
+South strip         From 41.90      \-      12.96 um below every column
 =================== =============== ======= =========================================
 
 Context 0 is read in RD for the window logic, whose other inputs are the slot

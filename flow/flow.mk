@@ -89,7 +89,12 @@ ci-place: place
 	cd $(SACK_ROOT) && signoff run $(SIGNOFF_TOML) --early $(FLOW_PLACED) --out $(FLOW_OUT)/signoff_early -j $(THREADS)
 
 # The floorplan check must fail on a copy of the placed database with one macro
-# turned round. The copy is as large as the database, so it is made here.
+# turned round, and on its ratio on a copy with release 1.8's die, whose core
+# but not die was 1.5 times as tall as wide. The copies are as large as the
+# database, so they are made here. The part's old die is set here and not in
+# its settings file, which every stage of the part takes as an input.
+OLD_DIE_UM := $(if $(filter sack_768,$(SACK_PART)),111.942 165.780,122.040 180.900)
+
 check-floorplan-test: place
 	@mkdir -p $(FLOW_OUT)/tests
 	@env STAGE_IN=$(FLOW_PLACED) STAGE_OUT=$(FLOW_OUT)/tests/rotated_macro.odb \
@@ -100,6 +105,15 @@ check-floorplan-test: place
 	else \
 	    grep -E "^FAIL|^check_floorplan" $(FLOW_OUT)/logs/check_floorplan_rotated.log; \
 	fi
+	@env STAGE_IN=$(FLOW_PLACED) STAGE_OUT=$(FLOW_OUT)/tests/old_outline.odb OLD_DIE_UM="$(OLD_DIE_UM)" \
+	    openroad -exit -no_init $(FLOW_SCRIPTS)/old_outline.tcl > $(FLOW_OUT)/logs/old_outline.log 2>&1
+	@if env CHECK_ODB=$(FLOW_OUT)/tests/old_outline.odb openroad -exit -no_init $(SACK_ROOT)/scripts/check_floorplan.tcl \
+	        > $(FLOW_OUT)/logs/check_floorplan_old_outline.log 2>&1; then \
+	    echo "check_floorplan passed a database on release 1.8's die"; exit 1; \
+	fi
+	@grep "^FAIL die ratio" $(FLOW_OUT)/logs/check_floorplan_old_outline.log || { grep -E "^FAIL|^check_floorplan" \
+	    $(FLOW_OUT)/logs/check_floorplan_old_outline.log; echo "check_floorplan failed release 1.8's die, but not on its ratio"; exit 1; }
+	@grep "^check_floorplan" $(FLOW_OUT)/logs/check_floorplan_old_outline.log
 
 # The spare check must judge the database from before the spares and fail it
 # on its misses, not stop early.

@@ -37,12 +37,14 @@ proc um {value} {
 # Targets
 # ------------------------------------------------------------------------------
 # The core is rounded up to whole sites and rows, which lowers the utilisation by
-# 0.1 point at most at this size, and the aspect ratio moves by less than 0.3 %.
-# Wider misses mean that the outline no longer follows the synthesised area.
+# 0.1 point at most at this size. Wider misses mean that the outline no longer
+# follows the synthesised area. The die height is rounded up to a whole 0.27 um
+# row, which raises the die ratio by less than 0.27 um over the die width, 0.0025
+# at the part's 111 um, so the ratio may lie 0.003 from its target.
 set target_utilisation 48.0
 set utilisation_margin 0.5
-set target_aspect      1.5
-set aspect_margin      0.01
+set target_ratio       1.5
+set ratio_margin       0.003
 set halo               2.0
 set channel            {10.0 14.0}
 set clock_chains       8
@@ -61,14 +63,16 @@ set stacked_contexts [setting SACK_CONTEXT_ON_BANKS {}]
 # ------------------------------------------------------------------------------
 # Outline and utilisation
 # ------------------------------------------------------------------------------
+set die_width   [um [$die dx]]
+set die_height  [um [$die dy]]
 set core_width  [um [$core dx]]
 set core_height [um [$core dy]]
 set core_area   [expr {$core_width * $core_height}]
-set aspect      [expr {$core_height / $core_width}]
-if {abs($aspect - $target_aspect) > $aspect_margin} {
-    fail [format "core aspect ratio %.4f, target %.2f" $aspect $target_aspect]
+set ratio       [expr {$die_height / $die_width}]
+if {abs($ratio - $target_ratio) > $ratio_margin} {
+    fail [format "die ratio %.4f, target %.2f, die %.3f x %.3f um" $ratio $target_ratio $die_width $die_height]
 } else {
-    pass [format "core %.3f x %.3f um, aspect ratio %.4f" $core_width $core_height $aspect]
+    pass [format "die %.3f x %.3f um, ratio %.4f, core %.3f x %.3f um" $die_width $die_height $ratio $core_width $core_height]
 }
 
 set cell_property  [odb::dbDoubleProperty_find $block sack_cell_area_um2]
@@ -79,13 +83,15 @@ if {$cell_property eq "NULL" || $macro_property eq "NULL"} {
     set synthesised [expr {[$cell_property getValue] + [$macro_property getValue]}]
     set utilisation [expr {100.0 * $synthesised / $core_area}]
     # Where the die cap binds, the core is the largest on the grid at the
-    # target aspect ratio whose die stays within the cap, so the next column
-    # of sites would take the die over it.
-    set margin_x [um [expr {[$core xMin] - [$die xMin]}]]
-    set margin_y [um [expr {[$core yMin] - [$die yMin]}]]
-    set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
-    set wider    [expr {$core_width + 0.054}]
-    set wider_die [expr {($wider + 2 * $margin_x) * (ceil($target_aspect * $wider / 0.27) * 0.27 + 2 * $margin_y)}]
+    # target die ratio whose die stays within the cap, so the next column of
+    # sites, with the core height rounded up to the row for that ratio, would
+    # take the die over it.
+    set margin_x     [um [expr {[$core xMin] - [$die xMin]}]]
+    set margin_y     [um [expr {[$core yMin] - [$die yMin]}]]
+    set die_area     [expr {$die_width * $die_height}]
+    set wider        [expr {$core_width + 0.054}]
+    set wider_height [expr {ceil(($target_ratio * ($wider + 2 * $margin_x) - 2 * $margin_y) / 0.27 - 1e-9) * 0.27}]
+    set wider_die    [expr {($wider + 2 * $margin_x) * ($wider_height + 2 * $margin_y)}]
     if {abs($utilisation - $target_utilisation) <= $utilisation_margin} {
         pass [format "utilisation of the synthesised netlist %.2f %%" $utilisation]
     } elseif {$utilisation > $target_utilisation && $die_area <= $die_limit && $wider_die > $die_limit} {

@@ -116,12 +116,12 @@ keep   = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement"]
 # The five new registers are the spare flops spare_SDFHx1_1, 2, 4, 6 and 8,
 # renamed, on the leaves and chain places the spares had; the clock tree and
 # placement checks see each as a removed and an added cell. The tie cell
-# _60641__1 held ACK bit 7 low in the base revision, and the ECO removes it.
-# The names are those of run R19's base and ECO log, and change with every
+# _62176__1 held ACK bit 7 low in the base revision, and the ECO removes it.
+# The names are those of run R24's base and ECO log, and change with every
 # new synthesis or placement of the base.
 except = ["spare_SDFHx1_1", "spare_SDFHx1_2", "spare_SDFHx1_4", "spare_SDFHx1_6", "spare_SDFHx1_8",
           "control.dsack_enable$_SDFFE_PN0P_", "pipeline.ag_dsack$_DFF_P_", "pipeline.fm_dsack$_DFF_P_",
-          "ack_output.ack_data[7]$_DFF_P_", "ack_output.skid_data[7]$_DFF_P_", "_60641__1"]
+          "ack_output.ack_data[7]$_DFF_P_", "ack_output.skid_data[7]$_DFF_P_", "_62176__1"]
 reason = "the D-SACK revision is an ECO on the base revision's final database, with the clock tree, the ports, the outline and every base cell's place unchanged; the exceptions are the five spare flops that become the revision's new registers under their new names, on the same clock leaves and places, and the tie cell that the revision's ACK bit 7 driver replaces"
 
 [[goal]]
