@@ -529,3 +529,27 @@ drop, the area or the pins. The findings are listed below in the same form.
      - At 16 banks the offset is not stored and an INITIALISE does not reset
        it. The 16-bank RTL is the released one (design plan 13.1)
      - Proof ``depth16``, ``make trace-depth16`` and the base bench
+   * - R20
+     - Command ahead of buffered ranges. With ``ack_ready`` low, ten ranges
+       [0, 64) to [576, 640) are taken on connection 45, the last two into
+       the input buffer. ``CONNECTION`` = 45, ``BASE`` = 0x40000000 and
+       ``COMMAND`` = 1 are written, and ``ack_ready`` then rises. The ACKs of
+       [512, 576) and [576, 640) carry A = 0x40000000, since the command took
+       the slot ahead of the buffer head. A READ misses the same two ranges.
+     - High
+     - A command enters behind the ranges that the input buffer holds on the
+       edge at which it is raised, and ahead of later ranges (design plan
+       4.1), at one slot per command
+     - Bench run registers, for INITIALISE and READ, at both grades, in
+       both revisions and in ``sack_768``
+   * - R21
+     - Register reset against the payload gate. The register reset asserts
+       within tens of picoseconds of the ``reg_clk`` edge on which a new
+       request is accepted. If the payload gate's latch sees the reset and
+       the request flip-flop does not, the request rises over the previous
+       payload, and the core runs the previous request again without an
+       acknowledge, for example an INITIALISE of ``CONNECTION`` in mid-traffic.
+     - Low
+     - The payload gate's enable leaves out the reset term, so the payload
+       loads on every edge on which the request can rise (design plan 7)
+     - Proof ``reset_payload``, which fails on the gate with the reset term

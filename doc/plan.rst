@@ -370,7 +370,10 @@ a command is in the pipeline.
 A register reset therefore never lets an old command acknowledge the next
 request. Because the payload flip-flops have no reset and change only while
 the request is low, the core always takes the address, data and write enable
-of one whole request.
+of one whole request. The proof ``reset_payload`` (Scoreboard test vectors,
+section 6) lets the reset reach the gate latch and the request flip-flop on
+either side of the edge at which it asserts, and shows that the core takes
+only the payload of the request that it sees.
 
 8 Scan
 ======

@@ -62,7 +62,7 @@ too, which costs about 1 mW (record R19, section 10).
 
 The D-SACK revision's frozen exceptions name generated cells (the tie that
 held ACK bit 7 low and the five spare flops). These change with each new
-synthesis or placement of the base, and they were taken from R19's logs
+synthesis or placement of the base, and they were taken from R24's base
 (design review, section 3, P1).
 
 3.2 One spare flop for both revisions
@@ -118,6 +118,11 @@ and 6). The proofs and what each rests on are listed below.
 * The register port proof of seed 32's mutant 102 assumes a host clocked by
   ``reg_clk``. A host that lowers ``reg_req`` within the cycle in which
   ``reg_ack`` rose would see ``reg_ack`` fall one cycle early.
+* The register reset proof ``reset_payload`` lets the gate latch and the
+  handshake flip-flops disagree on the asserting edge only, by at most that
+  edge, with ``test_mode`` low. It models the skew on a copy of the port
+  whose gate enable cone is duplicated by its ``run.sh``, not on the
+  netlist.
 
 Seed 32's mutant 94 is set aside by sign-off's rule and has no test or proof
 of the project's.
@@ -164,11 +169,20 @@ The edges run uses 127,996 of its 130,000 watchdog cycles at 1.0 ns, so new
 stimulus must go into other runs. The proof ``start_word`` takes about eight
 minutes, so CI runs the proofs beside the simulation steps.
 
-4.8 Binding die cap in the floorplan check
-------------------------------------------
+4.8 Reset assertion at other crossings
+--------------------------------------
 
-The floorplan check's branch for a binding die cap was exercised only on a
-scratch netlist, since the part lands within 48 % +/- 0.5 at the cap.
+Beside the register port's payload gate, which the proof ``reset_payload``
+covers, the RTL was read for flip-flops and clock gates that sample an
+asynchronously asserted reset beside another flip-flop where the effect
+leaves the reset domain. Two places were found and judged harmless by
+reading, without a proof. A core reset that asserts on the edge on which the
+core control raises ``acknowledge`` can leave it high for one ``clk`` cycle
+while the state resets. The port's synchroniser may catch or miss that
+pulse, and either outcome completes or withdraws the access as interface
+section 6.2 allows. The input buffer's entry gates read the reset through
+the transfer term, so an entry can be marked valid over old data for one
+cycle, and the next edge clears it before it leaves the buffer.
 
 5 Flow and sign-off
 ===================
@@ -308,7 +322,8 @@ clock arrival at the clock pin instead.
 The proof checkers in ``tests/cases`` repeat the port lists and instance
 wiring of the RTL units that they check, and their ``run.sh`` scripts share
 their opening lines, and ``bubble_forward/run.sh`` holds the RTL lines whose
-text it guards (``duplicates``).
+text it guards (``duplicates``). The clock ratio assumptions of
+``reset_payload_check.sv`` repeat those of ``reg_port_check.sv``.
 
 6.2 Prefix of the increments
 ----------------------------

@@ -201,7 +201,7 @@ The project's sign-off tool is the installed `signoff` command (version
 in `$FLOW_HOME`, OpenROAD, Yosys with `read_slang`, Verilator, Icarus
 Verilog, KLayout, Python 3 with pytest, rumur for `make model`, ImageMagick
 for the reduced pictures, and SymbiYosys with Yices and ABC for the proofs
-in `tests/cases/mutant_proofs`, `lost_reset` and `bubble_forward`, which CI
+in `tests/cases/mutant_proofs`, `lost_reset`, `bubble_forward` and `reset_payload`, which CI
 runs.
 
 ## Layout of the repository
