@@ -113,13 +113,13 @@ reason = "the left edge carries into the next group only for a zero at bit 63 of
 [frozen]
 start  = "build/flow/results/final.odb"
 keep   = ["clock_tree", "ports", "pins", "pin_order", "outline", "placement"]
-# The five new registers are the spare flops spare_SDFHx1_1, 2, 4, 6 and 8,
+# The five new registers are the spare flops spare_SDFHx1_0, 3, 5, 6 and 8,
 # renamed, on the leaves and chain places the spares had; the clock tree and
 # placement checks see each as a removed and an added cell. The tie cell
 # _62176__1 held ACK bit 7 low in the base revision, and the ECO removes it.
 # The names are those of run R24's base and ECO log, and change with every
 # new synthesis or placement of the base.
-except = ["spare_SDFHx1_1", "spare_SDFHx1_2", "spare_SDFHx1_4", "spare_SDFHx1_6", "spare_SDFHx1_8",
+except = ["spare_SDFHx1_0", "spare_SDFHx1_3", "spare_SDFHx1_5", "spare_SDFHx1_6", "spare_SDFHx1_8",
           "control.dsack_enable$_SDFFE_PN0P_", "pipeline.ag_dsack$_DFF_P_", "pipeline.fm_dsack$_DFF_P_",
           "ack_output.ack_data[7]$_DFF_P_", "ack_output.skid_data[7]$_DFF_P_", "_62176__1"]
 reason = "the D-SACK revision is an ECO on the base revision's final database, with the clock tree, the ports, the outline and every base cell's place unchanged; the exceptions are the five spare flops that become the revision's new registers under their new names, on the same clock leaves and places, and the tie cell that the revision's ACK bit 7 driver replaces"

@@ -113,11 +113,11 @@ reason = "the left edge carries into the next group only for a zero at bit 63 of
 [frozen]
 start  = "build/flow/results/final.odb"
 keep   = ["base_layers", "clock_tree", "ports", "pins", "pin_order", "outline"]
-# LIMIT3 is the spare flop spare_SDFHx1_8, renamed to the revision's register
+# LIMIT3 is the spare flop spare_SDFHx1_9, renamed to the revision's register
 # on the leaf and chain place the spare had; the clock tree check sees it as
 # a removed and an added sink. Its master and place are the base's, so
 # base_layers needs no exception.
-except = ["spare_SDFHx1_8", "control.limit3$_SDFFE_PN0P_"]
+except = ["spare_SDFHx1_9", "control.limit3$_SDFFE_PN0P_"]
 reason = "the limit revision is a metal-only change on the base revision's final database: every cell, fill included, keeps its master and place, and only wires and vias differ; the one exception is the spare flop that becomes CONTROL.LIMIT3 under the revision's register name, on the same clock leaf and place"
 
 # The renamed spare counts as one removed and one added cell, and nothing else

@@ -40,8 +40,11 @@ utl::report [format "before repair: setup %.1f ps at SS, hold %.1f ps, %d slew a
 # Repair
 # ------------------------------------------------------------------------------
 # Only the cells that repair adds or resizes move, and only the nets whose
-# pins change lose their wires.
-if {$setup_before < $setup_floor || $hold_before < $hold_floor || $electrical_before > 0} {
+# pins change lose their wires. Hold is repaired whenever it is below the
+# margin, not the floor, because the limit revision's metal-only change on
+# this database cannot add buffers and its wires took 0.2 ps from a base left
+# at 6.2 ps.
+if {$setup_before < $setup_floor || $hold_before < $hold_margin || $electrical_before > 0} {
     set before {}
     foreach inst [$block getInsts] {
         dict set before $inst [list [[$inst getMaster] getName] [$inst getLocation]]
