@@ -516,7 +516,7 @@ drop, the area or the pins. The findings are listed below in the same form.
        R14 at each of the 12 offsets, the top at each distance from the
        wrap, a far jump and back, a burst across the wrap). The case table
        counts each offset at the wrap. The 16-bank RTL is proved equal to
-       release 1.5's
+       release 1.5's, with release 1.9's IN stage and register port
      - ``make function-768`` in CI, proofs ``depth16`` and ``counter_wrap``,
        ``make trace-depth16``
    * - R19

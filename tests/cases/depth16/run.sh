@@ -14,6 +14,14 @@ mkdir -p "$work/release"
 # Release RTL from its commit, and a seeded fault in a copy of today's: the
 # end bank taken from the start word
 git -C "$root" archive "$release" rtl | tar -x -C "$work/release"
+
+# Release 1.9 changed the IN stage's command order and the register port's
+# payload gate on purpose, so the gold takes those two files from the
+# checkout. Neither reads the bank count.
+for file in sack_ingest.sv sack_reg_port.sv; do
+    ! grep -qi 'banks' "$root/rtl/$file"
+    cp "$root/rtl/$file" "$work/release/rtl/$file"
+done
 line='        wb_end_bank <= 16'"'"'d1 << mg_finish\[9:6\];'
 grep -q "^$line\$" "$root/rtl/sack_pipeline.sv"
 mkdir -p "$work/fault/rtl"
