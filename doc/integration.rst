@@ -58,7 +58,7 @@ Pins               West, north and south   Same edges and order,   Same edges an
                                            ``CLK_PERIOD_PS``       ``CLK_PERIOD_PS``       ``CLK_PERIOD_PS``
 ``sack_shift.sdc`` Crossings at 1.176 ns   Crossings at 1.176 ns   Crossings from          Crossings from
                                                                    ``CLK_PERIOD_PS``       ``CLK_PERIOD_PS``
-Clock tree at SS   326.9 ps, skew 56.8 ps  308.4 ps, skew 43.8 ps  264.9 ps, skew 34.3 ps
+Clock tree at SS   326.9 ps, skew 56.8 ps  308.4 ps, skew 43.8 ps  264.9 ps, skew 34.3 ps  288.7 ps, skew 58.0 ps
 Spare cells        42 modules, 62 flops    44 modules, 66 flops    42 modules, 66 flops    43 modules, 66 flops
 ================== ======================= ======================= ======================= =======================
 
@@ -258,19 +258,20 @@ Clock       Pin                           ``func``,  ``func``,  ``shift``
 
 Each pipeline stage has its own clock gate near the root of its branch, and
 every register file clock pin has a buffer of its own. Every buffer of the
-trees is a ``BUFx12f``. The targets of the trees and the results of run R19
+trees is a ``BUFx12f``. The targets of the trees and the results of run R24
 are listed below. Insertion delay is the latest arrival at a flip-flop or
 register file clock pin, counted from the clock pin, and skew is the spread
-of those arrivals. The R19 figures come from ``make clock-check`` on the
+of those arrivals. The R24 figures come from ``make clock-check`` on the
 base's final database with its SPEF and are the worst of both clocks and
-both modes. The tree is the same at both grades, and sign-off's frozen check
-found it unchanged in the D-SACK and limit revisions (R19).
+both modes, which is ``clk`` in every case. The tree is the same at both
+grades, and sign-off's frozen check found it unchanged in the D-SACK and
+limit revisions (R24).
 
 ================ ========== ============================================ =====
 Figure           Target     Measured                                     Run
 ================ ========== ============================================ =====
-Insertion delay  <= 350 ps  264.9 ps at SS                               R19
-Skew             <= 80 ps   34.3 ps at SS, 28.5 ps at TT, 26.7 ps at FF  R19
+Insertion delay  <= 350 ps  288.7 ps at SS                               R24
+Skew             <= 80 ps   58.0 ps at SS, 44.2 ps at TT, 39.6 ps at FF  R24
 ================ ========== ============================================ =====
 
 Release 1.2's tree had grown to 326.9 ps of insertion delay and 56.8 ps of
@@ -454,10 +455,10 @@ grade.
 Check               Corner Base,     Base,     D-SACK,   Limit,    Part,     Run
                            850 MHz   1 GHz     850 MHz   850 MHz   850 MHz
 =================== ====== ========= ========= ========= ========= ========= =====
-Setup, ``func``     SS     +185.3 ps +9.3 ps   +161.4 ps +185.3 ps +51.9 ps  R23
-Hold, ``func``      FF     +10.2 ps  +10.2 ps  +10.2 ps  +10.2 ps  +10.7 ps  R23
-Setup, ``shift``    SS     +380.1 ps +204.1 ps +352.7 ps +216.5 ps +440.5 ps R23
-Hold, ``shift``     FF     +10.2 ps  +10.2 ps  +10.2 ps  +10.2 ps  +10.1 ps  R23
+Setup, ``func``     SS     +182.8 ps +6.8 ps   +145.9 ps +182.8 ps +29.4 ps  R24
+Hold, ``func``      FF     +10.1 ps  +10.1 ps  +10.1 ps  +6.6 ps   +10.2 ps  R24
+Setup, ``shift``    SS     +357.8 ps +181.8 ps +344.4 ps +274.7 ps +472.8 ps R24
+Hold, ``shift``     FF     +10.1 ps  +10.1 ps  +10.1 ps  +6.6 ps   +10.2 ps  R24
 =================== ====== ========= ========= ========= ========= ========= =====
 
 A top level loses 4 to 6 ps of hold against the block alone, so the block
@@ -466,25 +467,33 @@ keeps at least 6 ps in both modes. Every stage from the clock tree on times
 of its own, and the post-route ECO of the base and the part, the D-SACK
 timing round and the limit change fail if their extraction shows less in
 either mode. Whenever an ECO stage repairs, it takes hold to a margin of
-10 ps. In R23 the base's ECO found 5.3 ps of hold and -1.9 ps of setup at
-1.0 ns on its extraction, and the part's -3.7 ps of hold on a scan input,
-and both came to the figures above.
+10 ps, and the post-route ECO repairs whenever hold is below that margin.
+A metal-only change cannot add a hold buffer, so the limit revision keeps
+whatever hold its wires leave (section 9). In R24 the base's post-route ECO
+found +6.2 ps of hold at FF and +6.7 ps of setup at 1.0 ns on its
+extraction, and added ten hold buffers and one buffer for slew. The part's
+found +9.5 ps of shift hold at FF on a scan input and four slew or
+capacitance violations, and added one hold buffer and twelve buffers for
+slew on eleven nets. Both came to the figures above.
 
 The base's worst functional setup path at SS, at both grades, runs between
-two register files, from ``pipeline.context2`` (``rdata_out[0]``) to
-``pipeline.context1`` (``wdata_in[45]``) in R23, so its 9.3 ps at 1 GHz rest
+two register files, from ``pipeline.context2`` (``rdata_out[2]``) to
+``pipeline.context1`` (``wdata_in[33]``) in R24, so its 6.8 ps at 1 GHz rest
 on the register file's typical model under its 10 % derate. In R19 to R22
-it ran from ``pipeline.context0`` to a bitmap bank. The worst shift setup path is the register
-port's crossing from ``reg_port.address[1]`` into ``control.acknowledge``.
-The D-SACK revision's worst functional setup path runs from
-``pipeline.rb_ack_before[1]`` to ``pipeline.ag_new_right[12]`` (R23, as in
-R19).
+it ran from ``pipeline.context0`` to a bitmap bank. The worst shift setup
+path at both grades is the register port's crossing from
+``reg_port.address[0]`` into ``control.read_data[1]`` (R24). The D-SACK
+revision's worst functional setup path runs from
+``pipeline.rb_ack_before[3]`` to ``pipeline.ag_new_right[0]`` (R24). The
+base's worst hold at FF, in both modes, is the path from
+``pipeline.ag_base[4]`` to ``wdata_in[36]`` of ``pipeline.context0`` (R24),
+which also rests on the register file's model.
 
 6 Scan and test mode
 ====================
 
 Every flip-flop is scanned except those of the two reset synchronisers. The
-base of run R19 has 4,070 of its 4,074 flip-flops in nine chains, and every
+base of run R24 has 4,073 of its 4,077 flip-flops in nine chains, and every
 chain shifted its exact length in the project's scan shift simulation
 (``make scan-sim``). The chains are listed below. No chain crosses between
 the clocks.
@@ -498,24 +507,35 @@ Chains     Clock       Pins
 
 The eight ``clk`` chains are balanced by length. From release 1.8 the
 clock tree stage orders each chain on the clock leaves, so that neighbours
-share a leaf on 3,472 of the base's 4,061 links (run R23), and writes the
+share a leaf on 3,500 of the base's 4,064 links (run R24), and writes the
 length, clock and order of every chain to
 ``build/flow/results/4_1_cts.chains``, which is not among the views. The
 scan stage's list of the location order (``3_2_place_scan.chains``) no
 longer matches the final netlist.
-In R19 the base revision has 76 spare flip-flops at the ends of its chains,
+In R24 the base revision has 76 spare flip-flops at the ends of its chains,
 the ten of the D-SACK revision ahead of the 66 of the block (section 10). In
 the D-SACK revision five of the ten are the revision's new registers under
 their RTL names, in the same chains and lengths, and the ECO stitches each run
-of spares again with the used ones first. In R19 and in R23 chain 0 thus ends
-on ``ack_output.ack_data[7]``, then the D-SACK spare ``spare_SDFHx1_5``, then
-six block spares, and chain 1 on ``ack_output.skid_data[7]`` and
-``pipeline.ag_dsack``, then the D-SACK spares ``spare_SDFHx1_7`` and
-``spare_SDFHx1_0``, then one block spare. The limit revision keeps the base's
-order (section 9). The chain lists of the two revisions are
+of spares again with the used ones first. The chain ends of the D-SACK
+revision in R24 are listed below, with the spares that follow the last
+used flop. Chains 4 to 8 keep the base's order.
+
+===== ================================================ ==========================================
+Chain Last used flops                                  Spares after them
+===== ================================================ ==========================================
+0     ``ack_output.ack_data[7]``                       ``spare_SDFHx1_4``, six block spares
+1     ``ack_output.skid_data[7]``                      ``spare_SDFHx1_7``
+2     ``pipeline.fm_dsack``                            ``spare_SDFHx1_2``, nine block spares
+3     ``pipeline.ag_dsack``, ``control.dsack_enable``  ``spare_SDFHx1_1`` and ``_9``, 14 block
+                                                       spares
+===== ================================================ ==========================================
+
+The limit revision stitches the run of spares of chain 3 again in the same
+way, with ``control.limit3`` first, and keeps the base's order on every
+other chain (section 9). The chain lists of the two revisions are
 ``build/eco/flow/results/5_4_dsack.chains`` and
 ``build/limit3/flow/results/final.chains``. The scan shift simulation passed
-on every chain of both revisions in R19.
+on every chain of both revisions in R24.
 
 The ASAP7 scan flip-flop (``SDFH``) has only an inverted output, and each
 flip-flop's QN drives the next scan input. A bit is therefore inverted at
@@ -557,25 +577,25 @@ specification's macro power for that grade, 1.5 mW per register file at
 ======= ======= ======= ======== ======== ========== ====== ================= =====
 Grade   Corner  Supply  Limit    Power    Block drop Share  Left for the top  Run
 ======= ======= ======= ======== ======== ========== ====== ================= =====
-850 MHz TT      0.70 V  21.0 mV  119.0 mW 9.14 mV    1.31 % 11.86 mV (1.69 %) R19
-1 GHz   TT      0.70 V  21.0 mV  140.1 mW 10.76 mV   1.54 % 10.24 mV (1.46 %) R19
+850 MHz TT      0.70 V  21.0 mV  119.1 mW 9.91 mV    1.42 % 11.09 mV (1.58 %) R24
+1 GHz   TT      0.70 V  21.0 mV  140.3 mW 11.67 mV   1.67 % 9.33 mV (1.33 %)  R24
 850 MHz SS      0.63 V  18.9 mV  149.1 mW 12.8 mV    2.04 % 6.1 mV (0.96 %)   R11
 ======= ======= ======= ======== ======== ========== ====== ================= =====
 
 The figures are sign-off's power and IR checks. The TT rows are the base
-revision of run R19 at each grade's ``clk`` period. The SS row is run R11's
+revision of run R24 at each grade's ``clk`` period. The SS row is run R11's
 final database with the M8 and M9 straps rebuilt at the 10.8 um pitch, analysed through a
 copy of the sign-off configuration set to SS. No SS analysis was made at
 1 GHz.
 
 The power is that of the workload bench, one range per cycle, and is
-118.96 mW at 850 MHz and 140.14 mW at 1 GHz (TT, R19). The register files
+119.05 mW at 850 MHz and 140.25 mW at 1 GHz (TT, R24). The register files
 make up most of it, counted at their Liberty power plus the specification's
 macro power of the grade. Both parts are estimates. The bitmap banks are
 written only on the ranges that change them, which is the main saving
 against release 1.3 (154.2 mW at 850 MHz, R18). With the ports idle the
-standard cells draw 7.54 % of their full-load power at 1 GHz (own check
-``make idle-power``, R19), and 7.66 % at 850 MHz.
+standard cells draw 7.50 % of their full-load power at 1 GHz and 7.61 % at
+850 MHz (own check ``make idle-power``, R24).
 
 8 D-SACK enable
 ===============
@@ -601,17 +621,28 @@ Views                    ``build/flow/views``         ``build/eco/flow/views``
 ======================== ============================ ==========================
 
 The D-SACK revision is the base revision's final database changed by an ECO.
-In run R19 five spare flip-flops (``spare_SDFHx1_1``, ``_2``, ``_4``, ``_6``
-and ``_8``) became its new registers, 386 cells were added and the tie cell
-of ``ack_data[7]`` was removed. In release 1.9 (run R24) that tie cell is
-``_62176__1``. The ECO removed the wires of 750 nets, those that it changed
-and 559 whose wires lay over its new cells, and routed them again with the
-clock trunk's routing rule in place. The
-router also changed wires of nets that the ECO did not touch, and sign-off
-counts 1,142 nets rerouted and 391 ECO instances of the 500 allowed. The
-sign-off found the clock tree, ports, pin shapes, pin order, outline and the
-place of every base cell unchanged against the base, apart from the five
-spare flip-flops that the checks see renamed and the removed tie cell.
+In run R24 five spare flip-flops became its new registers as listed below,
+367 cells were added and the tie cell of ``ack_data[7]``, ``_62176__1``, was
+removed.
+
+=========================== ==================
+Register                    Spare flip-flop
+=========================== ==================
+``control.dsack_enable``    ``spare_SDFHx1_8``
+``pipeline.ag_dsack``       ``spare_SDFHx1_0``
+``pipeline.fm_dsack``       ``spare_SDFHx1_3``
+``ack_output.ack_data[7]``  ``spare_SDFHx1_5``
+``ack_output.skid_data[7]`` ``spare_SDFHx1_6``
+=========================== ==================
+
+The ECO removed the wires of 679 nets, those that it changed and 488 whose
+wires lay over its new cells, and routed them again with the clock trunk's
+routing rule in place. The router also changed wires of nets that the ECO
+did not touch, and sign-off counts 1,056 nets rerouted and 372 ECO instances
+of the 500 allowed (R24). The sign-off found the clock tree, ports, pin
+shapes, pin order, outline and the place of every base cell unchanged
+against the base, apart from the five spare flip-flops that the checks see
+renamed and the removed tie cell.
 
 Software written for the D-SACK revision runs on the base, which ignores the
 bit. A write to ``DSACK_ENABLE`` takes effect between two ranges, which the
@@ -648,18 +679,28 @@ limit revision. A write to ``LIMIT3`` takes effect between two ranges, which
 the host cannot choose.
 
 The limit revision is the base revision's final database changed in metal
-only (section 10). In run R19 the change wired up 23 spare gates (nine NAND2,
-one of them the D-SACK spare ``spare_NAND2xp5_0``, seven INVx1, four NOR2x1,
-two AOI22x1 and one BUFx4) and one spare flip-flop, ``spare_SDFHx1_8``, which
-became ``control.limit3$_SDFFE_PN0P_``. That flip-flop heads its chain's run
-of spares, so the chain keeps the base's order. No cell was added, removed,
-moved or resized, fill included, and the ECO changed 52 nets. The paths
-through the change keep 208.2 ps of setup slack at SS and 47.9 ps of hold
-slack at FF on the ECO stage's extraction, and the block's worst figures are
-179.2 ps of setup at SS (base 179.3 ps) and 10.2 ps of hold at FF (base
-10.2 ps). The layers whose shapes differ from the base's are M1 to M7 and
-V1 to V6, on 54 nets. The layers above M7 and every supply shape are
-unchanged. Sign-off's frozen check of the limit revision passed in R19.
+only (section 10). In run R24 the change wired up 23 spare gates of the
+modules (nine NAND2x1, seven INVx1, four NOR2x1, two AOI22x1 and one BUFx4)
+and one spare flip-flop, ``spare_SDFHx1_9``, which became
+``control.limit3$_SDFFE_PN0P_``. The change stitches the run of spares of
+chain 3 again with that flip-flop first, so the chain keeps its length and
+members. No cell was added, removed, moved or resized, fill included, and
+the ECO changed 54 nets. The figures of the ECO stage's extraction are given
+below (R24).
+
+=========================== =========== ==========
+Paths                       Setup at SS Hold at FF
+=========================== =========== ==========
+Through the change          +274.7 ps   +34.5 ps
+Whole block                 +182.8 ps   +6.6 ps
+Whole block, base revision  +182.8 ps   +10.1 ps
+=========================== =========== ==========
+
+The block's worst hold is the path from ``pipeline.wb_first[1]`` to
+``pipeline.rb_first[1]``. The layers whose shapes differ from the base's are
+M1 to M7 and V1 to V6, on 55 nets of the final DEF (R24). The layers above
+M7 and every supply shape are unchanged. Sign-off's frozen check of the
+limit revision passed in R24.
 
 The chip top can therefore exchange any revision for another without a
 change to its floorplan or its clock tree.
@@ -669,20 +710,20 @@ change to its floorplan or its clock tree.
 
 The base revision carries spare cells over the whole block, so that a later
 change can be made in metal only (design plan, sections 9.6 and 9.7). The
-spares of run R19's base are given below, 720 cells in all with their tie
+spares of run R24's base are given below, 734 cells in all with their tie
 cells (own check ``make spare-check``).
 
 ============== ===== =========================================================
 Spares         Count Content
 ============== ===== =========================================================
-Modules        42    Small gates (NAND2x1, NOR2x1, AOI22x1, OAI22x1, XNOR2x1,
+Modules        43    Small gates (NAND2x1, NOR2x1, AOI22x1, OAI22x1, XNOR2x1,
                      AO22x1, INVx1, BUFx2 and BUFx4), inputs tied low
 Scan flops     66    ``SDFHx1`` on the 37 clock branches that drive flip-flops,
                      at the ends of the chains (section 6)
 ============== ===== =========================================================
 
 Every logic cell lies within 22 um, Manhattan, of a module. In the base of
-run R19 the farthest lies 19.30 um from its nearest module. Every spare's
+run R24 the farthest lies 21.17 um from its nearest module. Every spare's
 name begins with ``spare_``. The spare gates and their tie cells are
 dont_touch. The spare flip-flops are not, because the clock tree builder
 stops at a dont_touch sink.
@@ -690,7 +731,7 @@ stops at a dont_touch sink.
 A metal-only change adds, removes, moves and resizes no cell, fill included,
 so the clock tree, the pins and the outline stay as they are. It needs new
 masks only for the metal and via layers that its wires use. The limit change
-of section 9 needed thirteen in run R19, M1 to M7 and V1 to V6, against
+of section 9 needed thirteen in run R24, M1 to M7 and V1 to V6, against
 eleven in R18, because the router's wires for the changed nets climbed to
 M7. Since nothing can be resized or buffered, such a change only has the
 timing that its wires give, and its ECO stage fails if the extraction misses
@@ -710,9 +751,9 @@ them.
      - What the top verifies
    * - Hold, flat
      - Hold at FF in both modes with the block's netlist and SPEF in place.
-       The block keeps at least 6 ps of hold slack (+10.2 ps in all three
-       revisions, R19), because a top loses 4 to 6 ps against the block
-       alone.
+       The block keeps at least 6 ps of hold slack (+10.1 ps in the base
+       and the D-SACK revision and +6.6 ps in the limit revision, R24),
+       because a top loses 4 to 6 ps against the block alone.
    * - Clock balance
      - The ``clk`` and ``reg_clk`` pins are reached earlier than the top's
        registers by the block's insertion delay (section 5.1), and the port
@@ -748,7 +789,7 @@ them.
        at the die edge on M4 and M5.
    * - Layout
      - The register file cell is empty in the block's GDS. The block's
-       sign-off DRC ran in R19 on draws of 50 of the die's 247 windows of
+       sign-off DRC ran in R24 on draws of 50 of the die's 247 windows of
        every revision, so the chip DRC is the first to cover all of it.
 
 12 The 768-segment part
@@ -764,9 +805,8 @@ the same set of views as section 2 into ``build/768/flow/views``, with the
 same names and the same Liberty library names. The GDS holds an empty cell
 ``fakeregfile_128x64`` for its 17 instances.
 
-The differences from the base are listed below. The outline, utilisation,
-pin and strap figures are those of run R24, and the timing, clock tree, power
-and drop figures those of run R23.
+The differences from the base are listed below. Every figure is that of run
+R24.
 
 ====================== ==================================== ==========================================
 Item                   Base                                 ``sack_768``
@@ -780,18 +820,21 @@ West pins, M4          y = 178.044 to 9.996 um, 0.432 um    y = 162.684 to 13.30
 North pins, M5         x = 4.188 to 47.964 um, 0.576 um     x = 4.188 to 37.020 um, 0.432 um
 South pins, M5         x = 4.188 to 117.276 um, 5.952 um    x = 4.188 to 106.332 um, 5.376 um
 M9 straps, each net    11, 10.8 um pitch                    10, 10.8 um pitch, y = 2.151 to 164.709 um
-Setup at SS, hold      +185.3 ps, +10.2 ps                  +51.9 ps, +10.1 ps
-Clock tree at SS       265.4 ps, skew 31.5 ps               286.4 ps, skew 49.3 ps
-Power on the workload  118.92 mW at TT                      100.73 mW at TT
-Static drop at TT      1.31 % (9.14 mV)                     1.23 % (8.59 mV)
+Setup at SS, hold      +182.8 ps, +10.1 ps                  +29.4 ps, +10.2 ps
+Clock tree at SS       288.7 ps, skew 58.0 ps               296.6 ps, skew 53.2 ps
+Power on the workload  119.05 mW at TT                      101.14 mW at TT
+Static drop at TT      1.42 % (9.91 mV)                     1.33 % (9.33 mV)
 ====================== ==================================== ==========================================
 
 The pins of each edge keep the base's order and spacing rule (section 3.2)
 and move with the smaller outline. The first M9 straps of ``VSS`` and ``VDD``
-lie at x = 5.36 and 8.96 um, as in the base. The part's worst hold, +10.1 ps
-in shift (R23), is the path from ``scan_in[6]`` to the first flop of chain 6,
-held to the input budget's minimum delay of 0, which the top must keep. The setup margin of +51.9 ps rests, like the base's, on the
-register file's typical-only timing model.
+lie at x = 5.36 and 8.96 um, as in the base. The part's worst hold, +10.2 ps
+at FF in both modes (R24), is the base's path from ``pipeline.ag_base[4]`` to
+the context 0 register file. At SS and TT its worst shift hold is the path
+from ``scan_in[3]`` to ``pipeline.fm_aged_right[22]`` (+14.2 ps at SS), held
+to the input budget's minimum delay of 0, which the top must keep. The setup
+margin of +29.4 ps, from the context 1 to the context 2 register file, rests
+like the base's on the register file's typical-only timing model.
 
 A host that serves both parts must not assume the base's window. A range up
 to 1,024 segments above *A* that the base accepts can lie beyond the part's

@@ -402,13 +402,13 @@ their old order, where the D-SACK ECO finds them. A synchroniser's second
 stage stays behind its first. The first flop takes the port buffer's net, and
 the scan output gate moves to the new last flop where it changed. The table
 below gives the links between neighbours that share a leaf, before and after
-(run R23).
+(run R24).
 
 ================ ======== ======== ============== =============
 Configuration    Leaves   Links    Shared before  Shared after
 ================ ======== ======== ============== =============
-``sack``         518      4,061    1,501          3,472
-``sack_768``     441      3,671    1,490          3,164
+``sack``         497      4,064    1,640          3,500
+``sack_768``     432      3,673    1,474          3,178
 ================ ======== ======== ============== =============
 
 The chain list that the scan shift simulation and the revisions read is the
@@ -1501,8 +1501,8 @@ Scan chains                       9 of 9, 3,680 of 3,684 flops
 ================================= ==================================
 
 Hold at FF keeps 7.7 ps in ``func`` and 5.8 ps in ``shift`` against the base's
-10.2 ps. The post-route stage times the functional constraints only, and
-repairs hold only below its floor of 6 ps.
+10.2 ps. That build's post-route stage timed the functional constraints
+only and repaired hold only below its floor of 6 ps.
 
 13.4 Size of sack_768
 ---------------------

@@ -8,7 +8,7 @@ Flagfish-SACK release notes
 Flagfish-SACK is the selective-acknowledgment scoreboard of one 400GbE
 analyzer port, one flat block ``sack`` in ASAP7. Each release is one commit
 with the build of one run, signed off with the release bars. Releases 1.6
-to 1.8 cover five configurations: the base revision ``sack`` at 850 MHz and at
+to 1.9 cover five configurations: the base revision ``sack`` at 850 MHz and at
 1 GHz on one final database, the D-SACK revision ``sack_dsack`` and the
 limit revision ``sack_limit3`` at 850 MHz on their own databases built on
 the base, and the 768-segment part ``sack_768`` at 850 MHz on its own
@@ -21,20 +21,22 @@ Release Commit  Run  Content
 ======= ======= ==== ====================================================
 1.0     9dca812 R15  Base and D-SACK revisions
 1.1     8117aab R16  Post-route stages
-1.2     d8d7ee8 R17  Spare cells and the limit revision (section 8)
-1.3     2525c45 R18  The 1 GHz speed grade (section 7)
-1.4     3b05ba9 R19  Power and area recovery (section 6)
+1.2     d8d7ee8 R17  Spare cells and the limit revision (section 9)
+1.3     2525c45 R18  The 1 GHz speed grade (section 8)
+1.4     3b05ba9 R19  Power and area recovery (section 7)
 1.5     5587d4e R20  Verification closed, rebuilt from an empty build
-                     (section 5)
-1.6     d89c312 R21  The 768-segment part (section 4)
-1.7     7d22628 R22  One layout from any checkout (section 3)
+                     (section 6)
+1.6     d89c312 R21  The 768-segment part (section 5)
+1.7     7d22628 R22  One layout from any checkout (section 4)
 1.8     7b96564 R23  Scan chains on the clock tree, hold in both modes
-                     (section 2)
+                     (section 3)
+1.9     c3ed9e5 R24  Command order, register reset payload, die at
+                     1.5:1 (section 2)
 ======= ======= ==== ====================================================
 
 Every release from 1.3 to 1.7 gave the sign-off summary below with
-``--release``. Releases 1.3 to 1.5 have no ``sack_768`` line. Release 1.8's
-summary is in section 2.
+``--release``. Releases 1.3 to 1.5 have no ``sack_768`` line. The summaries
+of releases 1.8 and 1.9 are in sections 3 and 2.
 
 ::
 
@@ -44,7 +46,84 @@ summary is in section 2.
    SIGNOFF PASS sack_limit3: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS sack_768: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-2 Release 1.8
+2 Release 1.9
+=============
+
+Release 1.9 is commit c3ed9e5 with the build of run R24 (record R24). It
+mends two RTL faults in the base RTL, which both revisions and the part
+share, and sizes the die at 1.5:1, so every configuration is built anew from
+synthesis. Limits, uncertainties, margins and timing exceptions are
+unchanged. All five configurations are signed off (``--release``, SIGNOFF
+PASS), and ``signoff/pending`` is empty::
+
+   SIGNOFF PASS sack: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sack_1ghz: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS sack_dsack: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sack_limit3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+   SIGNOFF PASS sack_768: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+2.1 Changes
+-----------
+
+* A register command enters the pipeline behind the ranges that the input
+  buffer holds when it is raised, and ahead of every range taken later, at
+  one slot per command (design plan, section 4.1, design review R20). Before,
+  a command that met output backpressure overtook those ranges.
+* The register port's payload clock gate is enabled without the reset term,
+  so an asserting register reset can no longer raise the request to the core
+  over the previous payload (design plan, section 7, design review R21). The
+  proof ``reset_payload`` fails on the old form.
+* The die, not the core, is 1.5 times as tall as it is wide: 121.500 x
+  182.250 um in the base and 111.186 x 166.860 um in the part, where release
+  1.8's were 1.482:1 and 1.481:1. Both die caps bind (design plan, sections
+  9.1 and 13.3). The floorplan check measures the die.
+* The post-route stage repairs hold whenever it is below its 10 ps margin,
+  so that the limit revision's metal-only change, which cannot add buffers,
+  keeps the 6 ps floor.
+* The interface specification states seven behaviours that it left open
+  (``ack_data`` after a core reset, the latency conditions, ``rng_ready``
+  per command and after an ``ENABLE`` write, the length of a plain register
+  access, ``reg_rdata`` at power-up, blocks above *A'* modulo 2^32 and
+  ``BUSY``).
+
+No ECO or metal change of an earlier release is retired: the D-SACK ECO and
+the limit change run on the new base, with their exceptions naming the new
+base's spares and tie cell.
+
+2.2 Results
+-----------
+
+The table below gives the main figures of R24 beside R23's.
+
+=========================== ================= =================
+Figure                      ``sack``          ``sack_768``
+=========================== ================= =================
+Die, um                     122.040 x 180.900 111.942 x 165.780
+                            / 121.500 x       / 111.186 x
+                            182.250           166.860
+Die ratio                   1.482 / 1.500     1.481 / 1.501
+Setup at SS                 +9.3 / +6.8 ps    +51.9 / +29.4 ps
+                            at 1 GHz
+Hold at FF, func and shift  +10.2, +10.2 /    +10.7, +10.1 /
+                            +10.1, +10.1 ps   +10.2, +10.2 ps
+Worst slew                  288.4 / 288.4 ps  286.0 / 288.2 ps
+Standard-cell area, um2     5,143.3 / 5,147.3 4,379.7 / 4,437.5
+Placed cells                39,501 / 39,306   33,536 / 34,070
+Hold buffers                712 / 642         833 / 870
+Power at TT                 118.92 / 119.05   100.73 / 101.14
+                            mW at 850 MHz     mW
+=========================== ================= =================
+
+The limit revision keeps 6.6 ps of hold at FF, against 10.2 ps in R23
+(known weaknesses, section 2.6).
+
+.. figure:: images/routed_768.png
+   :width: 276px
+   :alt: Routed 768-segment part of release 1.9: the band in the west, the context column, and four bitmap bank columns of three with context 4 on the first
+
+   Figure 1. Routed 768-segment part, run R24
+
+3 Release 1.8
 =============
 
 Release 1.8 is commit 7b96564 with the build of run R23, made from bed2ee5,
@@ -59,7 +138,7 @@ from the clock tree on. All five configurations are signed off
    SIGNOFF PASS sack_limit3: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS sack_768: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-2.1 Changes
+3.1 Changes
 -----------
 
 * The clock tree stage orders the scan chains on the clock leaves before
@@ -74,7 +153,7 @@ from the clock tree on. All five configurations are signed off
 * ``make hold-buffers`` classes the hold buffers by the endpoint they serve,
   among the own checks.
 
-2.2 Results
+3.2 Results
 -----------
 
 The table below gives the main figures of R23 beside R22's.
@@ -96,9 +175,9 @@ Power at TT                 118.96 / 118.92   100.79 / 100.73
 =========================== ================= =================
 
 The development build R23a, in a checkout of another length, gave the same
-64 hand-off files. Release 1.7 builds from 7d22628 as section 9 describes.
+64 hand-off files. Release 1.7 builds from 7d22628 as section 10 describes.
 
-3 Release 1.7
+4 Release 1.7
 =============
 
 Release 1.7 is commit 7d22628 with the build of run R22, made from a64da93,
@@ -108,7 +187,7 @@ It removes every absolute path of the machine from the netlists, views and
 databases, and makes the flow repeat. All five configurations are signed
 off (``--release``, SIGNOFF PASS), and ``signoff/pending`` is empty.
 
-3.1 Cause
+4.1 Cause
 ---------
 
 Release 1.6's build R21 had routed two nets of the part otherwise than every
@@ -120,7 +199,7 @@ The cause of R21's different routing is therefore a difference between runs
 of OpenROAD at eight threads, which first shows inside ``repair_timing``,
 and not the checkout path (record R22, section 1).
 
-3.2 Fix
+4.2 Fix
 -------
 
 Every ``repair_design``, ``repair_timing`` and ``estimate_parasitics`` runs
@@ -132,14 +211,14 @@ reference register resolved on the layout (``flow/scripts/views_sdc.tcl``).
 No netlist, view or database therefore holds a path of the machine. Every
 generated name of synthesis is kept.
 
-3.3 Path check
+4.3 Path check
 --------------
 
 ``make ci-paths`` (in CI) and ``make path-check`` (in ``make signoff``) fail
 on any absolute path. The check's own test puts the checkout path into one
 wire's name and must see it fail.
 
-3.4 Release build
+4.4 Release build
 -----------------
 
 A fresh clone of a64da93 in a checkout of 11 characters, with an empty build
@@ -158,7 +237,7 @@ R21's once the checkout path is cut from R21's names. The D-SACK revision
 has 391 ECO instances with its tree and placement frozen, and the limit
 revision is metal-only on spares, on 13 masks (M1 to M7, V1 to V6).
 
-3.5 The 768-segment part
+4.5 The 768-segment part
 ------------------------
 
 The part's wiring is that of its first layout R21a, and R21's figures came
@@ -184,17 +263,7 @@ with DRC, LVS, equivalence, gate simulation, coverage and mutants (record
 R22, sections 6 and 8). The part's views are built by ``make views-768``
 and are described in the integration notes, section 12.
 
-Figure 1 shows the routed part of run R23 (release 1.8, the same placement
-as R22), made by ``make layout-image-768``
-and reduced with ImageMagick, drawn at the same scale as the base.
-
-.. figure:: images/routed_768.png
-   :width: 276px
-   :alt: Routed 768-segment part: the band in the west, the context column, and four bitmap bank columns of three with context 4 on the first
-
-   Figure 1. Routed 768-segment part, run R23
-
-3.6 Development build and CI
+4.6 Development build and CI
 ----------------------------
 
 A development build at 9078fa5, which has the same layout inputs, in a
@@ -211,7 +280,7 @@ the path check included, at 9078fa5, whose CI files are those of release
 17 min 31 s. The commits after 1b0717c change the record and the README
 only.
 
-4 Release 1.6
+5 Release 1.6
 =============
 
 Release 1.6 is commit d89c312 with the build of run R21. It adds the
@@ -221,7 +290,7 @@ base's or the revisions' layouts in effect. The records are R21 for the
 build, R21a for the part's floorplan and first layout, and T05 for the
 part's verification.
 
-4.1 The 768-segment part
+5.1 The 768-segment part
 ------------------------
 
 ``sack_768`` is the base function with a 768-segment window, the low end
@@ -272,7 +341,7 @@ standard cells and 3,610.2 um2 of cell area. Its outline is the largest
 1.5:1 core within the die cap, a core of 107.622 x 161.460 um in a die of
 111.942 x 165.780 um (18,557.7 um2), at 48.26 % with the macros.
 
-4.2 Mutant draws on the part
+5.2 Mutant draws on the part
 ----------------------------
 
 The part's mutant scores are given below as caught of 30 (all mutants) and
@@ -293,7 +362,7 @@ Seed 52    25, 19 (below the bar) 28, 20
 
 The release runs gave CI's 28 of 30 and 20 of 20 as well.
 
-4.3 Release build
+5.3 Release build
 -----------------
 
 A fresh clone of commit 7b70a3a with an empty build folder ran ``make
@@ -316,7 +385,7 @@ R20's, apart from the checkout path in 89 net names (record R21, section 3),
 so R21 rebuilt those three layouts unchanged.
 
 The part's figures from the release build are given below beside its first
-layout R21a. R21's routing of the part did not repeat (section 3.1).
+layout R21a. R21's routing of the part did not repeat (section 4.1).
 
 ========================================= ========================= ====================
 Figure                                    R21a (development build)  R21 (release)
@@ -334,7 +403,7 @@ Utilisation                               53.68 %                   53.68 %
 Three more DRC draws on the part's release layout (``--only drc --seed``
 161, 162 and 163, each with its own ``--out``) passed, three of three.
 
-4.4 CI
+5.4 CI
 ------
 
 ``make test`` adds the part's bench, coverage and mutants (``make
@@ -345,7 +414,7 @@ it, at e5f2c45, alone, in 17 min 18 s, and at 6863c11 (release 1.6, with the
 proof ``window_near``) in 13 min 25 s, with a detailed routing run of the
 part beside it.
 
-5 Release 1.5
+6 Release 1.5
 =============
 
 Release 1.5 is commit 5587d4e with the build of run R20. It closes the
@@ -356,7 +425,7 @@ database, and the D-SACK and limit revisions are signed off at 850 MHz on
 their own databases built on that base. The records are R20 for the build
 and T04 for the verification.
 
-5.1 Release build
+6.1 Release build
 -----------------
 
 A fresh clone of the release commit with an empty build folder ran ``make
@@ -375,7 +444,7 @@ path (record R20, section 3). Three more DRC draws on each configuration
 twelve of twelve. Six of them were run a second time after the first run
 stopped on a full disk (record R20, section 2).
 
-5.2 Mutant scores
+6.2 Mutant scores
 -----------------
 
 The mutant scores of sign-off's draws are given below as caught of 30 (all
@@ -396,7 +465,7 @@ Seed 51    26, 20                                27, 20
 Seed 52    29, 19                                29, 20
 ========== ===================================== ===========================
 
-5.3 Tests and proofs
+6.3 Tests and proofs
 --------------------
 
 Tested
@@ -424,7 +493,7 @@ Listed
    94, which sign-off set aside, and CI's mutant 0, which no simulation
    reaches (known weaknesses, sections 4.1 and 4.2, and record T04).
 
-5.4 Status and CI
+6.4 Status and CI
 -----------------
 
 ``signoff/pending`` was empty. The case coverage table of the design plan,
@@ -439,13 +508,13 @@ build, at 13d8dd1 in 20 min 26 s beside six DRC draws, and at a7a9a8d,
 alone, in 15 min 29 s. It starts the proofs first and runs them beside the
 simulation steps.
 
-6 Release 1.4
+7 Release 1.4
 =============
 
 Release 1.4 is commit 3b05ba9 with the build of run R19. It recovers power
 and area on the same two grades.
 
-6.1 Changes
+7.1 Changes
 -----------
 
 The changes from release 1.3 are listed below.
@@ -473,7 +542,7 @@ The changes from release 1.3 are listed below.
 * The RTL freeze moves to commit b18eefc, the last commit of this release
   that changes ``rtl/``, for the power report of record R19, section 1.
 
-6.2 Release build
+7.2 Release build
 -----------------
 
 At commit 3b05ba9, ``make -j2 signoff THREADS=8 SIGNOFF_ARGS=--release``
@@ -487,7 +556,7 @@ revision's sign-off to the out-of-memory killer and was run again alone
 (``--only drc --seed`` 131, 132 and 133, each with its own ``--out``) passed
 as well.
 
-6.3 Figures against the release targets
+7.3 Figures against the release targets
 ---------------------------------------
 
 The figures below against the targets of release 1.4 are those of the
@@ -508,7 +577,7 @@ Limit revision                           Metal-only                   11 masks  
                                                                                          added, removed, moved or resized
 ======================================== ============================ ================== ===========================================
 
-6.4 Views
+7.4 Views
 ---------
 
 The base revision ships in both grades from one set of views in
@@ -517,7 +586,7 @@ grade's period from ``CLK_PERIOD_PS`` (1176 or 1000 ps). The D-SACK
 revision's views are in ``build/eco/flow/views`` and the limit revision's in
 ``build/limit3/flow/views`` (integration notes, section 2).
 
-7 Release 1.3
+8 Release 1.3
 =============
 
 Release 1.3 is commit 2525c45 with the build of run R18. At that commit,
@@ -540,7 +609,7 @@ from ``CLK_PERIOD_PS`` (1176 or 1000 ps). The D-SACK revision's views are in
 ``build/eco/flow/views`` and the limit revision's in
 ``build/limit3/flow/views`` (integration notes, section 2).
 
-8 Release 1.2
+9 Release 1.2
 =============
 
 Release 1.2 is commit d8d7ee8 with the build of run R17, and its base RTL
@@ -573,20 +642,22 @@ and five new registers marked in the west band.
 
    Figure 4. ECO of the D-SACK revision, run R17
 
-9 Building the earlier releases
-===============================
+10 Building the earlier releases
+================================
 
-Releases 1.0 to 1.7 stay buildable from their commits (section 1). In a
+Releases 1.0 to 1.8 stay buildable from their commits (section 1). In a
 clean clone, ``git checkout`` the commit, make ``build/`` an empty folder
 (or a link to one), and run ``make signoff THREADS=8 SIGNOFF_ARGS=--release``.
 That builds the release's revisions and applies the release bars against
-the figures recorded in that commit. None of them was rebuilt for release
-1.8. Release 1.7 (7d22628) was built and signed off so in run R22, against
+the figures recorded in that commit. None of them was rebuilt for releases
+1.8 and 1.9. Release 1.7 (7d22628) was built and signed off so in run R22, against
 the lock that still holds.
 
 Their lock item compares the project with today's lock, which holds the
 specification's limits (``signoff/sack.limits.toml`` and
-``signoff/sack_1ghz.limits.toml``) and no longer the testbench. The other
-checks judge each release as before. The checks that fail at some of these
+``signoff/sack_1ghz.limits.toml``) and the testbench. The testbench of
+release 1.9 holds the ``registers`` case of design review R20, so the lock
+item fails at every earlier commit, whose own testbench copy lacks it. The
+other checks judge each release as before. The checks that fail at some of these
 commits, and the checkout path that their files keep, are given in the known
 weaknesses, section 7.1.

@@ -5,13 +5,12 @@ Flagfish-SACK known weaknesses
 1 Design state
 ==============
 
-Release 1.8 of Flagfish-SACK (commit 7b96564, run R23) is signed off with
+Release 1.9 of Flagfish-SACK (commit c3ed9e5, run R24) is signed off with
 the release bars on all five configurations: the base revision at 850 MHz
 and 1 GHz, the D-SACK and limit revisions at 850 MHz, and the 768-segment
 part at 850 MHz. The weaknesses below remain open at that release, and each
-names the run or record that its figures come from. Release 1.8 keeps the
-floorplan and placement of R19 in the base and of R21a in the part, and
-rebuilt every stage from the clock tree on (record R23, section 8).
+names the run or record that its figures come from. Release 1.9 builds every
+layout anew from synthesis on its 1.5:1 dies (record R24).
 
 2 Timing, power and margins
 ===========================
@@ -19,9 +18,9 @@ rebuilt every stage from the clock tree on (record R23, section 8).
 2.1 Setup margin of the 1 GHz grade
 -----------------------------------
 
-The 1 GHz grade has 9.3 ps of setup slack at SS (run R23, 3.3 ps in R19 to
-R22), on the path from the context 2 register file's read data into the
-context 1 register file's write data. The path starts at the register file's clock-to-output,
+The 1 GHz grade has 6.8 ps of setup slack at SS (run R24, 9.3 ps in R23),
+on the path from the context 2 register file's read data into the context 1
+register file's write data. The path starts at the register file's clock-to-output,
 so the grade rests on the register file's typical-only timing model.
 
 2.2 Revisions at 1.0 ns
@@ -29,15 +28,15 @@ so the grade rests on the register file's typical-only timing model.
 
 The D-SACK revision met 1.0 ns by 2.5 ps and the limit revision by 3.2 ps in
 run R19 (record R19, section 7). These are figures only, since both are
-850 MHz parts, and they were not measured again on the layouts of R23.
+850 MHz parts, and they were not measured again on the layouts of R23 and
+R24.
 
 2.3 Margins of the 768-segment part
 -----------------------------------
 
-The part's utilisation of 53.27 % sits at the cap-bound outline, 1.7 points
-below the limit (run R23). Its hold of 10.1 ps in shift and 10.7 ps in func,
-and its worst slew of 286.0 ps, close the margins that release 1.7 left
-open (record R23, section 8).
+The part's utilisation of 53.63 % sits at the cap-bound outline, 1.4 points
+below the limit, and its setup slack at SS is 29.4 ps (run R24, 51.9 ps in
+R23). Its hold is 10.2 ps in both modes and its worst slew 288.2 ps.
 
 2.4 Static drop estimates
 -------------------------
@@ -54,6 +53,16 @@ unchanged word on 99.8 % of the trace workload's ranges (design plan,
 section 15.2). The high mask word's bank is written on single-word ranges
 too, which costs about 1 mW (record R19, section 10).
 
+2.6 Hold of the limit revision
+------------------------------
+
+The limit revision keeps 6.6 ps of hold at FF in both modes (run R24), 0.6 ps
+above the 6 ps that the block keeps for a top level, on the path from
+``pipeline.wb_first[1]`` to ``pipeline.rb_first[1]``, against 10.1 ps in the
+base. Its metal-only change cannot add buffers, so the base's post-route
+stage repairs to its 10 ps margin to leave it room, and the change's wires
+took 3.5 ps of it. Why that path lost hold was not traced.
+
 3 Revisions
 ===========
 
@@ -65,12 +74,14 @@ held ACK bit 7 low and the five spare flops). These change with each new
 synthesis or placement of the base, and they were taken from R24's base
 (design review, section 3, P1).
 
-3.2 One spare flop for both revisions
--------------------------------------
+3.2 Spare flops of the revisions
+--------------------------------
 
-The limit revision and the D-SACK revision both turn ``spare_SDFHx1_8``
-into their control bit, so a revision with both changes would need another
-spare flop. No such revision is part of the release.
+Each revision takes the free spare flops nearest to its logic, so the
+choice follows the base's placement. In R24 the D-SACK revision takes
+``spare_SDFHx1_0``, ``_3``, ``_5``, ``_6`` and ``_8`` and the limit revision
+``spare_SDFHx1_9``, where in R23 both took ``spare_SDFHx1_8``. A revision with
+both changes is not part of the release, and no check plans for one.
 
 3.3 Structure matching of the limit change
 ------------------------------------------
@@ -355,17 +366,17 @@ later release.
 7 Earlier releases
 ==================
 
-7.1 Rebuilding releases 1.0 to 1.6
+7.1 Rebuilding releases 1.0 to 1.8
 ----------------------------------
 
-Releases 1.0 to 1.6 build from their commits (release notes, section 9), but
-not every check passes there, and none of them was rebuilt for release 1.7 or
-1.8.
-Their lock item compares the project with today's lock. Releases 1.0 to 1.2
-have no 1 GHz limits file, so the lock item fails at each of them. At
+Releases 1.0 to 1.8 build from their commits (release notes, section 10), but
+not every check passes there, and none of them was rebuilt for a later
+release. Their lock item compares the project with today's lock, whose
+testbench holds a case that their own copies lack, so the lock item fails at
+every one of them. Releases 1.0 to 1.2 also have no 1 GHz limits file. At
 2525c45 (release 1.3) the D-SACK revision's own utilisation check fails as
-it did in R18 (55.44 %), so that make ends with exit status 1. Their
-netlists, databases and views keep the checkout path in 89 net names and in
+it did in R18 (55.44 %), so that make ends with exit status 1. The
+netlists, databases and views of releases 1.0 to 1.6 keep the checkout path in 89 net names and in
 the source attributes, and their SDC views source the sign-off tool's SDC
 file by its absolute path. Their files therefore differ between checkouts
 at different paths, and they have no path check.

@@ -15,9 +15,9 @@ from the same RTL (`SACK_BANKS=12`).
 
 <img src="doc/images/routed.png" width="300" alt="Routed layout: signal and clock wiring over the I/O and control band in the west, the context column and four bitmap bank columns">
 
-The picture is the routed base revision of run R23, release 1.8 (commit
-7b96564), made by `make layout-image` and reduced with ImageMagick, with the
-supply grid and fill hidden. It keeps R19's floorplan and placement. The register
+The picture is the routed base revision of run R24, release 1.9 (commit
+c3ed9e5), drawn by `flow/scripts/route_image.tcl` (`make layout-image`) and
+reduced with ImageMagick, with the supply grid and fill hidden. The register
 port pins are on the north edge, the scan pins on the south edge and the
 range and ACK pins on the west edge. The pictures of the 768-segment part and
 of the revisions' spares and changes are in the
@@ -26,75 +26,81 @@ of the revisions' spares and changes are in the
 ## Targets and results
 
 The table gives each target of the specification with the figures of run
-R23, the release 1.8 build (record `runs/R23_release.rst`, section 8, where
-R22's figures stand beside them). Runs are listed in `runs/runs.csv` and the
+R24, the release 1.9 build (record `runs/R24_release.rst`, section 7, where
+R23's figures stand beside them). Runs are listed in `runs/runs.csv` and the
 recorded sign-off figures in `runs/signoff.csv`.
 
 | Target | Limit | `sack`, 850 MHz | `sack_1ghz` | `sack_dsack`, 850 MHz | `sack_limit3`, 850 MHz | `sack_768`, 850 MHz |
 |---|---|---|---|---|---|---|
-| Run | | R23 | R23 | R23 | R23 | R23 |
-| Setup at SS, extracted | 1.176 ns or 1.0 ns, slack >= 0 | +185.3 ps | +9.3 ps | +161.4 ps | +185.3 ps | +51.9 ps |
-| Hold at FF, `func` and `shift` | >= 0, block keeps 6 ps | +10.2, +10.2 ps | +10.2, +10.2 ps | +10.2, +10.2 ps | +10.2, +10.2 ps | +10.7, +10.1 ps |
-| Shift setup at SS | >= 0 | +380.1 ps | +204.1 ps | +352.7 ps | +216.5 ps | +440.5 ps |
-| Worst slew at SS, TT, FF, both modes | <= 320 ps (project 304 ps) | 288.4, 260.9, 261.4 ps | the same | 288.4, 274.2, 270.5 ps | 288.4, 260.9, 261.4 ps | 286.0, 269.8, 279.8 ps |
+| Run | | R24 | R24 | R24 | R24 | R24 |
+| Setup at SS, extracted | 1.176 ns or 1.0 ns, slack >= 0 | +182.8 ps | +6.8 ps | +145.9 ps | +182.8 ps | +29.4 ps |
+| Hold at FF, `func` and `shift` | >= 0, block keeps 6 ps | +10.1, +10.1 ps | +10.1, +10.1 ps | +10.1, +10.1 ps | +6.6, +6.6 ps | +10.2, +10.2 ps |
+| Shift setup at SS | >= 0 | +357.8 ps | +181.8 ps | +344.4 ps | +274.7 ps | +472.8 ps |
+| Worst slew at SS, TT, FF, both modes | <= 320 ps (project 304 ps) | 288.4, 267.3, 279.3 ps | the same | 288.6, 267.3, 279.3 ps | 288.9, 267.3, 279.3 ps | 288.2, 267.2, 277.0 ps |
 | Throughput (bench workload) | >= 850 or 1,000 Mranges/s | 850.3 | 1000 | 850.3 | 850.3 | 850.3 |
 | Latency, range to ACK | <= 12 cycles, 8 by design | 8 | 8 | 8 | 8 | 8 |
-| Outline | 1.5:1, 48 % of the frozen netlist, at most 22,170 um2 (`sack_768` 18,560 um2) | 122.040 x 180.900 um, 22,077 um2, 48.0 % of the core | the same die | the same outline | the same outline | 111.942 x 165.780 um, 18,557.7 um2, 48.26 % (the cap binds) |
-| Utilisation after routing (own check) | at most 7 points above 48 % | 53.69 % | 53.69 % | 53.89 % | 53.69 % | 53.27 % |
-| Cells, synthesised and placed | about 39,400 (design plan, section 9.1), `sack_768` about 31,000 (section 13.4) | 33,987, 39,501 | the same | 33,852 (own synthesis), 39,891 | 34,008 (own synthesis), 39,501 | 29,938, 33,536 |
-| Standard-cell area | reported | 5,143.3 um2 | the same | 5,184.3 um2 | 5,143.3 um2 | 4,379.7 um2 |
-| Hold buffers, of them on scan inputs (own census) | reported | 712, 271 | the same | 712, 271 | 712, 271 | 833, 240 |
-| ECO instances (added and moved) | <= 500 | not applicable | not applicable | 396 | 0 (metal-only, 13 masks) | not applicable |
-| SLVT share (own check) | <= 32 % | 13.66 % | 13.66 % | 14.49 % | 13.66 % | 12.51 % |
-| Clock insertion, skew (own check, final SPEF) | <= 350 ps, <= 80 ps | 265.4 ps, 31.5 ps | the same tree | 265.8 ps, 31.5 ps | 265.4 ps, 31.5 ps | 286.4 ps, 49.3 ps |
+| Outline | die 1.5:1, 48 % of the frozen netlist, at most 22,170 um2 (`sack_768` 18,560 um2) | 121.500 x 182.250 um (1.5000), 22,143.4 um2, 48.36 % of the core (the cap binds) | the same die | the same outline | the same outline | 111.186 x 166.860 um (1.5007), 18,552.5 um2, 48.53 % (the cap binds) |
+| Utilisation after routing (own check) | at most 7 points above 48 % | 53.56 % | 53.56 % | 53.74 % | 53.56 % | 53.63 % |
+| Cells, synthesised and placed | about 39,400 (design plan, section 9.1), `sack_768` about 31,000 (section 13.4) | 34,756, 39,306 | the same | 33,976 (own synthesis), 39,672 | 34,307 (own synthesis), 39,306 | 30,353, 34,070 |
+| Standard-cell area | reported | 5,147.3 um2 | the same | 5,186.8 um2 | 5,147.3 um2 | 4,437.5 um2 |
+| Hold buffers, of them on scan inputs (own census) | reported | 642, 283 | the same | 642, 283 | 642, 283 | 870, 297 |
+| ECO instances (added and moved) | <= 500 | not applicable | not applicable | 372 | 0 (metal-only, 13 masks) | not applicable |
+| SLVT share (own check) | <= 32 % | 12.03 % | 12.03 % | 12.83 % | 12.03 % | 12.58 % |
+| Clock insertion, skew (own check, final SPEF) | <= 350 ps, <= 80 ps | 288.7 ps, 58.0 ps | the same tree | 289.3 ps, 58.0 ps | 288.7 ps, 58.0 ps | 296.6 ps, 53.2 ps |
 | Router violations, read-back, DRC, LVS | 0 | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass | 0, 0, 0, pass |
 | Equivalence, final to synthesised netlist | proved | proved | proved | proved (own synthesis) | proved (own synthesis) | proved |
-| Static IR drop at TT | <= 3 % | 1.31 % (9.14 mV), 1.5 mW per macro | 1.54 % (10.76 mV), 1.8 mW per macro | 1.31 % | 1.31 % | 1.23 % (8.59 mV), 1.5 mW per macro |
-| Power on the workload at TT | reported | 118.92 mW | 140.09 mW | 119.01 mW | 118.92 mW | 100.73 mW |
-| Idle power (own check) | <= 15 % of full load | 7.68 % | 7.56 % | 7.67 % | 7.68 % | 6.57 % |
-| Scan chains (own check) | every chain shifts | 9 of 9, 4,070 of 4,074 flops | the same | 9 of 9, 4,070 of 4,074 flops | 9 of 9, 4,070 of 4,074 flops | 9 of 9, 3,680 of 3,684 flops |
-| Spares (own check) | a module within 22 um of every logic cell (design plan, section 9.7) | 19.30 um | the same | 19.30 um | 19.30 um, 23 gates and 1 flop in use | 19.55 um |
+| Static IR drop at TT | <= 3 % | 1.42 % (9.91 mV), 1.5 mW per macro | 1.67 % (11.67 mV), 1.8 mW per macro | 1.42 % | 1.42 % | 1.33 % (9.33 mV), 1.5 mW per macro |
+| Power on the workload at TT | reported | 119.05 mW | 140.25 mW | 119.14 mW | 119.05 mW | 101.14 mW |
+| Idle power (own check) | <= 15 % of full load | 7.61 % | 7.50 % | 7.60 % | 7.61 % | 6.99 % |
+| Scan chains (own check) | every chain shifts | 9 of 9, 4,073 of 4,077 flops | the same | 9 of 9, 4,073 of 4,077 flops | 9 of 9, 4,073 of 4,077 flops | 9 of 9, 3,682 of 3,686 flops |
+| Spares (own check) | a module within 22 um of every logic cell (design plan, section 9.7) | 21.17 um | the same | 21.17 um | 21.17 um, 23 gates and 1 flop in use | 19.65 um |
 | Layers | signals M2-M7, power M8-M9 | routing check passed | the same | the same | the same | the same |
 
 ## Status
 
-Release 1.8 is commit 7b96564 with the build of run R23, made in one make
-from an empty build folder at bed2ee5 (record `runs/R23_release.rst`), from
-which 7b96564 differs only in the recorded figures. It changes no RTL,
-testbench, constraint, floorplan or limit. The scan chains are ordered on
-the clock leaves after the tree, every stage from the tree on times both
-modes, and the ECO stages hold slew to 304 ps. The release history from 1.0
-on is in [doc/releases.rst](doc/releases.rst).
+Release 1.9 is commit c3ed9e5 with the build of run R24 (record
+`runs/R24_release.rst`). It mends two faults in the base RTL, which the
+revisions and the part share: a register command now enters behind the
+ranges that the input buffer holds, and the register port's payload loads
+whatever instant the register reset asserts at. The die, not the core, is
+now 1.5 times as tall as it is wide, and the post-route stage repairs hold
+below its 10 ps margin. Every configuration is built anew from synthesis.
+The release history from 1.0 on is in [doc/releases.rst](doc/releases.rst).
 
-Closed at release 1.8:
+Closed at release 1.9:
 
+* The testbench's `registers` run, with an INITIALISE and a READ raised over
+  two buffered ranges, passes on every configuration. Release 1.8's RTL
+  fails it with the ACK mismatch of range #27.
+* The proof `reset_payload` passes on the register port and fails on the
+  payload gate with the reset term.
+* The dies are 1.5000:1 and 1.5007:1 (release 1.8: 1.482:1 and 1.481:1), and
+  the floorplan check fails on release 1.8's die (`make check-floorplan-test`).
+* The interface specification states the seven behaviours that it left open.
 * All five configurations are signed off with `--release` (SIGNOFF PASS):
   `sack` and `sack_1ghz` 29 passed, `sack_dsack` and `sack_limit3` 30,
   `sack_768` 29.
 * Every own check passed, and the path check passed 98 of 98 files.
-* Hold buffers fell from 1,902 to 712 in the base and from 1,828 to 833 in
-  the part, and those on scan inputs to 19 % and 20 % of R22's.
-* Hold is at least 10.1 ps at FF in both modes in every configuration, and
-  the worst slew at most 288.4 ps.
-* A development build in a checkout of another path length gave the same 64
-  hand-off files (record R23, section 9).
 * `signoff/pending` is empty.
-* CI (`.ci/run`, clean clone, empty HOME): 10 of 10 steps at 6f84e9e in 17 min 33 s, alone.
+* CI (`.ci/run`, clean clone, empty HOME): 10 of 10 steps at c3ed9e5 in 1,786 s (29 min 46 s), beside the `--release` run.
 
-Open: the known weaknesses below.
+Open: the known weaknesses below. No ECO or metal change of an earlier
+release is retired, since the D-SACK ECO and the limit change run on the new
+base.
 
 ## Known weaknesses
 
 Each weakness is stated in full, with its figures and their run, in
 [doc/weaknesses.rst](doc/weaknesses.rst), in the section given.
 
-* The 1 GHz grade has 9.3 ps of setup slack at SS, on the typical-only macro model (2.1).
+* The 1 GHz grade has 6.8 ps of setup slack at SS, on the typical-only macro model (2.1).
 * The revisions met 1.0 ns by 2.5 and 3.2 ps in R19, as figures only, not measured again (2.2).
-* `sack_768` sits 1.7 points under the utilisation limit at its cap-bound outline (2.3).
+* `sack_768` sits 1.4 points under the utilisation limit at its cap-bound outline (2.3).
 * The static drop rests on estimated macro power (2.4).
 * The context memories write on every range (2.5).
+* The limit revision keeps 6.6 ps of hold at FF, 0.6 ps above the block's floor, which a metal-only change cannot repair (2.6).
 * The D-SACK revision's frozen exceptions name generated cells (3.1).
-* Both revisions use `spare_SDFHx1_8`, so a revision with both changes needs another spare flop (3.2).
+* The revisions' spare flops follow the placement, so a revision with both changes is not planned (3.2).
 * The limit change finds its nets by structure (3.3).
 * The bench cannot tell at which stage `LIMIT3` is sampled (3.4).
 * CI's mutant 0 survives in sign-off's count and is caught by a proof only (4.1).
@@ -104,7 +110,7 @@ Each weakness is stated in full, with its figures and their run, in
 * `sack_768`'s mutant 0 was matched by its note, not traced (4.5).
 * Verilator 5.046 misses class-method writes, so the bench drives pins from module processes (4.6).
 * The edges run is near its watchdog, and `start_word` takes about eight minutes (4.7).
-* The floorplan check's binding-cap branch ran only on a scratch netlist (4.8).
+* Two other reset crossings were judged harmless by reading, without a proof (4.8).
 * The placement bar no longer tells attempts apart (5.1).
 * Repair judges on its own estimate, so the post-route stage sizes only (5.2).
 * The routing check holds non-default rule nets to the LEF spacing (5.3).
@@ -122,7 +128,7 @@ Each weakness is stated in full, with its figures and their run, in
 * The AND prefix of the increments is written out in four RTL files (6.2).
 * The 12-bank units repeat parts of the 16-bank ones (6.3).
 * The chain order repeats walks of the test tree and scan scripts, and three scripts copy the Liberty patch (6.4).
-* Releases 1.0 to 1.6 fail some checks when rebuilt and keep the checkout path (7.1).
+* Releases 1.0 to 1.8 fail some checks when rebuilt, the lock item among them, and releases 1.0 to 1.6 keep the checkout path (7.1).
 
 ## Test command
 
@@ -160,7 +166,8 @@ lists at both grades, and the path check on every synthesised netlist, view
 and final and stage database (`make path-check`, `scripts/path_check.py`).
 It fails if any of them fails, and writes its outputs to `build/logs`. In
 R23 (`THREADS=8 SIGNOFF_JOBS=3`) it took 2 h 25 min from an empty build
-folder. `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
+folder, alone. R24's record run took 3 h 59 min in two parts (record R24,
+section 6). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
 `SIGNOFF_ARGS=--release` applies the release bars against that record. The
 command refuses the two together, so the record is written and committed
 first.
