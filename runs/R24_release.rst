@@ -251,7 +251,8 @@ met the new IN stage (``design: FAIL, expected PASS``). Its gold takes the
 two changed files from the checkout since cbe1c52, where it passes and its
 seeded fault still fails. At c3ed9e5, on a clean clone with an empty HOME,
 it passed all 10 steps in 1,786 s (29 min 46 s), beside the ``--release``
-run.
+run, and at e24af79, which adds documents only, in 1,417 s (23 min 37 s),
+alone.
 
 9 Not checked
 =============
@@ -262,3 +263,7 @@ run.
 * The part's 536 extra cells at global route against R23a were not traced.
 * The reset crossings of known weakness 4.8 were judged by reading only.
 * No DRC draw beyond the default ran on any R24 layout.
+* ``make check-floorplan-test`` and ``check-floorplan-test-768`` are not
+  part of CI or ``make signoff``. They ran once, on R24a's placed databases,
+  which equal R24's.
+* ``make trace`` and ``trace-depth16`` ran in the development checkout only.

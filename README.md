@@ -82,7 +82,7 @@ Closed at release 1.9:
   `sack_768` 29.
 * Every own check passed, and the path check passed 98 of 98 files.
 * `signoff/pending` is empty.
-* CI (`.ci/run`, clean clone, empty HOME): 10 of 10 steps at c3ed9e5 in 1,786 s (29 min 46 s), beside the `--release` run.
+* CI (`.ci/run`, clean clone, empty HOME): 10 of 10 steps at e24af79 in 1,417 s (23 min 37 s), alone, and at c3ed9e5 in 1,786 s beside the `--release` run.
 
 Open: the known weaknesses below. No ECO or metal change of an earlier
 release is retired, since the D-SACK ECO and the limit change run on the new
