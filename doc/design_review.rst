@@ -553,3 +553,16 @@ drop, the area or the pins. The findings are listed below in the same form.
      - The payload gate's enable leaves out the reset term, so the payload
        loads on every edge on which the request can rise (design plan 7)
      - Proof ``reset_payload``, which fails on the gate with the reset term
+   * - R22
+     - Register reset with a slow core clock. With ``clk`` at 9 ns and
+       ``reg_clk`` at 10 ns, a write of 9 to ``CONNECTION`` is accepted and
+       ``reg_rst_n`` falls. The host lowers ``reg_req`` on the next edge and
+       leaves 77 on the bus. On the edge after that, the payload gate opens
+       while the reset holds the request low, and the core, which takes the
+       withdrawn request up to two ``clk`` cycles after it falls, writes 77.
+     - Low
+     - ``clk`` must run at least 2.5 times as fast as ``reg_clk``
+       (interface specification, section 2.1, derived in design plan 7).
+       The RTL is unchanged.
+     - Proof ``reset_payload``: ``design`` passes at two ``clk`` edges per
+       ``reg_clk`` period and ``below_bound`` fails at one

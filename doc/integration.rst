@@ -760,9 +760,11 @@ them.
        paths meet the budgets of section 5.2 at every corner.
    * - Clocks
      - ``clk`` at no more than 850 MHz, or 1 GHz for a base device of the
-       1 GHz grade, and ``reg_clk`` at no more than 100 MHz, declared
-       asynchronous to each other, both running while their resets are low,
-       and both at 10 ns in shift. ``CLK_PERIOD_PS`` set to the grade's
+       1 GHz grade, and ``reg_clk`` at no more than 100 MHz, with ``clk``
+       at least 2.5 times as fast as ``reg_clk`` (250 MHz at 100 MHz,
+       design plan, section 7). Both declared asynchronous to each other,
+       both running while their resets are low, and both at 10 ns in
+       shift. ``CLK_PERIOD_PS`` set to the grade's
        period before ``sack_func.sdc`` is read.
    * - Resets
      - ``rst_n`` low for at least 4 ``clk`` cycles and ``reg_rst_n`` for at

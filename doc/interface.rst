@@ -61,7 +61,9 @@ Port          Dir Width Clock       Function
 ============= === ===== =========== ==================================================
 
 In functional operation ``scan_en``, ``test_mode`` and ``scan_in`` are held
-low. ``clk`` and ``reg_clk`` are asynchronous to each other.
+low. ``clk`` and ``reg_clk`` are asynchronous to each other. ``clk`` must run
+at least 2.5 times as fast as ``reg_clk`` for a register reset to act as
+section 6.2 states.
 
 2.2 Range stream
 ----------------
@@ -559,10 +561,11 @@ reset, such as an initialised connection, is lost.
 The register port reset does not reset the core. A request that is pending
 when ``reg_rst_n`` falls is withdrawn. If the core has already taken it, the
 core completes it without acknowledging it, and takes no new request until it
-has done so. The address, data and write enable that the core takes are always
-those of one whole request, never a mixture. A request that the host raises
-while ``reg_rst_n`` is low, or in the first cycles after it rises, is served
-once the synchronised reset has released.
+has done so. With the clocks of section 2.1, the address, data and write
+enable that the core takes are always those of one whole request, never a
+mixture. A request that the host raises while ``reg_rst_n`` is low, or in the
+first cycles after it rises, is served once the synchronised reset has
+released.
 
 When both resets are low together, each has its own effect. They may rise in
 either order.

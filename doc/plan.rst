@@ -341,7 +341,7 @@ Signal          Direction  Scheme
 Request         To core    Two-flop synchroniser
 Payload         To core    Write enable, address and write data held stable
                            while the request is high, loaded whenever the
-                           request can rise, no reset
+                           accept holds apart from its reset term, no reset
 Acknowledge     To port    Two-flop synchroniser
 Read data       To port    Held stable while the acknowledge is high
 Resets          In         ``rst_n`` and ``reg_rst_n`` each through a reset
@@ -354,10 +354,10 @@ payload flip-flops load on that edge, and the request to the core rises. The
 payload clock gate leaves out the reset term of the accept, because the
 asynchronous reset can reach the gate latch and the request flip-flop on
 different sides of one edge. The payload therefore loads on every edge on
-which the request rises. When
-the synchronised acknowledge rises, the read data is captured, ``reg_ack``
-rises and the request to the core falls. ``reg_ack`` falls once ``reg_req`` and
-the synchronised acknowledge are both low.
+which the request rises. When the synchronised acknowledge rises, the read
+data is captured, ``reg_ack`` rises and the request to the core falls.
+``reg_ack`` falls once ``reg_req`` and the synchronised acknowledge are both
+low.
 
 On the core side, an idle controller takes the payload when the synchronised
 request is high and the sweep has ended. A plain read or write is served at
@@ -368,12 +368,25 @@ acknowledge falls with the synchronised request. No new request is taken while
 a command is in the pipeline.
 
 A register reset therefore never lets an old command acknowledge the next
-request. Because the payload flip-flops have no reset and change only while
-the request is low, the core always takes the address, data and write enable
-of one whole request. The proof ``reset_payload`` (Scoreboard test vectors,
-section 6) lets the reset reach the gate latch and the request flip-flop on
-either side of the edge at which it asserts, and shows that the core takes
-only the payload of the request that it sees.
+request. Outside a register reset the payload flip-flops change only on the
+edge at which the request rises. While ``reg_rst_n`` holds the request low,
+the gate also opens on the edge after the host has lowered ``reg_req``, so
+the payload can change one ``reg_clk`` period after a withdrawn request fell.
+The core can still take that request up to the second ``clk`` edge after the
+last one at which its synchroniser saw the request high. The core therefore
+takes one whole request when two ``clk`` periods, the crossing's delay of at
+most 1.176 ns and up to 350 ps between the two trees' insertion delays fit
+in one ``reg_clk`` period. At 10 ns that holds for a ``clk`` period up to
+4.24 ns. The interface specification requires ``clk`` to run at least 2.5
+times as fast as ``reg_clk`` (4.0 ns), which leaves 0.47 ns to spare.
+
+The proof ``reset_payload`` (Scoreboard test vectors, section 6) lets the
+reset reach the gate latch and the request flip-flop on either side of the
+edge at which it asserts, with at least two ``clk`` edges in every
+``reg_clk`` period and no delays. It shows that the core takes only the
+payload of the request that it sees, and it fails with one edge in a period,
+where the core takes a withdrawn write with the data that the host presents
+after lowering ``reg_req``.
 
 8 Scan
 ======

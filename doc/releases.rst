@@ -90,6 +90,11 @@ No ECO or metal change of an earlier release is retired: the D-SACK ECO and
 the limit change run on the new base, with their exceptions naming the new
 base's spares and tie cell.
 
+After the release, the interface specification and the integration notes
+were given a lower bound on ``clk`` of 2.5 times ``reg_clk``, within which a
+register reset keeps every taken request whole (design review R22). The
+RTL, the layouts and the sign-off are the release's.
+
 2.2 Results
 -----------
 

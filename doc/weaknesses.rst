@@ -63,6 +63,20 @@ base. Its metal-only change cannot add buffers, so the base's post-route
 stage repairs to its 10 ps margin to leave it room, and the change's wires
 took 3.5 ps of it. Why that path lost hold was not traced.
 
+2.7 Core clock for the register reset
+-------------------------------------
+
+A register reset keeps every request that the core takes whole only while
+``clk`` runs at least 2.5 times as fast as ``reg_clk`` (interface
+specification, section 2.1). With a slower ``clk`` the core can write data
+that the host presented after lowering ``reg_req``, and the block does not
+detect a slow clock. The bound's allowance for the crossing delay and the
+clock skew is derived in design plan 7 and was not simulated with delays.
+The proof ``reset_payload`` has no delays and passes with two ``clk`` edges
+in every ``reg_clk`` period. The port was read for other flip-flops and gates
+that follow the host while the reset holds the handshake low, and the
+payload gate is the only one.
+
 3 Revisions
 ===========
 

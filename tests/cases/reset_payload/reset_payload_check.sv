@@ -3,7 +3,9 @@
 // -----------------------------------------------------------------------------
 
 module reset_payload_check #(
-    parameter bit SKEW = 1'b1
+    parameter bit SKEW       = 1'b1,
+    parameter int MIN_EDGES  = 2,
+    parameter bit LEGAL_HOST = 1'b0
 ) (
     input  logic        clk,
     input  logic        rst_n,
@@ -32,8 +34,10 @@ module reset_payload_check #(
     (* gclk *) logic step;
 
     // Clock assumptions
-    // Every reg_clk period holds 8 to 11 clk rising edges (100 MHz against
-    // 850 MHz to 1 GHz).
+    // Every reg_clk period holds at least MIN_EDGES clk rising edges and has
+    // no upper bound. Two edges is the slowest clk that the interface allows,
+    // 2.5 times reg_clk, less the half cycle kept for the crossing delay and
+    // the clock skew, which this model leaves out.
     logic       clk_before = 1'b0;
     logic       reg_clk_before = 1'b0;
     logic [3:0] core_edges = 4'd8;
@@ -54,25 +58,37 @@ module reset_payload_check #(
 
     always_comb begin
         if (reg_clk_rise)
-            assume ({1'b0, core_edges} + {4'd0, clk_rise} >= 5'd8);
-        assume ({1'b0, core_edges} + {4'd0, clk_rise && !reg_clk_rise} <= 5'd11);
+            assume ({1'b0, core_edges} + {4'd0, clk_rise} >= 5'(MIN_EDGES));
     end
 
     // Host
-    // The host holds the payload stable while reg_req stays high and is free
-    // otherwise. It may change anything between reg_clk edges, which covers
-    // every host clocked by reg_clk.
+    // The host is clocked by reg_clk, so its outputs change only on a rising
+    // edge, and it holds the payload stable while reg_req stays high. It may
+    // otherwise lower and raise reg_req freely. With LEGAL_HOST it also keeps
+    // the handshake, lowering reg_req only once it has seen reg_ack or the
+    // register reset and raising it only while reg_ack is low.
     logic        reg_req_before = 1'b0;
     logic [40:0] host_before = '0;
+    logic        reg_ack;
+    logic        reg_ack_before = 1'b0;
+    logic        reg_rst_n_before = 1'b0;
 
     always_ff @(posedge step) begin
-        reg_req_before <= reg_req;
-        host_before    <= {reg_we, reg_addr, reg_wdata};
+        reg_req_before   <= reg_req;
+        host_before      <= {reg_we, reg_addr, reg_wdata};
+        reg_ack_before   <= reg_ack;
+        reg_rst_n_before <= reg_rst_n;
     end
 
     always_comb begin
+        if (!reg_clk_rise)
+            assume ({reg_req, reg_we, reg_addr, reg_wdata} == {reg_req_before, host_before});
         if (reg_req && reg_req_before)
             assume ({reg_we, reg_addr, reg_wdata} == host_before);
+        if (LEGAL_HOST && reg_req_before && !reg_req)
+            assume (reg_ack_before || !reg_rst_n_before);
+        if (LEGAL_HOST && !reg_req_before && reg_req)
+            assume (!reg_ack_before);
     end
 
     // Resets
@@ -138,7 +154,7 @@ module reset_payload_check #(
         .reg_we      (reg_we),
         .reg_addr    (reg_addr),
         .reg_wdata   (reg_wdata),
-        .reg_ack     (),
+        .reg_ack     (reg_ack),
         .reg_rdata   (),
         .request     (request),
         .write       (write),

@@ -104,8 +104,11 @@ PYTHON
 
 # Each task must end as listed. The cover task shows the core taking a
 # request that rose on an edge where the gate path already saw the reset.
+# below_bound runs the design with one clk edge in a reg_clk period, slower
+# than the interface allows, where a withdrawn request can be taken with the
+# payload that the host presents after lowering reg_req.
 status=0
-for proof in design:PASS design_cover:PASS old_gate:FAIL old_gate_aligned:PASS; do
+for proof in design:PASS design_cover:PASS below_bound:FAIL old_gate:FAIL old_gate_aligned:PASS; do
     IFS=: read -r task want <<< "$proof"
     start=$SECONDS
     (cd "$here" && timeout 300 sby -f -d "$work/$task" reset_payload.sby "$task") > "$work/$task.log" 2>&1 || true

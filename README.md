@@ -67,6 +67,14 @@ now 1.5 times as tall as it is wide, and the post-route stage repairs hold
 below its 10 ps margin. Every configuration is built anew from synthesis.
 The release history from 1.0 on is in [doc/releases.rst](doc/releases.rst).
 
+The interface specification (sections 2.1 and 6.2) and the integration
+notes (section 11) require `clk` to run at least 2.5 times as fast as
+`reg_clk`, since with a slower `clk` a register reset can make the core
+write data that no request carried (design review R22). The proof
+`reset_payload` passes with two `clk` edges in every `reg_clk` period and
+fails with one. The bound was added to the documents after release 1.9, and
+the RTL and the layouts are release 1.9's, so its sign-off stands.
+
 Closed at release 1.9:
 
 * The testbench's `registers` run, with an INITIALISE and a READ raised over
@@ -99,6 +107,7 @@ Each weakness is stated in full, with its figures and their run, in
 * The static drop rests on estimated macro power (2.4).
 * The context memories write on every range (2.5).
 * The limit revision keeps 6.6 ps of hold at FF, 0.6 ps above the block's floor, which a metal-only change cannot repair (2.6).
+* A register reset keeps a taken request whole only with `clk` at least 2.5 times as fast as `reg_clk`, a bound derived by reading and proved without delays (2.7).
 * The D-SACK revision's frozen exceptions name generated cells (3.1).
 * The revisions' spare flops follow the placement, so a revision with both changes is not planned (3.2).
 * The limit change finds its nets by structure (3.3).
