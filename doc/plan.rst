@@ -375,8 +375,9 @@ the payload can change one ``reg_clk`` period after a withdrawn request fell.
 The core can still take that request up to the second ``clk`` edge after the
 last one at which its synchroniser saw the request high. The core therefore
 takes one whole request when two ``clk`` periods, the crossing's delay of at
-most 1.176 ns and up to 350 ps between the two trees' insertion delays fit
-in one ``reg_clk`` period. At 10 ns that holds for a ``clk`` period up to
+most 1.176 ns and an allowance of 350 ps fit in one ``reg_clk`` period. The
+allowance covers the skew of both trees (at most 80 ps each) and the hold of
+the core's flip-flops. At 10 ns that holds for a ``clk`` period up to
 4.24 ns. The interface specification requires ``clk`` to run at least 2.5
 times as fast as ``reg_clk`` (4.0 ns), which leaves 0.47 ns to spare.
 
