@@ -73,7 +73,9 @@ notes (section 11) require `clk` to run at least 2.5 times as fast as
 write data that no request carried (design review R22). The proof
 `reset_payload` passes with two `clk` edges in every `reg_clk` period and
 fails with one. The bound was added to the documents after release 1.9, and
-the RTL and the layouts are release 1.9's, so its sign-off stands.
+the RTL and the layouts are release 1.9's, so its sign-off stands. CI
+(`.ci/run`, clean clone, empty HOME) passed 10 of 10 steps at 64bde20 in
+27 min, alone.
 
 Closed at release 1.9:
 
