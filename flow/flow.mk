@@ -7,7 +7,7 @@ include $(FLOW_DIR)/sources.mk
 include $(FLOW_DIR)/grade.mk
 
 FLOW_OUT     ?= $(SACK_ROOT)/build/flow
-THREADS      ?= 4
+THREADS      ?= 8
 SIGNOFF_TOML ?= signoff/sack.toml
 export FLOW_OUT THREADS SACK_ROOT
 

@@ -674,6 +674,68 @@ for {set chain 0} {$chain < [llength $chain_headers]} {incr chain} {
 close $stream
 
 # ------------------------------------------------------------------------------
+# Spare buffers for slew
+# ------------------------------------------------------------------------------
+# ECO_SLEW_PINS lists the pins of changed nets that an earlier round found over
+# the slew target on the extraction, one INSTANCE/PIN a line. Each net's listed
+# pins move behind the free spare BUFx4 nearest the driver, so that the driver
+# sees a short wire and the buffer drives the long one. LIMIT3's new scan input
+# can span 130 um from a size 1 flop, and whether its routed slew meets the
+# target then depends on the route.
+set slew_pins {}
+if {[info exists ::env(ECO_SLEW_PINS)] && [file exists $::env(ECO_SLEW_PINS)]} {
+    set stream [open $::env(ECO_SLEW_PINS)]
+    set slew_pins [split [read -nonewline $stream] \n]
+    close $stream
+}
+set slew_loads {}
+foreach pin $slew_pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    if {$inst eq "NULL" || [set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]] eq "NULL"} {
+        utl::error FLW 219 "no pin $pin for a spare buffer"
+    }
+    dict lappend slew_loads [$iterm getNet] $iterm
+}
+
+set slew_buffers {}
+dict for {net iterms} $slew_loads {
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} {
+        utl::error FLW 220 "net [$net getName] has no driver for a spare buffer"
+    }
+    set start [location [$driver getInst]]
+    set taken [concat [dict values $chosen] [dict values $slew_buffers]]
+    set best ""
+    foreach candidate [dict get $free_gates BUFx4] {
+        if {$candidate in $taken} {
+            continue
+        }
+        set reach [distance [location $candidate] $start]
+        if {$best eq "" || $reach < $best_reach} {
+            set best $candidate
+            set best_reach $reach
+        }
+    }
+    if {$best eq ""} {
+        utl::error FLW 221 "no free BUFx4 spare left for net [$net getName]"
+    }
+    set name slew_[dict size $slew_buffers]
+    set buffered [odb::dbNet_create $block limit3_$name]
+    $best setDoNotTouch 0
+    connect [$best findITerm A] $net
+    connect [$best findITerm Y] $buffered
+    $best setDoNotTouch 1
+    foreach iterm $iterms {
+        connect $iterm $buffered
+    }
+    dict set slew_buffers $name $best
+    utl::report [format "spare for %s (BUFx4): %s, %.1f um from the driver of net %s, ahead of %s" $name [$best getName] \
+        [expr {double($best_reach) / $dbu}] [$net getName] \
+        [join [lmap iterm $iterms {string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]}] {, }]]
+}
+
+# ------------------------------------------------------------------------------
 # Cells unchanged
 # ------------------------------------------------------------------------------
 set changed 0
@@ -709,11 +771,12 @@ dict for {net flag} $touched {
         incr rerouted
     }
 }
-set spares_used [expr {[dict size $chosen] + 1}]
+set spares_used [expr {[dict size $chosen] + [dict size $slew_buffers] + 1}]
 utl::report [format "metal-only ECO: %d spares used, 0 cells added, moved, resized or removed, %d nets lose their wires, %d nets changed" \
     $spares_used $rerouted [dict size $touched]]
-foreach function [lsort -unique [lmap gate $gates {lindex $gate 1}]] {
-    utl::report [format "spares used: %-6s %3d" $function [llength [lsearch -all -index 1 $gates $function]]]
+set functions [concat [lmap gate $gates {lindex $gate 1}] [lmap name [dict keys $slew_buffers] {string cat BUFx4}]]
+foreach function [lsort -unique $functions] {
+    utl::report [format "spares used: %-6s %3d" $function [llength [lsearch -all -exact $functions $function]]]
 }
 utl::report [format "spares used: %-6s %3d" SDFH 1]
 
@@ -726,7 +789,7 @@ set stream [open [file rootname $::env(STAGE_OUT)].touched w]
 dict for {net flag} $touched {
     puts $stream "net [$net getName]"
 }
-dict for {name spare} $chosen {
+dict for {name spare} [dict merge $chosen $slew_buffers] {
     puts $stream "spare $name [$spare getName]"
 }
 puts $stream "spare limit3 $new_name"
@@ -745,7 +808,7 @@ eco_slew_target
 set setup_floor 5
 set hold_floor  6
 set patch_pins {}
-foreach spare [concat [dict values $chosen] [list $flop]] {
+foreach spare [concat [dict values $chosen] [dict values $slew_buffers] [list $flop]] {
     foreach iterm [$spare getITerms] {
         if {[$iterm isOutputSignal]} {
             lappend patch_pins [get_pins [$spare getName]/[[$iterm getMTerm] getName]]
@@ -784,6 +847,26 @@ if {$violations > 0} {
     lappend misses "$violations routing violations"
 }
 record_stage 5_5_limit3 - $violations
+
+# Input pins of changed nets over the slew target, for the next round
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set stream [open [file rootname $::env(STAGE_OUT)]_slew_found.txt w]
+foreach line [split $slew_report \n] {
+    if {![regexp {^\s*(\S+/\S+)\s.*\(VIOLATED\)} $line -> pin_name]} {
+        continue
+    }
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} {
+        utl::error FLW 222 "slew report names a pin $pin_name that timing does not find"
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [$iterm isInputSignal] && [dict exists $touched [$iterm getNet]]} {
+        puts $stream "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+}
+close $stream
 if {[llength $misses]} {
     utl::error FLW 213 "the metal-only change is not accepted: [join $misses {, }]"
 }

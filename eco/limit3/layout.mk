@@ -5,7 +5,8 @@
 # The change is wired on the base's spares in its final database, so the
 # revision's flow folder has its final stage only. The stage fails unless
 # every cell keeps its master and place and the paths through the change keep
-# the base's floors on the extraction.
+# the base's floors on the extraction. A round that leaves pins of changed
+# nets over the slew target is made again with spare buffers ahead of them.
 LIMIT3_DIR     := $(ECO_ROOT)/eco/limit3
 LIMIT3_RESULTS := $(LIMIT3_FLOW)/results
 LIMIT3_VARS    := $(LIMIT3_FLOW)/orfs/objects/asap7/sack/base/vars.tcl
@@ -16,10 +17,10 @@ LIMIT3_TECH    := $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef
 limit3-eco: finish limit3-synth
 	@mkdir -p $(LIMIT3_RESULTS) $(LIMIT3_FLOW)/reports
 	@env FLOW_OUT=$(LIMIT3_FLOW) CLK_PERIOD_PS=$(BASE_GRADE_PERIOD_PS) $(FLOW_STAGE) final $(LIMIT3_RESULTS)/final.odb $(ROUTE_FINAL) $(FLOW_RESULTS)/final.spef \
-	    $(LIMIT3_DIR)/eco.tcl $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_retry.sh $(ROUTE_COMMON) \
+	    $(LIMIT3_DIR)/eco.tcl $(LIMIT3_DIR)/slew_rounds.sh $(FLOW_SCRIPTS)/eco_common.tcl $(FLOW_SCRIPTS)/eco_retry.sh $(ROUTE_COMMON) \
 	    $(FLOW_SCRIPTS)/load.tcl $(FLOW_SDC) $(ECO_CHAINS) -- \
 	    env STAGE_IN=$(ROUTE_FINAL) STAGE_OUT=$(LIMIT3_RESULTS)/final.odb BASE_CHAINS=$(ECO_CHAINS) \
-	    $(FLOW_SCRIPTS)/eco_retry.sh $(LIMIT3_DIR)/eco.tcl
+	    $(LIMIT3_DIR)/slew_rounds.sh $(LIMIT3_DIR)/eco.tcl
 
 limit3: limit3-eco
 	@$(MAKE) --no-print-directory final-gds FLOW_OUT=$(LIMIT3_FLOW)
