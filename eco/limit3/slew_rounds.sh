@@ -19,7 +19,7 @@ for round in 1 2 3; do
     rm -f "${root}_slew_found.txt"
     "$(dirname "$0")/../../flow/scripts/eco_retry.sh" "$script"
     status=$?
-    for log in "${root}"_attempt*.log; do
+    for log in "${root}"_attempt[0-9].log; do
         [ -f "$log" ] && mv "$log" "${log%.log}_round$round.log"
     done
     if [ $status -eq 0 ]; then
