@@ -685,7 +685,15 @@ and one spare flip-flop, ``spare_SDFHx1_9``, which became
 ``control.limit3$_SDFFE_PN0P_``. The change stitches the run of spares of
 chain 3 again with that flip-flop first, so the chain keeps its length and
 members. No cell was added, removed, moved or resized, fill included, and
-the ECO changed 54 nets. The figures of the ECO stage's extraction are given
+the ECO changed 54 nets.
+
+The ECO stage runs in rounds. A round that leaves an input pin of a changed
+net over the 304 ps slew target on the extraction lists it, and the next
+round makes the change again from the base with that pin behind the free
+spare BUFx4 nearest its driver, for at most three rounds. R24's layout
+passed in one round. The layout built at 4 threads (R25) took two, since
+the new register's scan input, about 130 um from its size 1 driver, read
+315.8 ps in the first. The figures of the ECO stage's extraction are given
 below (R24).
 
 =========================== =========== ==========
@@ -733,8 +741,8 @@ so the clock tree, the pins and the outline stay as they are. It needs new
 masks only for the metal and via layers that its wires use. The limit change
 of section 9 needed thirteen in run R24, M1 to M7 and V1 to V6, against
 eleven in R18, because the router's wires for the changed nets climbed to
-M7. Since nothing can be resized or buffered, such a change only has the
-timing that its wires give, and its ECO stage fails if the extraction misses
+M7. Since nothing can be resized, such a change only has the timing that its
+wires and the spares give, and its ECO stage fails if the extraction misses
 a floor (section 5.4).
 
 11 Checks at the chip top

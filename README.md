@@ -77,6 +77,15 @@ the RTL and the layouts are release 1.9's, so its sign-off stands. CI
 (`.ci/run`, clean clone, empty HOME) passed 10 of 10 steps at 64bde20 in
 27 min, alone.
 
+`make signoff` at 4 threads stopped at the limit revision's metal-only
+change, whose new register's scan input read 315.8 ps against the 304 ps
+slew target (record R25). The change now runs in rounds, and a round that
+leaves an input pin of a changed net over the target is made again with a
+spare BUFx4 by the pin's driver. `THREADS` defaults to 8, the count of the
+release builds. At 8 threads (run R25a) the change passed in one round with
+a final DEF equal to the one built before, and all five configurations gave
+SIGNOFF PASS, so release 1.9's layouts and sign-off stand.
+
 Closed at release 1.9:
 
 * The testbench's `registers` run, with an INITIALISE and a READ raised over
@@ -114,6 +123,7 @@ Each weakness is stated in full, with its figures and their run, in
 * The revisions' spare flops follow the placement, so a revision with both changes is not planned (3.2).
 * The limit change finds its nets by structure (3.3).
 * The bench cannot tell at which stage `LIMIT3` is sampled (3.4).
+* `LIMIT3`'s scan input runs about 130 um from a size 1 flop, and only input pins over the slew target are mended by a spare buffer (3.5).
 * CI's mutant 0 survives in sign-off's count and is caught by a proof only (4.1).
 * Some proofs rest on assumptions that are not proved, and seed 32's mutant 94 has no test or proof of the project's (4.2).
 * A draw's mutant score can move by one with the machine's load (4.3).
@@ -132,7 +142,7 @@ Each weakness is stated in full, with its figures and their run, in
 * The repair sees one mode, and a miss that only the shift sessions see is mended by its margin alone (5.8).
 * The post-route stage records both modes without a floor, which its ECO applies (5.9).
 * The mode sessions at the tree and at global route estimate their own parasitics (5.10).
-* A stage runs at the thread count of synthesis whatever `THREADS` says (5.11).
+* A stage runs at the thread count of synthesis whatever `THREADS` says, and the layout follows that count (5.11).
 * Slew is held to 304 ps on the extraction at SS and FF only, and its cause in placement repair stays (5.12).
 * The worst-path list's `launch_ps` column is the arrival at the launch flop's output (5.13).
 * The proof checkers repeat RTL port lists and wiring (6.1).
@@ -175,8 +185,10 @@ side, with the own checks (`make own-checks`, `dsack-checks`,
 `limit3-checks`, `own-checks-768`), idle power and the base's worst-path
 lists at both grades, and the path check on every synthesised netlist, view
 and final and stage database (`make path-check`, `scripts/path_check.py`).
-It fails if any of them fails, and writes its outputs to `build/logs`. In
-R23 (`THREADS=8 SIGNOFF_JOBS=3`) it took 2 h 25 min from an empty build
+It fails if any of them fails, and writes its outputs to `build/logs`.
+`THREADS` defaults to 8, the count at which the release layouts were built,
+since the detailed router's result follows the thread count (known weakness
+5.11). In R23 (`THREADS=8 SIGNOFF_JOBS=3`) it took 2 h 25 min from an empty build
 folder, alone. R24's record run took 3 h 59 min in two parts (record R24,
 section 6). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
 `SIGNOFF_ARGS=--release` applies the release bars against that record. The
