@@ -99,9 +99,10 @@ check passed 98 of 98 files. Every sign-off slack equals R24's to 0.1 ps
    SIGNOFF PASS sack_limit3: 30 passed; not applicable: antenna, rebuilt, levels, faults
    SIGNOFF PASS sack_768: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-R25 pulled the fix (2ba5499) into the 4-thread clone and ran the base's
-views, the D-SACK revision and the limit revision at ``THREADS=4``, with the
-part (``make views-768 THREADS=4``) beside them. The base's stages were
+R25 pulled the fix into the 4-thread clone, at a commit whose code is
+6880c8c's, and ran the base's views, the D-SACK revision and the limit
+revision at ``THREADS=4``, with the part (``make views-768 THREADS=4``)
+beside them. The base's stages were
 those built before, since their inputs were unchanged. The limit change's
 first round failed on the same pin with 315.79 ps. The second put
 ``spare_m08_BUFx4_0``, 2.4 um from the driver, ahead of the scan input and
