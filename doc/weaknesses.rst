@@ -334,9 +334,9 @@ Both builds of run R23 ran at 8 threads throughout, so their results are not
 affected. It was found during release 1.8 and is left for a later release,
 since mending it changes an input of every stage.
 
-The layout follows the thread count. Builds of one checkout at 4 and 8
-threads were equal through global routing and differed from detailed
-routing on (run R25), so ``THREADS`` defaults to 8, the count of the
+The layout follows the thread count. The base's builds of one checkout at
+4 and 8 threads were equal through global routing and differed from
+detailed routing on (run R25), so ``THREADS`` defaults to 8, the count of the
 release builds.
 
 5.12 Slew on the extraction

@@ -117,8 +117,36 @@ was accepted::
 The change used 24 spare gates (two of them BUFx4) and one spare flop, on
 11 masks (M1 to M6, V1 to V5), against R24's 23 gates on 13 masks.
 
+``make signoff THREADS=4 SIGNOFF_JOBS=3`` then ran on that build, and all
+five configurations gave SIGNOFF PASS (29, 29, 30, 30 and 29 items), every
+own check passed and the path check passed 98 of 98 files. CI (``.ci/run``,
+clean clone, empty HOME) passed 10 of 10 steps at c10e896 in 1,794 s beside
+these runs. The table below gives its sign-off slacks beside R25a's, which are R24's.
+
+=========================== ====================== ======================
+Figure                      4 threads (R25)        8 threads (R25a)
+=========================== ====================== ======================
+Setup at SS, base           +182.7 ps              +182.8 ps
+Setup at SS, 1 GHz          +6.7 ps                +6.8 ps
+Setup at SS, D-SACK         +145.4 ps              +145.9 ps
+Setup at SS, limit          +182.7 ps              +182.8 ps
+Setup at SS, part           +29.4 ps               +29.4 ps
+Hold at FF, base and 1 GHz  +10.0 ps               +10.1 ps
+Hold at FF, D-SACK          +9.8 ps                +10.1 ps
+Hold at FF, limit           +6.6 ps                +6.6 ps
+Hold at FF, part            +10.2 ps               +10.2 ps
+Cells after the post-route  39,303                 39,306
+=========================== ====================== ======================
+
+The part's slacks are equal at both counts. Its databases at the two
+counts were not compared.
+
 5 Not run
 =========
+
+Both ``make signoff`` runs were started in the background without keeping
+their exit codes. Their sign-off, own-check, worst-path and path-check logs
+were read, and each ends in a pass.
 
 The first attempt at R25's second round was stopped by the kernel's
 out-of-memory killer during detailed routing, while R25a's five sign-off

@@ -84,7 +84,11 @@ leaves an input pin of a changed net over the target is made again with a
 spare BUFx4 by the pin's driver. `THREADS` defaults to 8, the count of the
 release builds. At 8 threads (run R25a) the change passed in one round with
 a final DEF equal to the one built before, and all five configurations gave
-SIGNOFF PASS, so release 1.9's layouts and sign-off stand.
+SIGNOFF PASS, so release 1.9's layouts and sign-off stand. At 4 threads
+(run R25) the change passed in its second round, all five configurations
+gave SIGNOFF PASS and every own check passed. CI (`.ci/run`, clean clone,
+empty HOME) passed 10 of 10 steps at c10e896 in 30 min, beside R25's
+sign-off runs.
 
 Closed at release 1.9:
 
