@@ -96,12 +96,11 @@ register reset keeps every taken request whole (design review R22). The
 RTL, the layouts and the sign-off are the release's.
 
 Also after the release, the limit revision's metal-only change was given
-further rounds in which a spare BUFx4 mends an input pin of a changed net
-over the slew target, and ``THREADS`` was given a default of 8, the count
-of the release builds (record R25). At 4 threads the router left the new
-register's scan input at 315.8 ps, and the change now passes in two rounds.
-At 8 threads it passes in one, with a final DEF equal to the one built
-before the change, so the release's layouts and sign-off stand.
+further rounds, in which a spare BUFx4 mends an input pin of a changed net
+over the slew target, and ``THREADS`` a default of 8, the count of the
+release builds (record R25). At 8 threads the change passes in one round
+with a final DEF equal to the one built before, so the release's layouts and
+sign-off stand. At 4 threads it passes in two.
 
 2.2 Results
 -----------
