@@ -81,8 +81,9 @@ The limit revision's metal-only change runs in rounds. A round that leaves
 an input pin of a changed net over the 304 ps slew target is made again with
 a spare BUFx4 by the pin's driver (record R25). `THREADS` defaults to 8, the
 count of the release builds. At 8 threads (run R25a) the change passes in
-one round with the final DEF that it gave before the rounds, and all five configurations give
-SIGNOFF PASS with R24's slacks, so release 1.9's layouts and sign-off stand.
+one round with the final DEF that it gave before the rounds, and all five
+configurations give SIGNOFF PASS with R24's slacks, so release 1.9's layouts
+and sign-off stand.
 At 4 threads (run R25) it takes two rounds, since the new register's scan
 input reads 315.8 ps in the first, and all five configurations give SIGNOFF
 PASS with every own check passed. CI (`.ci/run`, clean clone, empty HOME)
