@@ -87,7 +87,8 @@ and sign-off stand.
 At 4 threads (run R25) it takes two rounds, since the new register's scan
 input reads 315.8 ps in the first, and all five configurations give SIGNOFF
 PASS with every own check passed. CI (`.ci/run`, clean clone, empty HOME)
-passed 10 of 10 steps at c10e896 in 30 min, beside R25's sign-off runs.
+passed 10 of 10 steps at c10e896 in 30 min, beside R25's sign-off runs, and
+at 7d39ccc in 25 min 50 s, alone.
 
 Closed at release 1.9:
 
