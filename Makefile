@@ -5,8 +5,7 @@
 SHELL   := /bin/bash
 PYTHON  ?= python3
 CONFIG  := signoff/sack.toml
-# The router's result follows the thread count, and the release layouts were
-# built at 8, so that is the default.
+# The release layouts were built at 8 threads, so that is the default.
 THREADS ?= 8
 # Extra flags for the full sign-off run, such as --record to renew runs/signoff.csv
 SIGNOFF_ARGS ?=

@@ -691,10 +691,9 @@ The ECO stage runs in rounds. A round that leaves an input pin of a changed
 net over the 304 ps slew target on the extraction lists it, and the next
 round makes the change again from the base with that pin behind the free
 spare BUFx4 nearest its driver, for at most three rounds. R24's layout
-passed in one round. The layout built at 4 threads (R25) took two, since
-the new register's scan input, about 130 um from its size 1 driver, read
-315.8 ps in the first. The figures of the ECO stage's extraction are given
-below (R24).
+passed in one round. R25's layout took two, since the new register's scan
+input, about 130 um from its size 1 driver, read 315.8 ps in the first. The
+figures of the ECO stage's extraction are given below (R24).
 
 =========================== =========== ==========
 Paths                       Setup at SS Hold at FF

@@ -98,9 +98,9 @@ RTL, the layouts and the sign-off are the release's.
 Also after the release, the limit revision's metal-only change was given
 further rounds, in which a spare BUFx4 mends an input pin of a changed net
 over the slew target, and ``THREADS`` a default of 8, the count of the
-release builds (record R25). At 8 threads the change passes in one round
+release builds (record R25). In R24's layout the change passes in one round
 with a final DEF equal to the one built before, so the release's layouts and
-sign-off stand. At 4 threads it passes in two.
+sign-off stand. R25's layout, built at 4 threads, passes in two.
 
 2.2 Results
 -----------

@@ -118,13 +118,13 @@ leaves free.
 
 The limit change takes the spare flop nearest its logic and moves it to the
 head of its chain's run of spares, without regard to the scan link that it
-then inherits. In R24's layout that link runs about 130 um from
+then inherits. That link runs about 130 um from
 ``pipeline.rb_end_first_zero[56]``, a size 1 flop, and its routed slew at SS
-was 288.9 ps at 8 threads and 315.8 ps at 4 threads (run R25), against the
-304 ps target. The stage mends such a miss with a spare BUFx4 in a further
-round, which costs another incremental route. The rounds mend input pins
-only: a driver pin or a capacitance limit that the change breaks still
-fails the stage.
+was 288.9 ps in R24's layout and 315.8 ps in R25's, against the 304 ps
+target. The stage mends such a miss with a spare BUFx4 in a further round,
+which costs another incremental route. The rounds mend input pins only: a
+driver pin or a capacitance limit that the change breaks still fails the
+stage.
 
 4 Verification
 ==============
@@ -334,10 +334,11 @@ Both builds of run R23 ran at 8 threads throughout, so their results are not
 affected. It was found during release 1.8 and is left for a later release,
 since mending it changes an input of every stage.
 
-The layout follows the thread count. The base's builds of one checkout at
-4 and 8 threads were equal through global routing and differed from
-detailed routing on (run R25), so ``THREADS`` defaults to 8, the count of the
-release builds.
+Builds of one checkout at 4 threads gave R25's layout and, on another
+machine, R24's at every stage, where two detailed routes from one global-route
+database gave identical results. A rebuild is therefore not assured to repeat
+the release layouts, whatever ``THREADS`` says. Its default of 8 is the count
+of the release builds.
 
 5.12 Slew on the extraction
 ---------------------------

@@ -79,7 +79,8 @@ Pin                                       No buffer Buffer by driver
 ========================================= ========= ================
 
 ``THREADS`` defaults to 8 in the Makefile and ``flow/flow.mk``, the count
-of the release builds, so that ``make signoff`` rebuilds R24's layouts.
+of the release builds. A later build at 4 threads gave R24's layout
+(section 6), so the default does not assure it.
 
 4 Results
 =========

@@ -80,15 +80,15 @@ the RTL and the layouts are release 1.9's, so its sign-off stands. CI
 The limit revision's metal-only change runs in rounds. A round that leaves
 an input pin of a changed net over the 304 ps slew target is made again with
 a spare BUFx4 by the pin's driver (record R25). `THREADS` defaults to 8, the
-count of the release builds. At 8 threads (run R25a) the change passes in
-one round with the final DEF that it gave before the rounds, and all five
-configurations give SIGNOFF PASS with R24's slacks, so release 1.9's layouts
-and sign-off stand.
-At 4 threads (run R25) it takes two rounds, since the new register's scan
-input reads 315.8 ps in the first, and all five configurations give SIGNOFF
-PASS with every own check passed. CI (`.ci/run`, clean clone, empty HOME)
-passed 10 of 10 steps at c10e896 in 30 min, beside R25's sign-off runs, and
-at 7d39ccc in 25 min 50 s, alone.
+count of the release builds. In R24's layout (run R25a, 8 threads) the
+change passes in one round with the final DEF that it gave before the
+rounds, and all five configurations give SIGNOFF PASS with R24's slacks, so
+release 1.9's layouts and sign-off stand. R25's layout, built at 4 threads,
+takes two rounds, since the new register's scan input reads 315.8 ps in the
+first, and all five configurations give SIGNOFF PASS with every own check
+passed. CI (`.ci/run`, clean clone, empty HOME) passed 10 of 10 steps at
+c10e896 in 30 min, beside R25's sign-off runs, and at 7d39ccc in 25 min 50
+s, alone.
 
 Closed at release 1.9:
 
@@ -146,7 +146,7 @@ Each weakness is stated in full, with its figures and their run, in
 * The repair sees one mode, and a miss that only the shift sessions see is mended by its margin alone (5.8).
 * The post-route stage records both modes without a floor, which its ECO applies (5.9).
 * The mode sessions at the tree and at global route estimate their own parasitics (5.10).
-* A stage runs at the thread count of synthesis whatever `THREADS` says, and the layout follows that count (5.11).
+* A stage runs at the thread count of synthesis whatever `THREADS` says, and a rebuild need not repeat the release layouts (5.11).
 * Slew is held to 304 ps on the extraction at SS and FF only, and its cause in placement repair stays (5.12).
 * The worst-path list's `launch_ps` column is the arrival at the launch flop's output (5.13).
 * The proof checkers repeat RTL port lists and wiring (6.1).
@@ -190,11 +190,11 @@ side, with the own checks (`make own-checks`, `dsack-checks`,
 lists at both grades, and the path check on every synthesised netlist, view
 and final and stage database (`make path-check`, `scripts/path_check.py`).
 It fails if any of them fails, and writes its outputs to `build/logs`.
-`THREADS` defaults to 8, the count at which the release layouts were built,
-since the detailed router's result follows the thread count (known weakness
-5.11). In R23 (`THREADS=8 SIGNOFF_JOBS=3`) it took 2 h 25 min from an empty build
-folder, alone. R24's record run took 3 h 59 min in two parts (record R24,
-section 6). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
+`THREADS` defaults to 8, the count at which the release layouts were built.
+A rebuild need not repeat the release layouts (known weakness 5.11). In R23
+(`THREADS=8 SIGNOFF_JOBS=3`) it took 2 h 25 min from an empty build folder,
+alone. R24's record run took 3 h 59 min in two parts (record R24, section
+6). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
 `SIGNOFF_ARGS=--release` applies the release bars against that record. The
 command refuses the two together, so the record is written and committed
 first.
