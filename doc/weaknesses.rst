@@ -335,10 +335,14 @@ affected. It was found during release 1.8 and is left for a later release,
 since mending it changes an input of every stage.
 
 Builds of one checkout at 4 threads gave R25's layout and, on another
-machine, R24's at every stage, where two detailed routes from one global-route
-database gave identical results. A rebuild is therefore not assured to repeat
-the release layouts, whatever ``THREADS`` says. Its default of 8 is the count
-of the release builds.
+machine, R24's at every stage, where two detailed routes from one
+global-route database gave identical results. The layouts part at the tree
+stage. Its database holds two repair buffers and their nets in either order
+with equal DEF, and detailed routing differs from there (run R26). The order
+follows neither the inputs nor the thread count alone, and its cause was not
+found. A rebuild is therefore not assured to repeat the release layouts,
+whatever ``THREADS`` says. Its default of 8 is the count of the release
+builds.
 
 5.12 Slew on the extraction
 ---------------------------

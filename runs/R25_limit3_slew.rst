@@ -153,3 +153,14 @@ The first attempt at R25's second round was stopped by the kernel's
 out-of-memory killer during detailed routing, while R25a's five sign-off
 runs held about 25 GB, and the round was run again alone. No release was
 made, and R24's layouts remain release 1.9.
+
+6 Later build
+=============
+
+A clean clone of 1bc2086, built with ``make limit3-eco THREADS=4`` on a
+machine with 8 CPUs, gave R24's figures at every stage, from the tree
+(-0.13 / +9.98 ps) and detailed routing (+6.71 / +6.21 ps) to the limit
+change, which passed in one round. Two detailed routes there from one
+global-route database gave identical DEF. That build was not repeated here.
+R26 found where R24's and R25's layouts part, in the tree stage's database
+order, which the thread count does not decide alone.

@@ -36,3 +36,4 @@ R24a,2026-12-28,af7403f,development build of release 1.9 (base and part from syn
 R24,2026-12-28,b1510f1,release 1.9 (base at two grades and both revisions with sack_768; from an empty build folder in two parts),6.8,0,10.1,0,0,39306,5147,"make signoff THREADS=8 SIGNOFF_JOBS=3 SIGNOFF_ARGS=--record in a fresh clone (checkout of 11 characters) from af7403f, stopped by hand at the D-SACK stage, resumed at b1510f1 from the post-route stage, 3 h 59 min in all, exit 0, all five --record runs SIGNOFF PASS, path check 98 of 98; --release at c3ed9e5; setup SS base +182.8 (850 MHz) / +6.8 (1 GHz), D-SACK +145.9, limit +182.8, part +29.4 ps; hold FF base +10.1, limit +6.6, part +10.2 ps; hold buffers base 642, part 870; clock skew base 58.0 ps"
 R25a,2026-12-29,2842e2c,make signoff at 8 threads (base and both revisions from synthesis in a fresh clone; limit change rerun after the fix),6.8,0,10.1,0,0,39306,5147,"make limit3-eco THREADS=8 from a clean clone of 86a7b0e (checkout of 11 characters), then make signoff SIGNOFF_JOBS=2 at 2842e2c; stage slacks equal to R24; limit change accepted in one round with a final DEF equal to the one before the fix; all five SIGNOFF PASS, own checks passed, path check 98 of 98; sign-off slacks equal to R24's"
 R25,2026-12-29,6880c8c,make signoff at 4 threads (base from synthesis at 86a7b0e; D-SACK and limit revisions and the part after the fix),6.7,0,10.0,0,0,39303,5147,"make limit3-eco at the default of 4 threads from a clean clone of 86a7b0e failed as reported (FLW-0213, control.limit3 SI 315.79 ps against 304); route stage +6.65 ps at 1.0 ns against +6.71 at 8 threads; after the fix the limit change's second round put spare_m08_BUFx4_0 ahead of the scan input and was accepted (setup 182.7 ps, hold 6.6 ps, 11 masks); second round first stopped by the out-of-memory killer and run again; make signoff THREADS=4 SIGNOFF_JOBS=3: all five SIGNOFF PASS, setup SS base +182.7 / 1 GHz +6.7 / D-SACK +145.4 / limit +182.7 / part +29.4 ps, hold FF +10.0 / +9.8 / +6.6 / +10.2 ps"
+R26,2026-12-30,1bc2086,detailed route at 4 threads (base from synthesis in a fresh clone; tree stage and router rerun from saved databases),6.6,0,6.4,0,0,39295,5147,"make route THREADS=4: routed DEF equal to R25's; R25's and R25a's tree and global-route databases have equal DEF but two repair buffers and their nets swapped in database order; R25's global-route database routed at 8 threads gave R25's routed DEF; cts.tcl at 4 threads gave R25's order three times and R25a's with order lists added; stopped after detailed routing"

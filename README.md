@@ -191,10 +191,10 @@ lists at both grades, and the path check on every synthesised netlist, view
 and final and stage database (`make path-check`, `scripts/path_check.py`).
 It fails if any of them fails, and writes its outputs to `build/logs`.
 `THREADS` defaults to 8, the count at which the release layouts were built.
-A rebuild need not repeat the release layouts (known weakness 5.11). In R23
-(`THREADS=8 SIGNOFF_JOBS=3`) it took 2 h 25 min from an empty build folder,
-alone. R24's record run took 3 h 59 min in two parts (record R24, section
-6). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
+A rebuild need not repeat the release layouts (known weakness 5.11, record
+R26). In R23 (`THREADS=8 SIGNOFF_JOBS=3`) it took 2 h 25 min from an empty
+build folder, alone. R24's record run took 3 h 59 min in two parts (record
+R24, section 6). `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` and
 `SIGNOFF_ARGS=--release` applies the release bars against that record. The
 command refuses the two together, so the record is written and committed
 first.
