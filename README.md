@@ -87,8 +87,7 @@ release 1.9's layouts and sign-off stand. R25's layout, built at 4 threads,
 takes two rounds, since the new register's scan input reads 315.8 ps in the
 first, and all five configurations give SIGNOFF PASS with every own check
 passed. CI (`.ci/run`, clean clone, empty HOME) passed 10 of 10 steps at
-c10e896 in 30 min, beside R25's sign-off runs, and at 7d39ccc in 25 min 50
-s, alone.
+365a070 in 21 min 21 s, alone.
 
 Closed at release 1.9:
 
